@@ -224,8 +224,8 @@ X1 [9:0] re, [19:10] im, X2 [29:20], [39:30], Y [49:40], [59:50], block
 number b mod 16 in [63:60]. The write is suppressed for a block marked
 invalid by the input buffer. In bin frame b the same memory is read for
 block b - 4, each slot 7 cycles before it is overwritten. After reset every
-word holds block number 8, which no block read in bin frames 0 to 3
-(numbers 12 to 15) can match.
+word holds zeros and block number 8, which no block read in bin frames 0 to
+3 (numbers 12 to 15) can match.
 
 Bin statistics
 --------------
@@ -283,8 +283,8 @@ Start-up has three phases.
    held off in bin frames f + 1 to f + 5, whose blocks were combined with
    the old weights, and n restarts at 0. The first block combined with the
    new weights (f + 2) updates in frame f + 6 and copies s into A.
-3. MMSE. In every update frame with n' >= 2^k_p after the branch choice,
-   the solver refreshes the due slots.
+3. MMSE. In every update frame with n' >= 2^k_p after the branch choice
+   (frame f itself solves nothing), the solver refreshes the due slots.
 
 One branch serves every bin during training, so branches in antiphase
 cannot cancel, and a branch-per-bin choice cannot scramble the block.
@@ -379,6 +379,16 @@ F(b+4) + n + 1:
   slot, which includes a block whose marker never came). The error FFT
   then gets 0 for that sample, and later errors of block b are dropped.
 
+Block b is awaited for a marker arriving at the port in cycles
+O(b) <= t < F(b+4) + 31, and a link item at the port in cycle t is written
+to its entry in cycle t + 1. Short and long blocks count every error that
+arrives for the open block, dropped ones included, and the events set flag 1
+whenever they happen; the deadline F(b+4) + 127 only decides whether the
+block's errors are still used. After a missed slot, errors of that block
+written later than the read that found the miss are dropped without a flag.
+The buffer is read and checked only from frame 4 on, for blocks 0 and
+later.
+
 A marker with no awaited block is dropped. It sets flag 1 unless no marker
 has been accepted since reset, so that errors still returning from before a
 reset are dropped silently. Errors with no block open are dropped likewise.
@@ -389,8 +399,9 @@ Configuration
 A packet is a header (tag 2) followed by one data item (tag 3) as the next
 accepted item on the link. The header's ``err_i[1:0]`` is the register
 address, the data is ``{err_q, err_i}`` (20 bits). A data item that does
-not follow a header, a header followed by anything other than data, and an
-address of 3 set flag 3 in cycle t + 3, for the offending item at the
+not follow a header, a header followed by anything other than data, and a
+header with address 3 (the following data item is then taken as the
+dropped packet's data, without a second flag) set flag 3 in cycle t + 3, for the offending item at the
 port in cycle t, and the packet is dropped. The item that broke a packet is still
 handled as itself.
 
@@ -466,3 +477,23 @@ Instance                    Macro               Contents
 
 Statistics and weight words hold four 16-bit fields, the first in [15:0].
 (The inverse FFT's stage 1 is its last in processing order, delay 64.)
+
+Clocks, reset and test
+----------------------
+
+There is one clock, ``clk``, in both modes: ``func`` at 943 ps with
+``scan_en`` = 0, and ``shift`` at 10 ns with ``scan_en`` = 1. The macros'
+``rclk`` and ``wclk`` are on ``clk`` and hang on the register tree, not on a
+separate macro tree, so that their read data arrive with the registers that
+take them.
+
+Register banks with one write enable (the 64 entries of each input buffer
+and the 96 entries of the error buffer) sit behind ``clock_gate``, an ICG
+cell whose test enable is ``scan_en``, so every gated clock runs in shift.
+A synchronous reset of a gated register is ORed into its gate's enable.
+
+``reset_sync`` holds the only two flops with an asynchronous reset. They
+stay out of the scan chains. Every other flop is replaced by a scan flop
+after synthesis and joins one of 16 chains of equal length, stitched in
+placement order. ``scan_in[15:0]`` and ``scan_out[15:0]`` exist only in the
+netlist. Shifting scrambles the state, so ``shift`` is left through a reset.
