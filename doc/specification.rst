@@ -324,8 +324,10 @@ w1 comes from num1 and w2 from num2. The weights are w = 4096 num / det
 to within one or two LSB.
 
 The solver is built of ``SOLVER_BINS / 16`` lanes. Each lane solves one
-slot every 8 cycles, the due slots going to the lanes in turn, and shares
-its multipliers over those 8 cycles. ``SOLVER_BINS`` is 16, 32 or 64 and
+slot every 8 cycles on a fixed grid, and shares its multipliers over those
+8 cycles. Due slots are I cycles apart except at the frame edge, so a hold
+register takes each due slot and hands it to the next lane on its grid,
+2 to I + 1 cycles later. The fixed 64-cycle latency includes that wait. ``SOLVER_BINS`` is 16, 32 or 64 and
 sets the solver's size. It does not change the throughput.
 
 Flag 2 collects the slots of bin frame b whose det was below the bound and

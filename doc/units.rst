@@ -39,7 +39,9 @@ Signal                 Bits  Meaning
 =====================  ====  ===================================================
 
 u_seq starts the frames from ``level_reached`` of u_inbuf_a, a pulse in
-cycle F(0) - 1.
+cycle F(0) - 1. From F(0) on, ``frame_cycle`` and ``bin_slot`` advance by
+one in every cycle without a gap until the next reset, and the FFTs and the
+solver rely on that. Before F(0) they hold their value.
 
 Input buffers
 -------------
@@ -75,9 +77,9 @@ u_comb (combiner): ``x1_re/_im[10]``, ``x2_re/_im[10]`` and
 ``w1_re/_im[16]``, ``w2_re/_im[16]`` in B(b) + j; ``y_re/_im[10]`` in
 B(b) + j + 4.
 
-u_weights (weight_memory): reads slot ``bin_slot`` + 2 in every cycle while
-``bin_valid`` or in B(0) - 2 and B(0) - 1, so the weights of slot j are
-out in B(b) + j (``w1_re`` .. ``w2_im``). Writes ``write_data[64]`` to
+u_weights (weight_memory): reads slot ``frame_cycle`` - 22 (modulo 128) in
+every cycle while ``frame_valid``, so the weights of slot j are out in
+B(b) + j (the reads from F(0) to B(0) - 3 are harmless) (``w1_re`` .. ``w2_im``). Writes ``write_data[64]`` to
 ``write_slot[7]`` when ``write_enable`` (from u_solver) in the cycle it is
 presented. During ``init_busy`` writes w1 = 4096, w2 = 0 to
 ``init_address``.
@@ -109,7 +111,8 @@ Outputs valid from B(b) + 6 to B(b+1) + 5, for the slots of bin frame b as
 they reach the solver: ``solve_frame``, ``select_frame``,
 ``select_branch`` (0 = A, 1 = B) and ``solve_delta[16]``.
 
-u_solver (weight_solver): the u_stats output stream and the u_adapt solver
+u_solver (weight_solver): the u_stats output stream (its ``slot``
+advances by one every cycle) and the u_adapt solver
 signals in B(b) + j + 6; ``bin_frame`` for the due rule. Gives
 ``write_enable``, ``write_slot[7]``, ``write_data[64]`` in B(b) + j + 70
 (a solved weight, or the chosen branch's selection weight in a

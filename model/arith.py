@@ -5,7 +5,7 @@ import math
 import numpy as np
 
 FRAME = 128
-SOLVER_BINS = 32
+SOLVER_BINS = 16
 
 
 # Basic operators

@@ -2,7 +2,7 @@
 package calpe_pkg;
 
   localparam int FRAME = 128;
-  localparam int SOLVER_BINS = 32;
+  localparam int SOLVER_BINS = 16;
   localparam int SOLVER_INTERVAL = FRAME / SOLVER_BINS;
   localparam int SOLVER_LANES = SOLVER_BINS / 16;
 

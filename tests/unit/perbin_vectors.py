@@ -38,7 +38,7 @@ def signed(generator, bits):
     return generator.randint(-(1 << (bits - 1)), (1 << (bits - 1)) - 1)
 
 
-# Shared frame timing
+# Frame timing
 #
 # Every epoch starts with a reset of reset_length cycles. The memories are
 # initialised in the 128 cycles after it, frame 0 starts gap cycles later,

@@ -25,7 +25,7 @@ PLAN = [
     "psd", "psd", "near", "select_a", "psd", "saturate", "tiny", "raw",
     "idle", "near", "psd", "full", "select_b", "psd", "edge", "tiny",
     "near", "saturate", "psd", "raw", "full", "psd", "edge", "near",
-    "select_a", "psd", "psd", "tiny",
+    "select_a", "boundary", "psd", "boundary",
 ]
 
 
@@ -84,15 +84,33 @@ def slot_values(generator, kind, delta):
         # det equal to the bound: R11 = R22 = |R12| with R12 real
         size = generator.randint(0, LIMIT)
         return size, size, (generator.choice([-size, size]), 0), vector(generator, LIMIT), vector(generator, LIMIT)
+    if kind == "boundary":
+        # w1 and w2 close to +-32767, where the clamp starts
+        a = generator.randint(64, 4095)
+        d = generator.randint(64, 4095)
+        p1 = (generator.choice([-1, 1]) * (8 * a + generator.randint(-2, 2)), generator.randint(-LIMIT, LIMIT))
+        p2 = (generator.randint(-LIMIT, LIMIT), generator.choice([-1, 1]) * (8 * d + generator.randint(-2, 2)))
+        return a - delta, d - delta, (0, 0), p1, p2
     if kind == "raw":
         return (generator.randint(0, LIMIT), generator.randint(0, LIMIT), vector(generator, LIMIT),
                 vector(generator, LIMIT), vector(generator, LIMIT))
+    # p = R w for a weight pair within +-6, so most weights stay unclamped
     r11, r22, r12 = psd_matrix(generator, LIMIT)
-    return r11, r22, r12, vector(generator, LIMIT // 2), vector(generator, LIMIT // 2)
+    w1 = complex(generator.uniform(-6, 6), generator.uniform(-6, 6))
+    w2 = complex(generator.uniform(-6, 6), generator.uniform(-6, 6))
+    r12_complex = complex(*r12)
+    p1 = r11 * w1 + r12_complex * w2
+    p2 = r12_complex.conjugate() * w1 + r22 * w2
+    noise = 64
+
+    def part(value):
+        return clip(int(value) + generator.randint(-noise, noise), -LIMIT, LIMIT)
+
+    return r11, r22, r12, (part(p1.real), part(p1.imag)), (part(p2.real), part(p2.imag))
 
 
 def frame_delta(generator, kind):
-    if kind in ("saturate", "tiny"):
+    if kind in ("saturate", "tiny", "boundary"):
         return generator.randint(1, 4)
     if kind == "full":
         return generator.choice([1, 65535])
@@ -202,6 +220,7 @@ def main():
     os.makedirs(arguments.out, exist_ok=True)
     generator = random.Random(arguments.seed)
     cycles, slots, frame_info, stimulus = build(generator)
+    write(os.path.join(arguments.out, "weight_solver.len"), [f"{cycles:08x}"])
     write(os.path.join(arguments.out, "weight_solver.in"), stimulus)
     for bins in (16, 32, 64):
         lines, counts = expected_writes(bins, cycles, slots, frame_info)

@@ -1,0 +1,140 @@
+# Calpe-FDC implementation
+
+include flow/settings.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build
+DESIGN_JSON ?= design.json
+PYTHON ?= python3
+PYTHON_EXE ?= /opt/eda/bin/python3
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+OPENROAD_PYTHON := openroad -python -exit -threads $(THREADS)
+
+# Sources and views
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+LIB_DIR := $(BUILD)/lib
+STD_GROUPS := AO INVBUF OA SIMPLE
+STD_LIBS_SS := $(foreach group,$(STD_GROUPS),$(LIB_DIR)/$(group)_LVT_SS.lib) $(LIB_DIR)/SEQ_LVT_SS.lib
+MACRO_NAMES := fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46
+MACRO_LIBS := $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+MACRO_LEFS := $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+
+export DESIGN FLOW_HOME PLATFORM_DIR THREADS
+export STD_LIBS := $(STD_LIBS_SS)
+export SEQ_LIB := $(LIB_DIR)/SEQ_LVT_SS.lib
+export MACRO_LIBS MACRO_LEFS DONT_USE_CELLS ABC_DELAY_PS
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+export BOX_WIDTH_UM BOX_HEIGHT_UM CORE_MARGIN_UM TARGET_UTILISATION UTILISATION_TOLERANCE
+export MACRO_HALO_UM PIN_STRIP_UM PIN_STRIP_DENSITY SOUTH_EAST_FREE_UM PLACE_DENSITY SCAN_CHAINS
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER SYNCHRONISERS
+export FUNC_SDC := constraints/func.sdc
+export SCAN_SDC := constraints/scan_ports.sdc
+
+# Wall time and peak memory of each tool run
+timed = /usr/bin/time -f '$(1) %e s %M kB' -a -o $(@D)/runtimes.txt
+
+# Content-hashed stamps
+# A stage's stamp is named by the hash of its inputs' content and settings, so a stage reruns when
+# either changes and never because of a file date.
+digest = $(firstword $(shell { cat $(1) /dev/null; printf '%s' '$(2)'; } | sha256sum))
+
+SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl scripts/cells_by_unit.py
+SYNTH_KEY := $(call digest,$(SYNTH_INPUTS),$(RTL_FILES) $(DONT_USE_CELLS) $(ABC_DELAY_PS))
+FLOOR_INPUTS := scripts/outline.py scripts/pin_plan.py scripts/pins.py scripts/macros.py flow/pdn.tcl scripts/scan_swap.py \
+  flow/load.tcl flow/check_sdc.tcl $(FUNC_SDC) constraints/shift.sdc
+FLOOR_KEY := $(call digest,$(FLOOR_INPUTS),$(SYNTH_KEY) $(BOX_WIDTH_UM) $(BOX_HEIGHT_UM) $(CORE_MARGIN_UM) \
+  $(MACRO_HALO_UM) $(PIN_STRIP_UM) $(PIN_STRIP_DENSITY) $(SOUTH_EAST_FREE_UM) $(SYNCHRONISERS))
+GLOBAL_INPUTS := flow/global_place.tcl scripts/scan_stitch.py $(SCAN_SDC)
+GLOBAL_KEY := $(call digest,$(GLOBAL_INPUTS),$(FLOOR_KEY) $(DONT_USE_CELLS) $(PLACE_DENSITY) $(SCAN_CHAINS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+PLACE_INPUTS := flow/detail_place.tcl flow/timing_report.tcl scripts/layout_image.py
+PLACE_KEY := $(call digest,$(PLACE_INPUTS),$(GLOBAL_KEY))
+
+SYNTH_STAMP := $(BUILD)/synth/stamp-$(SYNTH_KEY)
+FLOOR_STAMP := $(BUILD)/floorplan/stamp-$(FLOOR_KEY)
+GLOBAL_STAMP := $(BUILD)/place/stamp-global-$(GLOBAL_KEY)
+PLACE_STAMP := $(BUILD)/place/stamp-detail-$(PLACE_KEY)
+
+.PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-selftest cts route finish clean
+
+synth: $(SYNTH_STAMP)
+floorplan: $(FLOOR_STAMP)
+place: $(PLACE_STAMP)
+
+# Liberty, unpacked once for yosys and ABC
+$(LIB_DIR)/%_LVT_SS.lib:
+	mkdir -p $(LIB_DIR)
+	zcat -f $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$*_LVT_SS_nldm_*.lib*) > $@
+
+# Synthesis
+$(SYNTH_STAMP): $(STD_LIBS_SS)
+	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
+	SYNTH_DIR=$(BUILD)/synth RTL_FILES="$(RTL_FILES)" \
+	  $(call timed,synth) yosys -c flow/synth.tcl -l $(BUILD)/synth/yosys.log > /dev/null
+	$(PYTHON) scripts/cells_by_unit.py $(BUILD)/synth > $(BUILD)/synth/cells_by_unit.txt
+	cat $(BUILD)/synth/cells_by_unit.txt
+	touch $@
+
+# Floorplan: outline, pins, macros, power grid, scan flops
+$(FLOOR_STAMP): $(SYNTH_STAMP)
+	rm -rf $(BUILD)/floorplan && mkdir -p $(BUILD)/floorplan
+	$(call timed,outline) $(OPENROAD_PYTHON) scripts/outline.py $(BUILD)/synth/$(DESIGN).v $(BUILD)/floorplan/1_outline.odb \
+	  2>&1 | tee $(BUILD)/floorplan/1_outline.log
+	$(call timed,pins) $(OPENROAD_PYTHON) scripts/pins.py $(BUILD)/floorplan/1_outline.odb $(BUILD)/floorplan/2_pins.odb \
+	  2>&1 | tee $(BUILD)/floorplan/2_pins.log
+	$(call timed,macros) $(OPENROAD_PYTHON) scripts/macros.py $(BUILD)/floorplan/2_pins.odb $(BUILD)/floorplan/3_macros.odb \
+	  2>&1 | tee $(BUILD)/floorplan/3_macros.log
+	STAGE_IN=$(BUILD)/floorplan/3_macros.odb STAGE_OUT=$(BUILD)/floorplan/4_pdn.odb \
+	  $(call timed,pdn) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD)/floorplan/4_pdn.log
+	$(call timed,scan_swap) $(OPENROAD_PYTHON) scripts/scan_swap.py $(BUILD)/floorplan/4_pdn.odb $(BUILD)/floorplan/5_scan_swap.odb \
+	  2>&1 | tee $(BUILD)/floorplan/5_scan_swap.log
+	for mode in func shift; do \
+	  SDC_FILES=constraints/$$mode.sdc STAGE_IN=$(BUILD)/floorplan/5_scan_swap.odb \
+	    $(OPENROAD) flow/check_sdc.tcl > $(BUILD)/floorplan/sdc_$$mode.log 2>&1; \
+	done
+	touch $@
+
+# Global placement and scan stitching
+$(GLOBAL_STAMP): $(FLOOR_STAMP)
+	rm -rf $(BUILD)/place && mkdir -p $(BUILD)/place
+	STAGE_IN=$(BUILD)/floorplan/5_scan_swap.odb STAGE_OUT=$(BUILD)/place/1_global.odb \
+	  $(call timed,global_place) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD)/place/1_global.log
+	$(call timed,scan_stitch) $(OPENROAD_PYTHON) scripts/scan_stitch.py $(BUILD)/place/1_global.odb $(BUILD)/place/2_stitched.odb \
+	  2>&1 | tee $(BUILD)/place/2_stitched.log
+	touch $@
+
+# Repair, detailed placement and reports
+$(PLACE_STAMP): $(GLOBAL_STAMP)
+	rm -f $(BUILD)/place/stamp-detail-*
+	STAGE_IN=$(BUILD)/place/2_stitched.odb STAGE_OUT=$(BUILD)/place/3_detail.odb \
+	  $(call timed,detail_place) $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(BUILD)/place/3_detail.log
+	STAGE_IN=$(BUILD)/place/3_detail.odb REPORT=$(BUILD)/place/timing.rpt \
+	  $(call timed,timing_report) $(OPENROAD) flow/timing_report.tcl 2>&1 | tee $(BUILD)/place/timing.log
+	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/place/3_detail.def $(BUILD)/place/layout.png
+	touch $@
+
+# CI: synthesis to global placement, then the design checks
+ci-flow: $(GLOBAL_STAMP)
+	STAGE_IN=$(BUILD)/place/2_stitched.odb $(OPENROAD) flow/ci_checks.tcl 2>&1 | tee $(BUILD)/place/ci_checks.log
+	! grep -E '^\[(WARNING|ERROR) STA-[0-9]+\].*(not found|matches nothing)' $(BUILD)/place/ci_checks.log
+
+check-floorplan: $(GLOBAL_STAMP)
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/place/2_stitched.odb
+
+# The check must reject a floorplan held to the wrong utilisation target
+check-floorplan-selftest: $(GLOBAL_STAMP)
+	TARGET_UTILISATION=70 $(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/place/2_stitched.odb \
+	  > $(BUILD)/place/check_floorplan_selftest.log 2>&1 || true
+	grep -q '^FAIL  utilisation' $(BUILD)/place/check_floorplan_selftest.log
+	! grep -q '^0 failed' $(BUILD)/place/check_floorplan_selftest.log
+	@echo "check_floorplan.py rejects a 70% utilisation target"
+
+cts route finish:
+	@echo "$@: not yet"
+	@exit 1
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(LIB_DIR)

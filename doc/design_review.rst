@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed twice before design work by readers who had only the
+requirements and the plan. They worked concrete cases through it and
+reported faults they could show. The table keeps each finding with the fix
+that the specification now carries and the test or run that covers it.
+Severity S is a fault that breaks the function or a requirement, M one
+that degrades it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 4 32 20
+
+   * - No.
+     - Failing case
+     - Sev.
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - After reset p = 0 while R averages, so the first solves write w = 0
+       and block 4 leaves as 96 zero samples. R then has five updates
+       against p's one, 13 dB low.
+     - S
+     - R and p are updated together from the same stored block, both
+       averages ramp their weight from k = 0, and the solver only runs
+       after the branch choice and 2^k_p updates.
+     - bench ``startup``
+   * - 2
+     - Start weights 1/2, 1/2 cancel when the branches arrive in
+       antiphase, and the loop never acquires.
+     - S
+     - Start weights w1 = 1, w2 = 0, then one branch chosen for all bins,
+       then MMSE.
+     - bench ``antiphase``
+   * - 3
+     - The 32x46 pair was used as an error buffer, against the memory list
+       of the requirements.
+     - S
+     - Both 32x46 macros are the 32-word stage lines of the inverse and
+       error FFTs. Waiting errors sit in a 96-entry register buffer.
+     - specification, Memories; synthesis macro list
+   * - 4
+     - Errors matched to blocks by count alone: one lost error shifts every
+       later block, and a block cut by reset feeds the next one.
+     - S
+     - ``out_first`` marks each block, the demapper echoes it as tag 1,
+       markers go to the oldest awaited block, and short, long, overflowing
+       or late blocks are flagged and skipped. Errors are dropped silently
+       after reset until the first accepted marker.
+     - bench ``link_faults``, ``resets``
+   * - 5
+     - The error buffer could read and write one word in one cycle at the
+       edges of the latency range.
+     - S
+     - Entries are flops with a full bit and a block parity. The range of
+       L is 72 to 199, derived from the schedule, and one cycle outside it
+       is flagged.
+     - bench ``latency_min``, ``latency_max``
+   * - 6
+     - A fixed determinant floor zeroes a healthy branch when the other is
+       dead.
+     - S
+     - delta is at least 1 and the bound is delta (R11 + R22 + delta); a
+       dead branch gives det well above it.
+     - bench ``dead_branch``
+   * - 7
+     - Seven 128x64 macros in one column are 235 um tall against a 138 um
+       box.
+     - S
+     - Two columns of three across the junction logic, the weight memory
+       in the south-east arm.
+     - floorplan script report; ``make check-floorplan``
+   * - 8
+     - The b+5 bound counted only the solver.
+     - M
+     - The write of slot j is at B(b) + j + 70 and the next read at
+       B(b+1) + j - 2, counted from the statistics update.
+     - bench (every run compares the weights' effect bit for bit)
+   * - 9
+     - With bit-reversed input and decimation in time, the 64-word line is
+       the inverse FFT's last stage, not its first.
+     - M
+     - Stated in the specification, stage delays 1 to 64.
+     - FFT unit test against the model's stage vectors
+   * - 10
+     - The error buffer tag was one bit short.
+     - M
+     - Moot: the buffer is position-addressed with a block parity.
+     - none needed
+   * - 11
+     - R12 saturates before R11 and R22, which gives a wrong det and a
+       phase error.
+     - M
+     - R11 and R22 are held within 15 bits, the range of R12's parts.
+     - bench ``full_scale``
+   * - 12
+     - The revision B budgets need margin that the frozen clock tree
+       cannot give later.
+     - M
+     - Revision A closes with 113 ps of setup slack on ``br_`` inputs and
+       95 ps on ``out_`` outputs.
+     - revision A timing report at SS, port groups
+   * - 13
+     - Registers behind a closed clock gate never see a synchronous reset
+       and stay X.
+     - M
+     - The reset is ORed into the enable of every gated bank.
+     - four-state simulation after reset
+   * - 14
+     - A macro halo blocks the hold buffers meant for the macro inputs.
+     - M
+     - 1 um halo and a 4 um partial placement blockage beside each pin
+       edge.
+     - hold repair report; ``make check-floorplan``
+   * - 15
+     - Per-bin branch selection with equal branches in antiphase picks
+       X1 in some bins and -X1 in others, which scrambles the block the
+       decisions need.
+     - S
+     - One branch for all bins, chosen from the sums of R11 and R22 over
+       all bins, switched in one frame, with both averages restarted.
+     - bench ``antiphase``
+   * - 16
+     - R keeps averaging while p is frozen over an error gap, so the first
+       solve after it gives weights of about 700.
+     - S
+     - R and p are updated in the same slot from the same stored block and
+       only together.
+     - bench ``link_faults``
+   * - 17
+     - The clamp at delta^2 is far below the true bound delta (R11 + R22 +
+       delta), so one LSB of rounding gives weights of 1000.
+     - S
+     - A slot whose det is below delta (R11 + R22 + delta) keeps its old
+       weights and sets flag 2.
+     - bench ``solver_bound``
+   * - 18
+     - With k_R = 8 and k_p = 6, R and p have different start-up bias and
+       the first MMSE weights are 9 dB too large.
+     - M
+     - Both averages start at k = 0 and raise k as their common update
+       count doubles.
+     - bench ``startup``

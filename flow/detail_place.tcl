@@ -1,0 +1,30 @@
+# Electrical repair and detailed placement
+source flow/load.tcl
+read_sdc $::env(FUNC_SDC)
+read_sdc $::env(SCAN_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+# Port buffers and electrical repair
+# buffer_ports skips an input under case analysis, so scan_en is freed for these two steps
+# and its fanout tree is built like any other.
+unset_case_analysis [get_ports scan_en]
+buffer_ports
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+global_connect
+
+# The detailed placer takes a partial blockage for a hard one and then rejects the endcaps inside it,
+# so the pin-edge strips turn soft here and keep the cells that global placement left in them.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] < 100} { $blockage setSoft }
+}
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $::env(STAGE_OUT)
+write_def [file rootname $::env(STAGE_OUT)].def

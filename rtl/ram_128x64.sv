@@ -1,0 +1,32 @@
+// 128 x 64 register-file wrapper with a registered read port
+module ram_128x64 (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask
+);
+
+  logic [63:0] macro_data;
+
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .rdata_out (macro_data),
+    .wclk      (clk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  (write_mask)
+  );
+
+  // read-data register, keeps the macro output off the unit logic
+  always_ff @(posedge clk) begin
+    read_data <= macro_data;
+  end
+
+endmodule
