@@ -108,8 +108,10 @@ configured ``k_r``, ``k_p``, ``delta``, the bin timing, and the u_stats
 output stream (for the sums of R11 and R22). Outputs valid from
 B(b) + 2 to B(b+1) + 1: ``update_frame``, ``k_r_eff``, ``k_p_eff``.
 Outputs valid from B(b) + 6 to B(b+1) + 5, for the slots of bin frame b as
-they reach the solver: ``solve_frame``, ``select_frame``,
-``select_branch`` (0 = A, 1 = B) and ``solve_delta[16]``.
+they reach the solver: ``solve_frame``, ``select_frame`` and
+``solve_delta[16]``. ``select_branch`` (0 = A, 1 = B) follows two cycles
+later, valid from B(b) + 8 to B(b+1) + 7, because the sum of R22 - R11 over
+the choice frame is pipelined.
 
 u_solver (weight_solver): the u_stats output stream (its ``slot``
 advances by one every cycle) and the u_adapt solver

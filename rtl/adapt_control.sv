@@ -102,19 +102,39 @@ module adapt_control (
   end
 
   // branch sums
-  // Slot j leaves u_stats in B(b) + j + 6, so the last slot of the choice
-  // frame arrives in cycle 5 of the next bin frame, the cycle we decide in.
+  // Slot j leaves u_stats in B(b) + j + 6 and its difference is registered
+  // a cycle later, so the last slot of the choice frame is added in cycle 6
+  // of the next bin frame and the branch is known from cycle 7.
+  logic signed [16:0] slot_difference;
   logic signed [22:0] power_difference;
   logic signed [22:0] power_difference_next;
+  logic               branch_ready;
 
-  assign power_difference_next = power_difference + 23'(r22) - 23'(r11);
+  assign power_difference_next = power_difference + 23'(slot_difference);
 
   always_ff @(posedge clk) begin
-    if (bin_slot == 7'd6) begin
-      power_difference <= 23'(r22) - 23'(r11);
+    slot_difference <= 17'(r22) - 17'(r11);
+  end
+
+  always_ff @(posedge clk) begin
+    if (bin_slot == 7'd7) begin
+      power_difference <= 23'(slot_difference);
     end
     else begin
       power_difference <= power_difference_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      branch_ready <= 1'b0;
+      select_branch <= 1'b0;
+    end
+    else begin
+      branch_ready <= bin_valid && bin_slot == 7'd6;
+      if (branch_ready) begin
+        select_branch <= power_difference > 0;
+      end
     end
   end
 
@@ -123,13 +143,11 @@ module adapt_control (
     if (rst) begin
       solve_frame <= 1'b0;
       select_frame <= 1'b0;
-      select_branch <= 1'b0;
       solve_delta <= 16'd0;
     end
     else if (report) begin
       solve_frame <= solve_pending;
       select_frame <= choice_previous;
-      select_branch <= power_difference_next > 0;
       solve_delta <= delta;
     end
   end
