@@ -166,7 +166,7 @@ module solver_lane (
     second_operand_b <= second_b;
   end
 
-  // product multipliers, product of phase k out in phase k + 3
+  // product multipliers, product of phase k out in phase k + 4
   logic signed [35:0] first_product;
   logic signed [35:0] second_product;
 
@@ -190,27 +190,64 @@ module solver_lane (
     .product (second_product)
   );
 
-  // sums of products
-  // phase 3: -|R12|^2, 4: det, 5 and 0: partial sum u, 6: num1.re,
-  // 7: num1.im, 1: num2.re, 2: num2.im
-  logic signed [35:0] square_sum;
-  logic signed [35:0] partial_u;
-  logic signed [35:0] partial_v;
-  logic signed [35:0] sum_base;
-  logic signed [35:0] sum_second;
-  logic signed [35:0] sum;
+  // sums of products, two cycles each
+  // Each sum takes the second product of the phase before, the first
+  // product of its own phase and either the first product of the phase
+  // before or its own second product. The products of phase k arrive in
+  // phase k + 4, and the sums are written in phase k + 5: det (6),
+  // num1.re (0), num1.im (1), num2.re (3) and num2.im (4).
+  logic signed [35:0] first_delayed;
+  logic signed [35:0] second_delayed;
 
-  always_comb begin
-    case (phase)
-      3'd4: sum_base = square_sum;
-      3'd6, 3'd1: sum_base = partial_u;
-      3'd7, 3'd2: sum_base = partial_v;
-      default: sum_base = '0;
-    endcase
+  always_ff @(posedge clk) begin
+    first_delayed <= first_product;
+    second_delayed <= second_product;
   end
 
-  assign sum_second = (phase == 3'd4 || phase == 3'd6 || phase == 3'd1) ? '0 : second_product;
-  assign sum = sum_base + first_product + sum_second;
+  // three operands to two rows
+  logic        take_first;
+  logic [35:0] third;
+  logic [35:0] reduced_sum;
+  logic [35:0] reduced_carry;
+
+  assign take_first = phase == 3'd5 || phase == 3'd7 || phase == 3'd2;
+  assign third = take_first ? first_delayed : second_product;
+  assign reduced_sum = second_delayed ^ first_product ^ third;
+  assign reduced_carry = ((second_delayed & first_product) | (second_delayed & third) | (first_product & third)) << 1;
+
+  // The 36-bit add is split into three 12-bit segments, each added for a
+  // carry in of 0 and of 1, and the carries select them in the next cycle.
+  localparam int SEGMENT = 12;
+  localparam int SEGMENTS = 3;
+
+  logic [SEGMENTS-1:0][SEGMENT:0] sum_zero;
+  logic [SEGMENTS-1:0][SEGMENT:0] sum_one;
+
+  always_ff @(posedge clk) begin
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      sum_zero[segment] <= {1'b0, reduced_sum[segment * SEGMENT +: SEGMENT]}
+                           + {1'b0, reduced_carry[segment * SEGMENT +: SEGMENT]};
+      sum_one[segment] <= (SEGMENT + 1)'(({1'b0, reduced_sum[segment * SEGMENT +: SEGMENT], 1'b1}
+                                          + {1'b0, reduced_carry[segment * SEGMENT +: SEGMENT], 1'b1}) >> 1);
+    end
+  end
+
+  logic [35:0]      resolved;
+  logic [SEGMENT:0] selected;
+  logic             carry_in;
+
+  always_comb begin
+    carry_in = 1'b0;
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      selected = carry_in ? sum_one[segment] : sum_zero[segment];
+      resolved[segment * SEGMENT +: SEGMENT] = selected[SEGMENT-1:0];
+      carry_in = selected[SEGMENT];
+    end
+  end
+
+  logic signed [35:0] accumulated;
+
+  assign accumulated = signed'(resolved);
 
   // |num| < 2^33, so the numerators keep 34 bits
   logic signed [35:0] determinant;
@@ -218,32 +255,18 @@ module solver_lane (
   logic signed [33:0] numerator [4];
 
   always_ff @(posedge clk) begin
-    case (phase)
-      3'd3: begin
-        square_sum <= sum;
-      end
-      3'd4: begin
-        determinant <= sum;
-        bound <= second_product;
-      end
-      3'd5, 3'd0: begin
-        partial_u <= sum;
-      end
-      3'd6: begin
-        numerator[0] <= sum[33:0];
-        partial_v <= second_product;
-      end
-      3'd7: begin
-        numerator[1] <= sum[33:0];
-      end
-      3'd1: begin
-        numerator[2] <= sum[33:0];
-        partial_v <= second_product;
-      end
-      default: begin
-        numerator[3] <= sum[33:0];
-      end
-    endcase
+    if (phase == 3'd5)
+      bound <= second_product;
+    if (phase == 3'd6)
+      determinant <= accumulated;
+    if (phase == 3'd0)
+      numerator[0] <= accumulated[33:0];
+    if (phase == 3'd1)
+      numerator[1] <= accumulated[33:0];
+    if (phase == 3'd3)
+      numerator[2] <= accumulated[33:0];
+    if (phase == 3'd4)
+      numerator[3] <= accumulated[33:0];
   end
 
   // reciprocal of det
@@ -271,11 +294,11 @@ module solver_lane (
     .weight_shift (weight_shift)
   );
 
-  // numerators kept for the weight products (phase 6)
+  // numerators kept for the weight products (phase 7)
   logic signed [33:0] numerator_hold [4];
 
   always_ff @(posedge clk) begin
-    if (phase == 3'd6) begin
+    if (phase == 3'd7) begin
       for (int part = 0; part < 4; part++) begin
         numerator_hold[part] <= numerator[part];
       end
@@ -283,33 +306,35 @@ module solver_lane (
   end
 
   // operands of the shared multiplier
-  // Phase 7 loads m y0 and phase 2 loads y0 e for the reciprocal, phases
-  // 3 to 6 load the four numerator parts, whose y stays from phase 3 on.
+  // Phase 1 loads m y0 and phase 5 loads y0 e for the reciprocal. Phases
+  // 2, 3, 4 and 6 load the four numerator parts of the slot before with its
+  // y, which is valid in phases 2 to 1.
   logic signed [33:0] shared_a;
   logic signed [16:0] shared_b;
 
   always_ff @(posedge clk) begin
     case (phase)
-      3'd7: begin
+      3'd1: begin
         shared_a <= signed'({18'd0, mantissa});
         shared_b <= signed'({1'b0, seed_lookup});
       end
-      3'd2: begin
+      3'd5: begin
         shared_a <= 34'(error);
         shared_b <= signed'({1'b0, seed});
       end
-      3'd3: begin
+      3'd2: begin
         shared_a <= numerator_hold[0];
         shared_b <= reciprocal;
       end
-      3'd4: begin
+      3'd3: begin
         shared_a <= numerator_hold[1];
       end
-      3'd5: begin
+      3'd4: begin
         shared_a <= numerator_hold[2];
       end
       3'd6: begin
         shared_a <= numerator_hold[3];
+        shared_b <= reciprocal;
       end
       default: begin
         shared_a <= shared_a;
@@ -317,7 +342,7 @@ module solver_lane (
     endcase
   end
 
-  // products: m y0 in phase 2, y0 e in phase 5, num y in phases 6 to 1
+  // products: m y0 in phase 5, y0 e in phase 1, num y in phases 6, 7, 0 and 2
   solver_multiplier #(
     .A_WIDTH (34),
     .B_WIDTH (17)
@@ -359,17 +384,17 @@ module solver_lane (
       weight = rounded[15:0];
   end
 
-  // collect w1.re, w1.im, w2.re, w2.im (phases 0 to 3)
+  // collect w1.re, w1.im, w2.re, w2.im (phases 0, 1, 2 and 4)
   logic [63:0] weights;
 
   always_ff @(posedge clk) begin
-    if (phase <= 3'd3) begin
+    if (phase <= 3'd2 || phase == 3'd4) begin
       weights <= {weight, weights[63:16]};
     end
   end
 
   // slot state, then the result held until its write cycle
-  // The weights are complete in cycle 28 and must be held in cycles 54 to
+  // The weights are complete in cycle 29 and must be held in cycles 54 to
   // 61, so the result moves on in every phase 5 through three registers.
   localparam int HOLD_STAGES = 3;
 

@@ -1,9 +1,11 @@
-// Signed product in two register stages for the weight solver.
+// Signed product in three register stages for the weight solver.
 // Stage 1 recodes b into radix-4 Booth digits, forms one partial product
-// row per digit and reduces the rows to a sum and a carry row, stage 2 adds
-// the two rows. Each row has its sign bit inverted and one constant row
-// makes up for it, so no row needs sign extension. A negative digit takes
-// the inverted row, and its +1 goes into a row of its own.
+// row per digit and reduces the rows to a sum and a carry row. Each row has
+// its sign bit inverted and one constant row makes up for it, so no row
+// needs sign extension. A negative digit takes the inverted row, and its +1
+// goes into a row of its own. Stage 2 adds the two rows in 18-bit segments,
+// each for a carry in of 0 and of 1, and stage 3 selects the segments from
+// the carries.
 module solver_multiplier #(
   parameter int A_WIDTH = 18,
   parameter int B_WIDTH = 18
@@ -75,14 +77,52 @@ module solver_multiplier #(
     .carry (carry)
   );
 
-  // stage 1: carry-save rows, stage 2: carry-propagate sum
+  // stage 1: carry-save rows
   logic [WIDTH-1:0] sum_1;
   logic [WIDTH-1:0] carry_1;
 
   always_ff @(posedge clk) begin
     sum_1 <= sum;
     carry_1 <= carry;
-    product <= signed'(sum_1 + carry_1);
+  end
+
+  // stage 2: segment sums for a carry in of 0 and of 1
+  localparam int SEGMENT = 18;
+  localparam int SEGMENTS = (WIDTH + SEGMENT - 1) / SEGMENT;
+
+  logic [SEGMENTS*SEGMENT-1:0]    sum_padded;
+  logic [SEGMENTS*SEGMENT-1:0]    carry_padded;
+  logic [SEGMENTS-1:0][SEGMENT:0] sum_zero;
+  logic [SEGMENTS-1:0][SEGMENT:0] sum_one;
+
+  assign sum_padded = (SEGMENTS * SEGMENT)'(sum_1);
+  assign carry_padded = (SEGMENTS * SEGMENT)'(carry_1);
+
+  always_ff @(posedge clk) begin
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      sum_zero[segment] <= {1'b0, sum_padded[segment * SEGMENT +: SEGMENT]}
+                           + {1'b0, carry_padded[segment * SEGMENT +: SEGMENT]};
+      sum_one[segment] <= (SEGMENT + 1)'(({1'b0, sum_padded[segment * SEGMENT +: SEGMENT], 1'b1}
+                                          + {1'b0, carry_padded[segment * SEGMENT +: SEGMENT], 1'b1}) >> 1);
+    end
+  end
+
+  // stage 3: carry select
+  logic [SEGMENTS*SEGMENT-1:0] resolved;
+  logic [SEGMENT:0]            selected;
+  logic                        carry_in;
+
+  always_comb begin
+    carry_in = 1'b0;
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      selected = carry_in ? sum_one[segment] : sum_zero[segment];
+      resolved[segment * SEGMENT +: SEGMENT] = selected[SEGMENT-1:0];
+      carry_in = selected[SEGMENT];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product <= signed'(resolved[WIDTH-1:0]);
   end
 
 endmodule

@@ -25,7 +25,7 @@ module solver_reciprocal (
     assign seed_table[index] = 16'((2 ** 25 + 257 + 2 * index) / (2 * (257 + 2 * index)));
   end
 
-  // coarse normalisation by 32, 16 and 8 (phase 5)
+  // coarse normalisation by 32, 16 and 8 (phase 7)
   logic [33:0] coarse_value;
   logic [2:0]  coarse_zeros;
 
@@ -50,14 +50,14 @@ module solver_reciprocal (
   logic [2:0]  coarse_zeros_1;
 
   always_ff @(posedge clk) begin
-    if (phase == 3'd5) begin
+    if (phase == 3'd7) begin
       below_bound <= determinant < bound;
       coarse_value_1 <= coarse_value;
       coarse_zeros_1 <= coarse_zeros;
     end
   end
 
-  // fine normalisation by 4, 2 and 1 (phase 6)
+  // fine normalisation by 4, 2 and 1 (phase 0)
   logic [33:0] fine_value;
   logic [2:0]  fine_zeros;
 
@@ -82,39 +82,47 @@ module solver_reciprocal (
   logic [5:0] leading_zeros;
 
   always_ff @(posedge clk) begin
-    if (phase == 3'd6) begin
+    if (phase == 3'd0) begin
       mantissa <= fine_value[33:18];
       leading_zeros <= {coarse_zeros_1, fine_zeros};
     end
   end
 
-  // seed, looked up in phase 7 for the first product m y0
+  // seed, looked up in phase 1 for the first product m y0
   assign seed_lookup = seed_table[mantissa[14:8]];
 
   always_ff @(posedge clk) begin
-    if (phase == 3'd7) begin
+    if (phase == 3'd1) begin
       seed <= seed_lookup;
     end
   end
 
-  // e = 2^31 - m y0, taken by the multiplier in phase 2
+  // e = 2^31 - m y0, taken by the multiplier in phase 5
   logic [32:0] error_full;
 
   assign error_full = 33'h0_8000_0000 - product[32:0];
   assign error = error_full[24:0];
 
-  // y = y0 + ((y0 e + 2^30) >> 31) (phase 5)
+  // y = y0 + ((y0 e + 2^30) >> 31) (phase 1)
   // Adding 2^30 before the shift only carries into bit 31 when bit 30 is
   // set, so we add bit 30 as a carry instead of a 42-bit sum.
   logic signed [16:0] correction;
   logic [5:0]         leading_zeros_1;
 
-  assign correction = signed'(product[41:31]) + signed'({1'b0, product[30]});
+  assign correction = 17'(signed'(product[41:31])) + 17'(product[30]);
 
   always_ff @(posedge clk) begin
-    if (phase == 3'd5) begin
+    if (phase == 3'd1) begin
       reciprocal <= signed'({1'b0, seed}) + correction;
+    end
+  end
+
+  // s + 3 for the weight products, valid in phases 4 to 3
+  always_ff @(posedge clk) begin
+    if (phase == 3'd4) begin
       leading_zeros_1 <= leading_zeros;
+    end
+    if (phase == 3'd3) begin
       weight_shift <= 6'd36 - leading_zeros_1;
     end
   end

@@ -139,6 +139,18 @@ module weight_solver #(
   end
 
   // write port
+  // The slot stream from u_stats has no reset, so decision_lane can be
+  // unknown after a reset. We qualify the lane hits with the lanes' reset
+  // solve bits to keep write_enable and clamp_seen known.
+  logic lanes_solving;
+
+  always_comb begin
+    lanes_solving = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lanes_solving = lanes_solving || lane_solve[lane];
+    end
+  end
+
   localparam logic [63:0] SELECT_A = 64'h0000_0000_0000_1000;
   localparam logic [63:0] SELECT_B = 64'h0000_1000_0000_0000;
 
@@ -154,7 +166,7 @@ module weight_solver #(
     if (rst)
       write_enable <= 1'b0;
     else
-      write_enable <= output_select || (lane_match && !lane_clamp[decision_lane]);
+      write_enable <= output_select || (lanes_solving && lane_match && !lane_clamp[decision_lane]);
   end
 
   always_ff @(posedge clk) begin
@@ -174,17 +186,6 @@ module weight_solver #(
   logic                   frame_end;
   logic                   clamp_hit;
   logic [EVENT_DELAY-1:0] clamp_delay;
-
-  // The slot stream from u_stats has no reset, so we qualify the hits with
-  // the lanes' reset solve bits to keep clamp_seen known after a reset.
-  logic lanes_solving;
-
-  always_comb begin
-    lanes_solving = 1'b0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      lanes_solving = lanes_solving || lane_solve[lane];
-    end
-  end
 
   assign frame_end = decision_slot == 7'd127;
   assign clamp_hit = lanes_solving && lane_match && lane_clamp[decision_lane];
