@@ -30,7 +30,7 @@ export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 export BOX_WIDTH_UM BOX_HEIGHT_UM CORE_MARGIN_UM TARGET_UTILISATION UTILISATION_TOLERANCE
 export MACRO_HALO_UM PIN_STRIP_UM PIN_STRIP_DENSITY SOUTH_EAST_FREE_UM PLACE_DENSITY SCAN_CHAINS
-export MIN_ROUTING_LAYER MAX_ROUTING_LAYER SYNCHRONISERS
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER SYNCHRONISERS GLOBAL_TIMING_DRIVEN
 export FUNC_SDC := constraints/func.sdc
 export SCAN_SDC := constraints/scan_ports.sdc
 
@@ -49,7 +49,7 @@ FLOOR_INPUTS := scripts/outline.py scripts/pin_plan.py scripts/pins.py scripts/m
 FLOOR_KEY := $(call digest,$(FLOOR_INPUTS),$(SYNTH_KEY) $(BOX_WIDTH_UM) $(BOX_HEIGHT_UM) $(CORE_MARGIN_UM) \
   $(MACRO_HALO_UM) $(PIN_STRIP_UM) $(PIN_STRIP_DENSITY) $(SOUTH_EAST_FREE_UM) $(SYNCHRONISERS))
 GLOBAL_INPUTS := flow/global_place.tcl scripts/scan_stitch.py $(SCAN_SDC)
-GLOBAL_KEY := $(call digest,$(GLOBAL_INPUTS),$(FLOOR_KEY) $(DONT_USE_CELLS) $(PLACE_DENSITY) $(SCAN_CHAINS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+GLOBAL_KEY := $(call digest,$(GLOBAL_INPUTS),$(FLOOR_KEY) $(DONT_USE_CELLS) $(PLACE_DENSITY) $(GLOBAL_TIMING_DRIVEN) $(SCAN_CHAINS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 PLACE_INPUTS := flow/detail_place.tcl flow/timing_report.tcl scripts/layout_image.py
 PLACE_KEY := $(call digest,$(PLACE_INPUTS),$(GLOBAL_KEY))
 
@@ -131,6 +131,27 @@ check-floorplan-selftest: $(GLOBAL_STAMP)
 	grep -q '^FAIL  utilisation' $(BUILD)/place/check_floorplan_selftest.log
 	! grep -q '^0 failed' $(BUILD)/place/check_floorplan_selftest.log
 	@echo "check_floorplan.py rejects a 70% utilisation target"
+
+include model/model.mk
+include tests/tests.mk
+
+# CI: the function checks beside the flow to global placement, then the early sign-off
+.PHONY: ci ci-function ci-early
+ci:
+	$(MAKE) check-vectors
+	$(MAKE) -j 2 ci-function ci-layout
+	$(MAKE) ci-early
+
+ci-function:
+	signoff run signoff/calpe_fdc.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff-function
+
+.PHONY: ci-layout
+ci-layout:
+	$(MAKE) ci-flow
+	$(MAKE) check-floorplan check-floorplan-selftest
+
+ci-early:
+	signoff run signoff/calpe_fdc.toml --early $(BUILD)/place/2_stitched.odb -j 4
 
 cts route finish:
 	@echo "$@: not yet"

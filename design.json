@@ -82,7 +82,8 @@
   "flow": {
     "config": "flow/settings.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func.sdc",
+      "constraints/scan_ports.sdc"
     ]
   },
   "goal": {

@@ -499,3 +499,68 @@ stay out of the scan chains. Every other flop is replaced by a scan flop
 after synthesis and joins one of 16 chains of equal length, stitched in
 placement order. ``scan_in[15:0]`` and ``scan_out[15:0]`` exist only in the
 netlist. Shifting scrambles the state, so ``shift`` is left through a reset.
+
+Size
+----
+
+The first synthesis of the full design (plain adders, ABC at 943 ps, ASAP7
+LVT at SS) gave these counts. The solver is the only unit whose size
+``SOLVER_BINS`` sets, and 16 bins, the smallest accepted, come nearest the
+planned 50,000 cells. The other units are at the width the formats above
+need, so the planned size is corrected to about 100,000 synthesised cells.
+
+============  =======  ========  ==========================================
+Unit          Cells    um2       Main content
+============  =======  ========  ==========================================
+u_stats       14,710   1,933     16 products, ten averages
+u_ifft        14,508   1,974     two 16 x 11 twiddle products, 32 words in flops
+u_fft_a, _b   13,343   1,869     two 13 x 11 twiddle products, 63 words in flops
+u_solver      12,257   1,699     one lane (16 bins), three multipliers
+u_efft        11,827   1,620     as the forward FFT, 31 words in flops
+u_comb         8,712   1,101     eight 16 x 10 products
+u_erx          5,161     982     96-entry error buffer
+u_inbuf_a, _b  2,861     495     64 entries each
+others         2,845     424     store, weights, control
+total        102,378  14,456     18,923 flops, 224 clock gates
+============  =======  ========  ==========================================
+
+At SOLVER_BINS = 32 the solver is 22,200 cells and the total 108,500.
+
+Floorplan
+---------
+
+The outline is an L: a box of 1.3:1 with its north-east quarter left to the
+carrier-recovery block. Its size follows from the 52% utilisation of the L.
+Scan flops add 1,400 um2 to the synthesised 14,460, and the clock tree and
+repair about 15% more, so we plan for 18,200 um2 of cells and 3,107 um2 of
+macros. That needs an L of 41,000 um2, a box of 54,650 um2, so the core box
+is 268 x 206 um and each arm is 103 um wide.
+
+Data flow west to east. Branch A enters on the west edge in the north half,
+branch B in the south half, and each forward FFT with its 64x64 line sits
+in its own quadrant. Both spectra meet the statistics, solver and combiner
+at the inner corner. The six 128x64 macros of the statistics and the store
+stand as two columns of three in the west arm next to the notch line,
+their pin edges facing each other across the junction logic. The weight
+memory stands alone in the south-east arm beside the combiner. The inverse
+and error FFT lines sit in the south-east arm, away from the east edge,
+where the output and error-return pins are. The east end of the south edge
+stays free of macros for 20 um, for the revision B error-return pins.
+
+Each macro has a 1 um halo and, beside its pin edge, a 4 um strip with a
+partial placement blockage for its read-data registers and hold buffers.
+
+Power grid
+----------
+
+Rails on M1 and M2 follow the rows. A light M5/M6 mesh spreads the current
+and reaches the macros' M4 pins through M5. The main straps run on M8
+(horizontal) and M9 (vertical) with the block pins on M9. Signals use M1 to
+M7. With 1.5 mW per macro the static drop must stay under 3% per rail.
+
+Threshold voltages
+------------------
+
+Synthesis maps everything to LVT, flops and clock buffers included. Repair
+may swap cells to SLVT, at most 32% of the cells, counted by
+``scripts/vt_share.py``.

@@ -34,4 +34,3 @@ report_checks -from [get_ports br_*] -path_delay max -fields {slew cap fanout} -
 report_checks -to [get_ports out_*] -path_delay max -fields {slew cap fanout} -digits 1 >> $report
 report_checks -from [get_ports err_*] -path_delay max -fields {slew cap fanout} -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_design_area >> $report

@@ -8,9 +8,11 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import arith  # noqa: E402
 from calpe_model import CalpeModel, FRAME, INIT_CYCLES  # noqa: E402
 
 DONT_CARE = (1 << 30) - 1
+FRAME_SAMPLES = 96
 QPSK = "qpsk"
 QAM16 = "qam16"
 
@@ -19,7 +21,7 @@ class Modem:
     """Two branch signals and a decision-directed demapper around the model."""
 
     def __init__(self, name, seed, cycles, taps_a, taps_b, level=32.0, noise=2.0,
-                 slicer=128, constellation=QPSK, latency=100, valid_phase=0, offsets=(0j, 0j)):
+                 slicer=128, constellation=QPSK, latency=100, valid_phase=0, offsets=(0j, 0j), k_stats=0x33):
         self.name = name
         self.cycles = cycles
         self.random = np.random.default_rng(seed)
@@ -27,6 +29,7 @@ class Modem:
         self.constellation = constellation
         self.latency = latency
         self.valid_phase = valid_phase
+        self.k_stats = k_stats
 
         self.model = CalpeModel()
         self.inputs = []
@@ -40,7 +43,14 @@ class Modem:
         self.error_log = []
         self.output_log = []
         self.block_hooks = {}
+        self.latency_steps = {}
         self.notes = []
+
+        # what the model did, for the notes
+        self.update_log = []
+        self.frame_log = []
+        self.fault_log = []
+        self.miss_log = {}
 
         # branch streams, one sample per valid cycle
         length = cycles + 64
@@ -97,6 +107,16 @@ class Modem:
     def packet(self, cycle, address, data):
         self.request(cycle, [(2, address, 0), (3, data & 0x3FF, (data >> 10) & 0x3FF)])
 
+    def place(self, cycle, items):
+        """Put items on the link from exactly this cycle on."""
+        for k, item in enumerate(items):
+            expect(cycle + k not in self.link, "%s: link cycle %d is taken" % (self.name, cycle + k))
+            self.link[cycle + k] = item
+
+    def place_packet(self, cycle, address, data):
+        """A packet whose data is at the port in this cycle."""
+        self.place(cycle - 1, [(2, address, 0), (3, data & 0x3FF, (data >> 10) & 0x3FF)])
+
     def place_requests(self, t):
         for entry in list(self.requests):
             cycle, items, placement = entry
@@ -129,9 +149,9 @@ class Modem:
             elif self.release is None:
                 self.release = t
                 self.accept_start = t + 2 + INIT_CYCLES
-                # k_R = k_p = 3 first thing after every reset
+                # k values first thing after every reset
                 self.link[self.accept_start] = (2, 0, 0)
-                self.link[self.accept_start + 1] = (3, 0x33, 0)
+                self.link[self.accept_start + 1] = (3, self.k_stats & 0x3FF, self.k_stats >> 10)
                 if hook:
                     hook(self, "release", t)
             if hook:
@@ -147,7 +167,9 @@ class Modem:
                 err = (1, item[0], item[1] & 0x3FF, item[2] & 0x3FF)
             self.inputs.append((rst_n, valid) + samples + err)
 
+            state = self.observe_before()
             out = self.model.step(rst_n, valid, *samples, *err)
+            self.observe_after(t, state)
             self.outputs.append(out)
             if out is None or not out[0]:
                 continue
@@ -157,9 +179,9 @@ class Modem:
                 block = (t - self.model.first_output(0)) // FRAME
                 if hook:
                     hook(self, "block", t)
+                self.current_block = block
                 self.current_latency = self.latency(t) if callable(self.latency) else self.latency
                 self.output_position = 0
-                self.current_block = block
             position = self.output_position
             self.output_position += 1
             decision = (self.decide(out[2]), self.decide(out[3]))
@@ -170,14 +192,50 @@ class Modem:
             tag = 1 if out[1] else 0
             action = self.block_hooks.get((self.current_block, position))
             target = t + self.current_latency
+            step = self.latency_steps.get(self.current_block)
+            if step is not None and position >= step[0]:
+                target += step[1]
             if action == "drop":
                 continue
             if action == "plain":
                 tag = 0
-            self.link[target] = (tag, clamped[0], clamped[1])
+            self.place(target, [(tag, clamped[0], clamped[1])])
             if action == "extra":
-                self.link[target + 1] = (0, clamped[0], clamped[1])
+                self.place(target + 1, [(0, clamped[0], clamped[1])])
         return self
+
+    # Model state around a step
+
+    def observe_before(self):
+        model = self.model
+        return (model.summary["updates"], model.summary["frames"], model.count,
+                {block for block, fault in model.fault.items() if fault}, set(model.missed_at))
+
+    def observe_after(self, t, state):
+        model = self.model
+        updates, frames, count, faulted, missed = state
+        if model.summary["updates"] != updates:
+            # n' and the effective k of this update frame
+            counted = min(count + 1, 1024)
+            k_r = min(model.k_stats & 0xF, 10)
+            k_p = min(model.k_stats >> 4, 10)
+            self.update_log.append((model.summary["frames"] - 1, counted, arith.k_eff(k_r, counted),
+                                    arith.k_eff(k_p, counted)))
+        if model.summary["frames"] != frames:
+            b = model.summary["frames"] - 1
+            magnitude = np.hypot(model.weights[:, 0::2], model.weights[:, 1::2])
+            spectra = np.concatenate([np.concatenate(x) for x in model.spectra[b]])
+            self.frame_log.append((b, t + 1, int(magnitude.max()), model.delta, model.summary["solves"],
+                                   int(np.count_nonzero(spectra == 511)), int(np.count_nonzero(spectra == -512))))
+        for block, fault in model.fault.items():
+            if fault and block not in faulted:
+                self.fault_log.append((block, t - model.frame_start(block)))
+        for block in set(model.missed_at) - missed:
+            open_count = model.error_count if model.error_block == block else None
+            self.miss_log[block] = (model.missed_at[block], open_count)
+
+    def flag_at(self, cycle, bit):
+        return (self.outputs[cycle][4] >> bit) & 1
 
     # Files
 
@@ -268,12 +326,25 @@ def workload():
 
 
 def startup():
-    # branch B is the stronger one, so training runs on branch B
-    modem = Modem("startup", 202, 6000, [0.6, 0.3j, -0.15], [1.0, 0.2 - 0.1j, 0.1], latency=90, valid_phase=1)
+    # branch B is the stronger one, so training runs on branch B, with k_R = 4 and k_p = 2
+    modem = Modem("startup", 202, 6000, [0.6, 0.3j, -0.15], [1.0, 0.2 - 0.1j, 0.1], latency=90, valid_phase=1,
+                  k_stats=0x24)
     modem.run()
     summary = modem.model.summary
     expect(summary["branch"] == "B", "startup did not choose branch B")
     expect(summary["mmse_frame"] is not None, "startup never reached MMSE")
+
+    choice = summary["choice_frame"]
+    before = [entry for entry in modem.update_log if entry[0] <= choice]
+    after = [entry for entry in modem.update_log if entry[0] > choice]
+    expect(before[-1][1] == 16, "startup chose a branch at n' = %d, not 2^k_R" % before[-1][1])
+    expect(any(k_r != k_p for _, _, k_r, k_p in before), "startup ramps have equal k")
+    mmse = [entry for entry in after if entry[0] == summary["mmse_frame"]][0]
+    expect(mmse[1] == 4, "startup solved first at n' = %d, not 2^k_p" % mmse[1])
+    modem.notes.append("k_R 4, k_p 2: (n', k_R eff, k_p eff) before the choice %s"
+                       % " ".join("%d/%d/%d" % entry[1:] for entry in before))
+    modem.notes.append("after the choice in frame %d: %s, first solve in frame %d at n' = %d"
+                       % (choice, " ".join("%d/%d/%d" % entry[1:] for entry in after[:6]), mmse[0], mmse[1]))
     return modem
 
 
@@ -301,21 +372,42 @@ def dead_branch():
 
 def full_scale():
     # 16-QAM on top of a DC offset, so the DC bin drives R12 to its clamp
-    modem = Modem("full_scale", 505, 5000, [1.0, 0.2 + 0.1j], [0.95, 0.25 + 0.05j], level=70.0, noise=1.0,
-                  slicer=280, constellation=QAM16, latency=140, valid_phase=0, offsets=(40 + 40j, 35 + 45j))
+    offsets = (40 + 40j, 35 + 45j)
+    modem = Modem("full_scale", 505, 6500, [1.0, 0.2 + 0.1j], [0.95, 0.25 + 0.05j], level=70.0, noise=1.0,
+                  slicer=280, constellation=QAM16, latency=140, valid_phase=0, offsets=offsets)
+
+    # the offsets change sign from block 36 on, so the DC bin also reaches the negative clamp
+    flip = FRAME_SAMPLES * 36
+    modem.branch_override = lambda index, a, b: ((a, b) if index < flip else
+                                                  (a - 2 * offsets[0], b - 2 * offsets[1]))
     modem.run()
     summary = modem.model.summary
     largest = max(max(abs(v) for v in row[2:6]) for row in modem.inputs)
     correlation = int(np.abs(modem.model.r[:, 2:4]).max())
-    modem.notes.append("largest branch sample %d, largest R12 part %d" % (largest, correlation))
+    high = sum(entry[5] for entry in modem.frame_log)
+    low = sum(entry[6] for entry in modem.frame_log)
+    modem.notes.append("largest branch sample %d, largest R12 part %d, spectrum parts at 511 %d, at -512 %d"
+                       % (largest, correlation, high, low))
     expect(largest >= 127, "full_scale does not reach full scale")
     expect(correlation >= 16384, "full_scale leaves R12 in the lower half of its range")
+    expect(high > 0 and low > 0, "full_scale does not clamp the spectrum both ways")
     expect(summary["mmse_frame"] is not None, "full_scale never reached MMSE")
     return modem
 
 
 def link_faults():
-    modem = Modem("link_faults", 606, 6000, MILD_A, MILD_B, latency=100, valid_phase=1)
+    modem = Modem("link_faults", 606, 8700, MILD_A, MILD_B, latency=100, valid_phase=1)
+
+    # the demapper returns nothing for blocks 34 to 45 while branch B turns by 90 degrees
+    gap = range(34, 46)
+    turn_start = FRAME_SAMPLES * (gap[0] + 1)
+    turn_stop = FRAME_SAMPLES * gap[-1]
+
+    def turn(index, a, b):
+        share = min(max((index - turn_start) / (turn_stop - turn_start), 0.0), 1.0)
+        return a, b * np.exp(0.5j * np.pi * share)
+
+    modem.branch_override = turn
 
     def hook(modem, event, t):
         if event != "block":
@@ -332,11 +424,28 @@ def link_faults():
             modem.request(t + 100 + 96 + 8, [(1, 5, -5)])
         if block in (11, 17, 23, 29):
             modem.packet(t, 2, 0xF)
+        if block in gap:
+            for position in range(96):
+                modem.block_hooks[(block, position)] = "drop"
 
     modem.run(hook)
     kinds = modem.model.summary["link_events"]
     for kind in ("missed", "short", "long"):
         expect(kinds.get(kind, 0) > 0, "link_faults has no %s event" % kind)
+
+    updated = [entry[0] for entry in modem.update_log]
+    resumed = min(frame for frame in updated if frame > gap[0] + 4)
+    skipped = resumed - max(frame for frame in updated if frame < resumed) - 1
+    expect(skipped > 1 << 3, "link_faults gap of %d frames is not longer than 2^k_R" % skipped)
+    after = [entry for entry in modem.frame_log if resumed <= entry[0] < resumed + 10]
+    expect(len(after) == 10, "link_faults ends too soon after the gap")
+    largest = max(entry[2] for entry in after)
+    solves = after[-1][4] - after[0][4]
+    modem.notes.append("no update in %d frames, branch B turned by 90 degrees, updates again from frame %d"
+                       % (skipped, resumed))
+    modem.notes.append("largest |w| in frames %d to %d: %d (%.2f), %d slots solved"
+                       % (after[0][0], after[-1][0], largest, largest / 4096, solves))
+    expect(solves > 0, "link_faults solves nothing after the gap")
     return modem
 
 
@@ -353,24 +462,93 @@ def latency_min():
 
 
 def latency_max():
-    modem = Modem("latency_max", 808, 4000, MILD_A, MILD_B, valid_phase=3)
-    switch = 2400
-    modem.latency = lambda t: 199 if t < switch else 200
-    modem.run()
-    kinds = modem.model.summary["link_events"]
-    expect(kinds.get("missed", 0) > 0, "latency_max has no missed slot")
-    first = min(t for t, out in enumerate(modem.outputs) if out is not None and out[4] & 2)
-    expect(first > switch, "latency_max flagged before L = 200")
-    return modem
+    modem = Modem("latency_max", 808, 8700, MILD_A, MILD_B, valid_phase=3)
+    open_miss = 28
+    pause = 44
+    resync = 56
 
+    # 199 up to MMSE, then 200, back to 150 in two steps, 201, and 180 until a dropped block resyncs
+    def latency(t):
+        block = modem.current_block
+        for last, value in ((31, 199), (37, 200), (38, 175), (pause, 150), (47, 180), (51, 201)):
+            if block <= last:
+                return value
+        return 180
 
-def config():
-    modem = Modem("config", 909, 6000, SELECTIVE_A, SELECTIVE_B, latency=130, valid_phase=0)
+    modem.latency = latency
+    marks = {}
 
     def hook(modem, event, t):
         if event != "block":
             return
         block = (t - modem.model.first_output(0)) // FRAME
+        if block == open_miss:
+            # errors 40 on come 6 cycles late while the block is open, and flag 1 is cleared after them
+            modem.latency_steps[block] = (40, 6)
+            marks["open_clear"] = t + 95 + 199 + 6 + 4
+            modem.place_packet(marks["open_clear"], 2, 0x2)
+        if block == pause:
+            # the demapper pauses for 30 cycles in mid-block and stays at L = 180
+            modem.latency_steps[block] = (48, 30)
+        if block == 40:
+            modem.packet(t, 2, 0x2)
+            marks["pause_clear"] = modem.model.bin_start(block + 2)
+        if block == resync:
+            for position in range(96):
+                modem.block_hooks[(block, position)] = "drop"
+        if block == resync + 2:
+            modem.packet(t, 2, 0x2)
+            marks["resync_clear"] = modem.model.bin_start(block + 2)
+
+    modem.run(hook)
+    model = modem.model
+    kinds = model.summary["link_events"]
+    expect(kinds.get("missed", 0) > 0, "latency_max has no missed slot")
+
+    # open block missed in mid-block
+    missed, open_count = modem.miss_log[open_miss]
+    expect(open_count == 40, "latency_max: block %d is not open with 40 errors at its miss" % open_miss)
+    clear = model.bin_start(open_miss + 4)
+    expect(marks["open_clear"] + 3 <= clear < marks["open_clear"] + 3 + FRAME, "latency_max clear misplaced")
+    quiet = [modem.flag_at(cycle, 1) for cycle in range(clear + 1, model.first_output(32) + 200)]
+    expect(modem.flag_at(clear, 1) and not any(quiet), "latency_max flags after the open-block miss")
+    modem.notes.append("block %d open with %d errors at its first miss in cycle %d, the %d late errors "
+                       "dropped, flag 1 clear from cycle %d while block %d fills the same entries"
+                       % (open_miss, open_count, missed, 96 - open_count, clear + 1, open_miss + 1))
+
+    # L = 200, then back to 150 and a pause in mid-block
+    first_200 = modem.miss_log[32][0]
+    quiet = [modem.flag_at(cycle, 1) for cycle in range(marks["pause_clear"] + 1, model.first_output(48) + 200)]
+    expect(not any(quiet), "latency_max flags after the return to L = 150 or the pause")
+    modem.notes.append("L = 200 from block 32 (first miss in cycle %d), then 175 and 150, no flag from cycle %d "
+                       "through the pause of block %d" % (first_200, marks["pause_clear"] + 1, pause))
+
+    # L = 201 takes every marker for the next block, and L = 180 keeps that until a block is dropped
+    shifted = sorted(block for block in model.missed_at if 48 <= block < resync + 2)
+    borrowed = [entry[0] - 4 for entry in modem.update_log if 48 <= entry[0] - 4 < resync]
+    later = [block for block in model.missed_at if block >= resync + 2]
+    quiet = [modem.flag_at(cycle, 1) for cycle in range(marks["resync_clear"] + 1, modem.cycles)]
+    expect(not later and not any(quiet), "latency_max does not resync after the dropped block")
+    updates = [entry[0] for entry in modem.update_log if entry[0] >= resync + 6]
+    expect(len(updates) >= 3, "latency_max has too few updates after the resync")
+    modem.notes.append("L = 201 from block 48, 180 from block 52: blocks %s missed, blocks %s updated with "
+                       "the errors of the block before, block %d dropped"
+                       % (" ".join(map(str, shifted)), " ".join(map(str, borrowed)), resync))
+    modem.notes.append("no flag from cycle %d, updates again in frames %s"
+                       % (marks["resync_clear"] + 1, " ".join(map(str, updates))))
+    return modem
+
+
+def config():
+    # L = 90 leaves the link free from B(b) - 8 to B(b) + 23
+    modem = Modem("config", 909, 7600, SELECTIVE_A, SELECTIVE_B, latency=90, valid_phase=0)
+    marks = {}
+
+    def hook(modem, event, t):
+        if event != "block":
+            return
+        block = (t - modem.model.first_output(0)) // FRAME
+        boundary = modem.model.bin_start(block + 2)
         if block == 6:
             modem.request(t, [(3, 0x12, 0)])
         if block == 8:
@@ -389,17 +567,66 @@ def config():
             modem.packet(t, 0, 0x24)
         if block == 33:
             modem.packet(t, 1, 0)
+        if block in (36, 40):
+            modem.request(t, [(3, 0x33, 0)])
+        if block == 37:
+            # clear data in B(b) - 3, the last cycle for bin frame b
+            marks["early"] = boundary
+            modem.place_packet(boundary - 3, 2, 0x8)
+        if block == 41:
+            # clear data in B(b) - 2, one cycle too late for bin frame b
+            marks["late"] = boundary
+            modem.place_packet(boundary - 2, 2, 0x8)
+        if block == 44:
+            # flag 3 set by a lone data item in the cycle of its clear
+            marks["set3"] = boundary
+            modem.place_packet(boundary - 5, 2, 0x8)
+            modem.place(boundary - 3, [(3, 0x44, 0)])
+        if block == 47:
+            # flag 1 set by a long block in the cycle of its clear
+            marks["set1"] = boundary
+            modem.place_packet(boundary - 5, 2, 0x2)
+            modem.place(boundary - 3, [(0, 3, -3)])
+        if block == 50:
             modem.packet(t, 0, 0xFF)
             modem.packet(t, 2, 0xF)
 
     modem.run(hook)
-    expect(modem.model.summary["config_events"] >= 4, "config has too few broken packets")
+    model = modem.model
+    expect(model.summary["config_events"] >= 4, "config has too few broken packets")
+
+    early, late, set3, set1 = marks["early"], marks["late"], marks["set3"], marks["set1"]
+    expect(modem.flag_at(early, 3) and not modem.flag_at(early + 1, 3), "config: clear in B(b) - 3 missed B(b)")
+    expect(all(modem.flag_at(cycle, 3) for cycle in range(late, late + FRAME + 1))
+           and not modem.flag_at(late + FRAME + 1, 3), "config: clear in B(b) - 2 not deferred to B(b + 1)")
+    expect(not modem.flag_at(set3, 3) and modem.flag_at(set3 + 1, 3), "config: clear won over the set of flag 3")
+    expect(not modem.flag_at(set1, 1) and modem.flag_at(set1 + 1, 1), "config: clear won over the set of flag 1")
+    modem.notes.append("clear data in B(b) - 3 clears in cycle %d, in B(b) - 2 one frame later in cycle %d, "
+                       "flag 3 set and cleared in cycle %d and flag 1 in cycle %d read 1"
+                       % (early, late + FRAME, set3, set1))
+
+    # delta 0 acts as 1
+    zero = [entry for entry in modem.frame_log if entry[3] == 0]
+    solves = zero[-1][4] - zero[0][4] if zero else 0
+    expect(solves > 0, "config solves nothing with delta 0")
+    differ = 0
+    for slot in range(FRAME):
+        r11, r22, r12_re, r12_im = (int(v) for v in model.r[slot])
+        p1_re, p1_im, p2_re, p2_im = (int(v) for v in model.p[slot])
+        if r11 * r22 - r12_re ** 2 - r12_im ** 2 <= 0:
+            differ += 1
+            continue
+        one = arith.solve(r11, r22, (r12_re, r12_im), (p1_re, p1_im), (p2_re, p2_im), 1)
+        differ += one != arith.solve(r11, r22, (r12_re, r12_im), (p1_re, p1_im), (p2_re, p2_im), 0)
+    modem.notes.append("delta 0 in bin frames %d to %d with %d slots solved, a literal 0 would change "
+                       "the weights of %d of 128 slots at the end" % (zero[0][0], zero[-1][0], solves, differ))
     return modem
 
 
 def resets():
     modem = Modem("resets", 1010, 6500, MILD_A, MILD_B, latency=150, valid_phase=1)
     reset_cycle = 2737
+    markers = []
 
     def hook(modem, event, t):
         if event == "release":
@@ -407,6 +634,9 @@ def resets():
             for offset, valid in ((-1, 1), (0, 1), (1, 1), (2, 0)):
                 modem.valid_force[start + offset] = valid
             modem.link[start - 1] = (3, 0x77, 0)
+            # a marker before any block is awaited, after the errors still returning from before the reset
+            markers.append(start + 40)
+            modem.place(start + 40, [(1, 7, -7)])
         if event == "cycle" and t == reset_cycle:
             expect(modem.outputs[-1] is not None and modem.outputs[-1][0] == 1, "reset is not in mid-block")
 
@@ -415,16 +645,31 @@ def resets():
     summary = modem.model.summary
     expect(summary["resets"] == 2, "resets did not see two resets")
     expect(summary["mmse_frame"] is not None, "resets never reached MMSE after the second reset")
+    expect("stray" not in summary["link_events"], "resets counts a stray marker")
+    for marker in markers:
+        expect(not any(modem.flag_at(cycle, 1) for cycle in range(marker, marker + 8)), "resets flags a marker")
+    modem.notes.append("markers in cycles %s, A0 + 40 after each reset, set no flag" % " ".join(map(str, markers)))
     return modem
 
 
 def input_faults():
-    modem = Modem("input_faults", 1111, 4500, MILD_A, MILD_B, latency=100, valid_phase=2)
+    modem = Modem("input_faults", 1111, 5000, MILD_A, MILD_B, latency=100, valid_phase=2)
+    late_frame = 26
 
     def hook(modem, event, t):
+        model = modem.model
+        if event == "cycle" and model.frame_zero is not None:
+            frame, c = divmod(t - model.frame_zero, FRAME)
+            if frame == late_frame and c >= 1:
+                # A burst makes sample base + 160 arrive in frame cycle 127, the first overrun. The model
+                # takes the frame's base in cycle 0, so we steer from cycle 1 on.
+                needed = model.base + 161 - model.accepted
+                expect(needed <= FRAME - c, "input_faults cannot place the late overrun")
+                if needed == FRAME - c:
+                    modem.valid_force[t] = 1
         if event != "block":
             return
-        block = (t - modem.model.first_output(0)) // FRAME
+        block = (t - model.first_output(0)) // FRAME
         if block == 6:
             # burst: 84 valid cycles in a row raise the level by 21
             for k in range(84):
@@ -438,7 +683,12 @@ def input_faults():
 
     modem.run(hook)
     faults = modem.model.summary["faults"]
-    expect(faults.get("overrun") and faults.get("underrun"), "input_faults lacks an overrun or an underrun")
+    expect(faults.get("overrun") == 2 and faults.get("underrun"), "input_faults lacks an overrun or an underrun")
+    expect((late_frame, FRAME - 1) in modem.fault_log, "input_faults has no first overrun in frame cycle 127")
+    flagged = modem.model.frame_start(late_frame + 1)
+    expect(not modem.flag_at(flagged, 0) and modem.flag_at(flagged + 1, 0), "input_faults flag 0 timing")
+    modem.notes.append("first fault of each frame (frame, cycle): %s"
+                       % " ".join("%d/%d" % entry for entry in modem.fault_log))
     return modem
 
 

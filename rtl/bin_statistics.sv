@@ -1,8 +1,9 @@
 // Recursive averages of the 2x2 matrix R and the correlation p per slot.
-// Each slot of the stored block b - 4 passes a six-stage pipeline: the
-// desired spectrum D = Y + E, the products in two stages, the scaled
-// samples s, then s - A and A + rnd(s - A, k). A is read from u_ram_r and
-// u_ram_p in B(b) + j + 2 and the new value is written back in B(b) + j + 6.
+// Each slot of the stored block b - 4 passes a six-stage pipeline: the sum
+// D = Y + E, the products in carry-save form, the low and high halves of
+// the sums with s - A + 2^(k-1) formed beside the clamp, the shift by k, and
+// the new average. A is read from u_ram_r and u_ram_p with the slot in
+// B(b) + j and the new value is written back in B(b) + j + 6.
 module bin_statistics (
   input  logic               clk,
   input  logic               rst,
@@ -39,15 +40,14 @@ module bin_statistics (
   // Averages are indexed 0 .. 3 for R11, R22, R12.re, R12.im (u_ram_r)
   // and 4 .. 7 for p1.re, p1.im, p2.re, p2.im (u_ram_p).
   localparam int AVERAGES = 8;
+  localparam int SUM = 23;
+  localparam int LOW = 12;
+  localparam int BIASED = 18;
 
   // stage 1: block match and desired spectrum
-  logic [3:0]         expected_number;
-  logic signed [13:0] desired_re;
-  logic signed [13:0] desired_im;
+  logic [3:0] expected_number;
 
   assign expected_number = bin_frame - 4'd4;
-  assign desired_re = sy_re + e_re;
-  assign desired_im = sy_im + e_im;
 
   logic               valid_1;
   logic               match_1;
@@ -56,8 +56,23 @@ module bin_statistics (
   logic signed [9:0]  x1_im_1;
   logic signed [9:0]  x2_re_1;
   logic signed [9:0]  x2_im_1;
-  logic signed [11:0] d_re_1;
-  logic signed [11:0] d_im_1;
+  logic signed [13:0] desired_re_1;
+  logic signed [13:0] desired_im_1;
+  logic [4:0][2:0]    x1_re_digits_1;
+  logic [4:0][2:0]    x1_im_digits_1;
+  logic [4:0][2:0]    x2_re_digits_1;
+  logic [4:0][2:0]    x2_im_digits_1;
+
+  // radix-4 Booth digits of a branch value, {negative, two, one}
+  function automatic logic [2:0] booth_digit(input logic signed [9:0] value, input int digit);
+    logic high;
+    logic middle;
+    logic low;
+    high = value[2 * digit + 1];
+    middle = value[2 * digit];
+    low = (digit == 0) ? 1'b0 : value[2 * digit - 1];
+    return {high & !(middle & low), (high & !middle & !low) | (!high & middle & low), middle ^ low};
+  endfunction
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -77,71 +92,147 @@ module bin_statistics (
     x1_im_1 <= sx1_im;
     x2_re_1 <= sx2_re;
     x2_im_1 <= sx2_im;
-
-    if (desired_re > 14'sd2047)
-      d_re_1 <= 12'sd2047;
-    else if (desired_re < -14'sd2048)
-      d_re_1 <= -12'sd2048;
-    else
-      d_re_1 <= desired_re[11:0];
-
-    if (desired_im > 14'sd2047)
-      d_im_1 <= 12'sd2047;
-    else if (desired_im < -14'sd2048)
-      d_im_1 <= -12'sd2048;
-    else
-      d_im_1 <= desired_im[11:0];
+    for (int i = 0; i < 5; i++) begin
+      x1_re_digits_1[i] <= booth_digit(sx1_re, i);
+      x1_im_digits_1[i] <= booth_digit(sx1_im, i);
+      x2_re_digits_1[i] <= booth_digit(sx2_re, i);
+      x2_im_digits_1[i] <= booth_digit(sx2_im, i);
+    end
+    desired_re_1 <= 14'(sy_re) + 14'(e_re);
+    desired_im_1 <= 14'(sy_im) + 14'(e_im);
   end
 
-  // stage 2: partial products
-  // Every product a b is split at bit 6 of b into a signed upper and an
-  // unsigned lower part, which are registered on their own. Branch values
-  // are sign-extended to the 12 bits of D for this.
-  localparam int PRODUCTS = 16;
-
-  logic signed [9:0]  factor_a [0:PRODUCTS-1];
-  logic signed [11:0] factor_b [0:PRODUCTS-1];
+  // stage 2: clamp of D and products in carry-save form
+  logic signed [11:0] d_re;
+  logic signed [11:0] d_im;
 
   always_comb begin
-    factor_a[0] = x1_re_1;
-    factor_b[0] = x1_re_1;
-    factor_a[1] = x1_im_1;
-    factor_b[1] = x1_im_1;
-    factor_a[2] = x2_re_1;
-    factor_b[2] = x2_re_1;
-    factor_a[3] = x2_im_1;
-    factor_b[3] = x2_im_1;
-    factor_a[4] = x1_re_1;
-    factor_b[4] = x2_re_1;
-    factor_a[5] = x1_im_1;
-    factor_b[5] = x2_im_1;
-    factor_a[6] = x1_im_1;
-    factor_b[6] = x2_re_1;
-    factor_a[7] = x1_re_1;
-    factor_b[7] = x2_im_1;
-    factor_a[8] = x1_re_1;
-    factor_b[8] = d_re_1;
-    factor_a[9] = x1_im_1;
-    factor_b[9] = d_im_1;
-    factor_a[10] = x1_im_1;
-    factor_b[10] = d_re_1;
-    factor_a[11] = x1_re_1;
-    factor_b[11] = d_im_1;
-    factor_a[12] = x2_re_1;
-    factor_b[12] = d_re_1;
-    factor_a[13] = x2_im_1;
-    factor_b[13] = d_im_1;
-    factor_a[14] = x2_im_1;
-    factor_b[14] = d_re_1;
-    factor_a[15] = x2_re_1;
-    factor_b[15] = d_im_1;
+    if (desired_re_1 > 14'sd2047)
+      d_re = 12'sd2047;
+    else if (desired_re_1 < -14'sd2048)
+      d_re = -12'sd2048;
+    else
+      d_re = desired_re_1[11:0];
+
+    if (desired_im_1 > 14'sd2047)
+      d_im = 12'sd2047;
+    else if (desired_im_1 < -14'sd2048)
+      d_im = -12'sd2048;
+    else
+      d_im = desired_im_1[11:0];
   end
 
-  logic               valid_2;
-  logic               match_2;
-  logic [6:0]         slot_2;
-  logic signed [15:0] high_2 [0:PRODUCTS-1];
-  logic signed [16:0] low_2 [0:PRODUCTS-1];
+  // Each sum of two products is formed as ten rows, one per Booth digit of
+  // the branch values registered in stage 1. A negative row is the inverted
+  // multiple of the other factor with zeros shifted in, and its +1 at bit 2i goes into the free low bits of
+  // the next row, or into the constant row for the last digit.
+  function automatic logic booth_negative(input logic [2:0] digit, input logic negate);
+    return (digit[1] || digit[0]) && (digit[2] != negate);
+  endfunction
+
+  function automatic logic [SUM-1:0] booth_row(
+    input logic signed [11:0] factor,
+    input logic [2:0]         digit,
+    input logic               negate,
+    input int                 position
+  );
+    logic [SUM-1:0] multiple;
+    multiple = digit[1] ? (SUM'(factor) << 1) : digit[0] ? SUM'(factor) : '0;
+    return (booth_negative(digit, negate) ? ~multiple : multiple) << (2 * position);
+  endfunction
+
+  logic [4:0][2:0]    first_digits [AVERAGES];
+  logic signed [11:0] first_factor [AVERAGES];
+  logic [4:0][2:0]    second_digits [AVERAGES];
+  logic signed [11:0] second_factor [AVERAGES];
+  logic               second_negative [AVERAGES];
+
+  always_comb begin
+    first_digits[0] = x1_re_digits_1;
+    first_factor[0] = 12'(x1_re_1);
+    second_digits[0] = x1_im_digits_1;
+    second_factor[0] = 12'(x1_im_1);
+    second_negative[0] = 1'b0;
+    first_digits[1] = x2_re_digits_1;
+    first_factor[1] = 12'(x2_re_1);
+    second_digits[1] = x2_im_digits_1;
+    second_factor[1] = 12'(x2_im_1);
+    second_negative[1] = 1'b0;
+    first_digits[2] = x1_re_digits_1;
+    first_factor[2] = 12'(x2_re_1);
+    second_digits[2] = x1_im_digits_1;
+    second_factor[2] = 12'(x2_im_1);
+    second_negative[2] = 1'b0;
+    first_digits[3] = x1_im_digits_1;
+    first_factor[3] = 12'(x2_re_1);
+    second_digits[3] = x1_re_digits_1;
+    second_factor[3] = 12'(x2_im_1);
+    second_negative[3] = 1'b1;
+    first_digits[4] = x1_re_digits_1;
+    first_factor[4] = d_re;
+    second_digits[4] = x1_im_digits_1;
+    second_factor[4] = d_im;
+    second_negative[4] = 1'b0;
+    first_digits[5] = x1_im_digits_1;
+    first_factor[5] = d_re;
+    second_digits[5] = x1_re_digits_1;
+    second_factor[5] = d_im;
+    second_negative[5] = 1'b1;
+    first_digits[6] = x2_re_digits_1;
+    first_factor[6] = d_re;
+    second_digits[6] = x2_im_digits_1;
+    second_factor[6] = d_im;
+    second_negative[6] = 1'b0;
+    first_digits[7] = x2_im_digits_1;
+    first_factor[7] = d_re;
+    second_digits[7] = x2_re_digits_1;
+    second_factor[7] = d_im;
+    second_negative[7] = 1'b1;
+  end
+
+  // The last row of the second product and the two corrections at bit 8
+  // are registered beside the reduced rows and join them in stage 3, which
+  // keeps the clamp of D and the tree within one cycle.
+  logic [SUM-1:0] product_sum [AVERAGES];
+  logic [SUM-1:0] product_carry [AVERAGES];
+  logic [SUM-1:0] product_last [AVERAGES];
+  logic [1:0]     product_corrections [AVERAGES];
+
+  for (genvar average = 0; average < AVERAGES; average++) begin : g_products
+    logic [10:0][SUM-1:0] rows;
+
+    always_comb begin
+      for (int i = 0; i < 5; i++) begin
+        rows[i] = booth_row(first_factor[average], first_digits[average][i], 1'b0, i);
+        rows[5 + i] = booth_row(second_factor[average], second_digits[average][i], second_negative[average], i);
+      end
+      for (int i = 1; i < 5; i++) begin
+        rows[i] = (rows[i] & ~(SUM'(1) << (2 * i - 2))) | (SUM'(booth_negative(first_digits[average][i - 1], 1'b0)) << (2 * i - 2));
+        rows[5 + i] = (rows[5 + i] & ~(SUM'(1) << (2 * i - 2))) | (SUM'(booth_negative(second_digits[average][i - 1], second_negative[average])) << (2 * i - 2));
+      end
+      rows[10] = (SUM'(booth_negative(first_digits[average][4], 1'b0)) << 8) + (SUM'(booth_negative(second_digits[average][4], second_negative[average])) << 8);
+    end
+
+    solver_carry_save #(
+      .ROWS  (9),
+      .WIDTH (SUM)
+    ) u_rows (
+      .rows  (rows[8:0]),
+      .sum   (product_sum[average]),
+      .carry (product_carry[average])
+    );
+
+    assign product_last[average] = rows[9];
+    assign product_corrections[average] = rows[10][9:8];
+  end
+
+  logic           valid_2;
+  logic           match_2;
+  logic [6:0]     slot_2;
+  logic [SUM-1:0] sum_2 [AVERAGES];
+  logic [SUM-1:0] carry_2 [AVERAGES];
+  logic [SUM-1:0] last_2 [AVERAGES];
+  logic [1:0]     corrections_2 [AVERAGES];
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -153,30 +244,91 @@ module bin_statistics (
   always_ff @(posedge clk) begin
     match_2 <= match_1;
     slot_2 <= slot_1;
-    for (int index = 0; index < PRODUCTS; index++) begin
-      high_2[index] <= factor_a[index] * signed'(factor_b[index][11:6]);
-      low_2[index] <= factor_a[index] * signed'({1'b0, factor_b[index][5:0]});
+    for (int index = 0; index < AVERAGES; index++) begin
+      sum_2[index] <= product_sum[index];
+      carry_2[index] <= product_carry[index];
+      last_2[index] <= product_last[index];
+      corrections_2[index] <= product_corrections[index];
     end
   end
 
-  // memory read for the slot in stage 2, data in stage 4
+  // memory read in B(b) + j, data in stage 3
   logic [63:0] r_read_data;
   logic [63:0] p_read_data;
 
-  // stage 3: products, sums, update decision and weights
-  logic signed [21:0] product_2 [0:PRODUCTS-1];
+  // stage 3: low halves of s and of s - A + 2^(k-1), update decision
+  // The sample s is the sum shifted right by 2, so we add 4 (2^(k-1) - A)
+  // to the sum, which makes (sum + 4 (2^(k-1) - A)) >> 2 equal to
+  // s - A + 2^(k-1) (s - A for k = 0) before the clamp. That sum fits in
+  // 20 bits.
+  logic signed [15:0] old_2 [AVERAGES];
+  logic [3:0]         k_2 [AVERAGES];
+  logic [BIASED+1:0]  half_step_2 [AVERAGES];
+  logic [SUM-1:0]     plain_sum [AVERAGES];
+  logic [SUM-1:0]     plain_carry [AVERAGES];
+  logic [BIASED+1:0]  biased_sum [AVERAGES];
+  logic [BIASED+1:0]  biased_carry [AVERAGES];
 
   always_comb begin
-    for (int index = 0; index < PRODUCTS; index++) begin
-      product_2[index] = (high_2[index] <<< 6) + low_2[index];
+    for (int index = 0; index < 4; index++) begin
+      old_2[index] = r_read_data[16 * index +: 16];
+      old_2[index + 4] = p_read_data[16 * index +: 16];
+      k_2[index] = k_r_eff;
+      k_2[index + 4] = k_p_eff;
+    end
+    for (int index = 0; index < AVERAGES; index++) begin
+      half_step_2[index] = (k_2[index] == 4'd0) ? '0 : (BIASED+2)'(2) << k_2[index];
     end
   end
 
-  logic               update_3;
-  logic [6:0]         slot_3;
-  logic [3:0]         k_r_3;
-  logic [3:0]         k_p_3;
-  logic signed [22:0] sum_3 [0:AVERAGES-1];
+  for (genvar average = 0; average < AVERAGES; average++) begin : g_sums
+    logic [3:0][SUM-1:0]    rows;
+    logic [5:0][BIASED+1:0] biased_rows;
+
+    always_comb begin
+      rows[0] = sum_2[average];
+      rows[1] = carry_2[average];
+      rows[2] = last_2[average];
+      rows[3] = SUM'(corrections_2[average]) << 8;
+      biased_rows[0] = rows[0][BIASED+1:0];
+      biased_rows[1] = rows[1][BIASED+1:0];
+      biased_rows[2] = rows[2][BIASED+1:0];
+      biased_rows[3] = rows[3][BIASED+1:0];
+      biased_rows[4] = ~((BIASED+2)'(old_2[average]) << 2);
+      biased_rows[5] = half_step_2[average] | (BIASED+2)'(1);
+    end
+
+    solver_carry_save #(
+      .ROWS  (4),
+      .WIDTH (SUM)
+    ) u_plain (
+      .rows  (rows),
+      .sum   (plain_sum[average]),
+      .carry (plain_carry[average])
+    );
+
+    solver_carry_save #(
+      .ROWS  (6),
+      .WIDTH (BIASED + 2)
+    ) u_biased (
+      .rows  (biased_rows),
+      .sum   (biased_sum[average]),
+      .carry (biased_carry[average])
+    );
+  end
+
+  logic                  update_3;
+  logic [6:0]            slot_3;
+  logic [3:0]            k_3 [AVERAGES];
+  logic signed [15:0]    old_3 [AVERAGES];
+  logic [BIASED-1:0]     clamp_high_3 [AVERAGES];
+  logic [BIASED-1:0]     clamp_low_3 [AVERAGES];
+  logic [SUM-LOW-1:0]    high_sum_3 [AVERAGES];
+  logic [SUM-LOW-1:0]    high_carry_3 [AVERAGES];
+  logic [LOW-2:0]        low_3 [AVERAGES];
+  logic [BIASED-LOW+1:0] biased_high_sum_3 [AVERAGES];
+  logic [BIASED-LOW+1:0] biased_high_carry_3 [AVERAGES];
+  logic [LOW-2:0]        biased_low_3 [AVERAGES];
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -185,33 +337,44 @@ module bin_statistics (
       update_3 <= valid_2 && match_2 && update_frame;
   end
 
+  // The clamped cases need 32767 - A + 2^(k-1) and -32767 - A + 2^(k-1),
+  // which we form from ~A in the next stage with these constants.
   always_ff @(posedge clk) begin
     slot_3 <= slot_2;
-    k_r_3 <= k_r_eff;
-    k_p_3 <= k_p_eff;
-    sum_3[0] <= product_2[0] + product_2[1];
-    sum_3[1] <= product_2[2] + product_2[3];
-    sum_3[2] <= product_2[4] + product_2[5];
-    sum_3[3] <= product_2[6] - product_2[7];
-    sum_3[4] <= product_2[8] + product_2[9];
-    sum_3[5] <= product_2[10] - product_2[11];
-    sum_3[6] <= product_2[12] + product_2[13];
-    sum_3[7] <= product_2[14] - product_2[15];
+    for (int index = 0; index < AVERAGES; index++) begin
+      k_3[index] <= k_2[index];
+      old_3[index] <= old_2[index];
+      clamp_high_3[index] <= BIASED'(32768) + BIASED'(half_step_2[index][BIASED+1:2]);
+      clamp_low_3[index] <= BIASED'(-32766) + BIASED'(half_step_2[index][BIASED+1:2]);
+      high_sum_3[index] <= plain_sum[index][SUM-1:LOW];
+      high_carry_3[index] <= plain_carry[index][SUM-1:LOW];
+      low_3[index] <= (LOW-1)'(((LOW+1)'(plain_sum[index][LOW-1:0]) + (LOW+1)'(plain_carry[index][LOW-1:0])) >> 2);
+      biased_high_sum_3[index] <= biased_sum[index][BIASED+1:LOW];
+      biased_high_carry_3[index] <= biased_carry[index][BIASED+1:LOW];
+      biased_low_3[index] <= (LOW-1)'(((LOW+1)'(biased_sum[index][LOW-1:0]) + (LOW+1)'(biased_carry[index][LOW-1:0])) >> 2);
+    end
   end
 
-  // stage 4: scaled and clamped samples
-  logic               update_4;
-  logic [6:0]         slot_4;
-  logic [3:0]         k_r_4;
-  logic [3:0]         k_p_4;
-  logic signed [15:0] sample_4 [0:AVERAGES-1];
-  logic signed [20:0] scaled_3 [0:AVERAGES-1];
+  // stage 4: high halves, clamp decision and the clamped candidates
+  logic signed [20:0]       scaled_3 [AVERAGES];
+  logic signed [BIASED-1:0] unclamped_3 [AVERAGES];
 
   always_comb begin
     for (int index = 0; index < AVERAGES; index++) begin
-      scaled_3[index] = sum_3[index][22:2];
+      scaled_3[index] = {high_sum_3[index] + high_carry_3[index] + (SUM-LOW)'(low_3[index][LOW-2]), low_3[index][LOW-3:0]};
+      unclamped_3[index] = {biased_high_sum_3[index] + biased_high_carry_3[index] + (BIASED-LOW+2)'(biased_low_3[index][LOW-2]), biased_low_3[index][LOW-3:0]};
     end
   end
+
+  logic                     update_4;
+  logic [6:0]               slot_4;
+  logic [3:0]               k_4 [AVERAGES];
+  logic signed [15:0]       old_4 [AVERAGES];
+  logic                     above_4 [AVERAGES];
+  logic                     below_4 [AVERAGES];
+  logic signed [BIASED-1:0] unclamped_4 [AVERAGES];
+  logic signed [BIASED-1:0] high_4 [AVERAGES];
+  logic signed [BIASED-1:0] low_4 [AVERAGES];
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -222,33 +385,35 @@ module bin_statistics (
 
   always_ff @(posedge clk) begin
     slot_4 <= slot_3;
-    k_r_4 <= k_r_3;
-    k_p_4 <= k_p_3;
     for (int index = 0; index < AVERAGES; index++) begin
-      if (scaled_3[index] > 21'sd32767)
-        sample_4[index] <= 16'sd32767;
-      else if (scaled_3[index] < -21'sd32767)
-        sample_4[index] <= -16'sd32767;
-      else
-        sample_4[index] <= scaled_3[index][15:0];
+      k_4[index] <= k_3[index];
+      old_4[index] <= old_3[index];
+      above_4[index] <= scaled_3[index] > 21'sd32767;
+      below_4[index] <= scaled_3[index] < -21'sd32767;
+      unclamped_4[index] <= unclamped_3[index];
+      high_4[index] <= BIASED'(~old_3[index]) + clamp_high_3[index];
+      low_4[index] <= BIASED'(~old_3[index]) + clamp_low_3[index];
     end
   end
 
-  // stage 5: difference to the old average
-  logic signed [15:0] old_4 [0:AVERAGES-1];
-  logic               update_5;
-  logic [6:0]         slot_5;
-  logic [3:0]         k_r_5;
-  logic [3:0]         k_p_5;
-  logic signed [15:0] old_5 [0:AVERAGES-1];
-  logic signed [16:0] difference_5 [0:AVERAGES-1];
+  // stage 5: rnd(s - A, k) = (s - A + 2^(k-1)) >> k, or s - A for k = 0
+  logic signed [BIASED-1:0] biased_4 [AVERAGES];
 
   always_comb begin
-    for (int index = 0; index < 4; index++) begin
-      old_4[index] = r_read_data[16 * index +: 16];
-      old_4[index + 4] = p_read_data[16 * index +: 16];
+    for (int index = 0; index < AVERAGES; index++) begin
+      if (above_4[index])
+        biased_4[index] = high_4[index];
+      else if (below_4[index])
+        biased_4[index] = low_4[index];
+      else
+        biased_4[index] = unclamped_4[index];
     end
   end
+
+  logic               update_5;
+  logic [6:0]         slot_5;
+  logic signed [15:0] old_5 [AVERAGES];
+  logic signed [15:0] step_5 [AVERAGES];
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -259,30 +424,14 @@ module bin_statistics (
 
   always_ff @(posedge clk) begin
     slot_5 <= slot_4;
-    k_r_5 <= k_r_4;
-    k_p_5 <= k_p_4;
     for (int index = 0; index < AVERAGES; index++) begin
       old_5[index] <= old_4[index];
-      difference_5[index] <= sample_4[index] - old_4[index];
+      step_5[index] <= 16'(biased_4[index] >>> k_4[index]);
     end
   end
 
-  // stage 6: A + rnd(s - A, k), rounded half up
-  // We shift (s - A) * 2 right by k, which keeps the bit below the result,
-  // and add that bit. This is (s - A + 2^(k-1)) >>> k for every k >= 1 and
-  // s - A for k = 0.
-  logic [3:0]         k_5 [0:AVERAGES-1];
-  logic signed [17:0] shifted_5 [0:AVERAGES-1];
-  logic signed [16:0] step_5 [0:AVERAGES-1];
+  // stage 6: new average
   logic signed [15:0] average_6 [0:AVERAGES-1];
-
-  always_comb begin
-    for (int index = 0; index < AVERAGES; index++) begin
-      k_5[index] = (index < 4) ? k_r_5 : k_p_5;
-      shifted_5[index] = (18'(difference_5[index]) <<< 1) >>> k_5[index];
-      step_5[index] = (shifted_5[index] >>> 1) + 17'(shifted_5[index][0]);
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -295,7 +444,7 @@ module bin_statistics (
     slot <= slot_5;
     for (int index = 0; index < AVERAGES; index++) begin
       if (update_5)
-        average_6[index] <= old_5[index] + step_5[index][15:0];
+        average_6[index] <= old_5[index] + step_5[index];
       else
         average_6[index] <= old_5[index];
     end
@@ -323,8 +472,8 @@ module bin_statistics (
 
   ram_128x64 u_ram_r (
     .clk           (clk),
-    .read_enable   (valid_2),
-    .read_address  (slot_2),
+    .read_enable   (bin_valid),
+    .read_address  (bin_slot),
     .read_data     (r_read_data),
     .write_enable  (memory_write_enable),
     .write_address (memory_write_address),
@@ -334,8 +483,8 @@ module bin_statistics (
 
   ram_128x64 u_ram_p (
     .clk           (clk),
-    .read_enable   (valid_2),
-    .read_address  (slot_2),
+    .read_enable   (bin_valid),
+    .read_address  (bin_slot),
     .read_data     (p_read_data),
     .write_enable  (memory_write_enable),
     .write_address (memory_write_address),

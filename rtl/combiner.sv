@@ -1,8 +1,9 @@
 // Per-bin combiner Y = conj(w1) X1 + conj(w2) X2.
-// The inputs are registered, then every 16 x 10 product is split into the
-// products of X with the upper and lower weight bytes. The third stage adds
-// all partial products with the rounding constant, and the fourth shifts
-// and clamps, so Y leaves exactly four cycles after X and w arrive.
+// X and w come straight from the FFT output registers and the weight read
+// register, so the first stage reduces the partial products of each branch
+// to a sum and a carry row without an input register. The second stage
+// merges the two branches and adds the low 14 bits, the third the high 14
+// bits, and the fourth clamps, so Y leaves exactly four cycles after X and w.
 module combiner (
   input  logic              clk,
   input  logic signed [9:0]  x1_re,
@@ -17,112 +18,157 @@ module combiner (
   output logic signed [9:0]  y_im
 );
 
-  // stage 1: input registers
-  logic signed [9:0]  x1_re_1;
-  logic signed [9:0]  x1_im_1;
-  logic signed [9:0]  x2_re_1;
-  logic signed [9:0]  x2_im_1;
-  logic signed [15:0] w1_re_1;
-  logic signed [15:0] w1_im_1;
-  logic signed [15:0] w2_re_1;
-  logic signed [15:0] w2_im_1;
+  localparam int WIDTH = 28;
+  localparam int ROWS = 21;
+  localparam int LOW = 14;
 
-  always_ff @(posedge clk) begin
-    x1_re_1 <= x1_re;
-    x1_im_1 <= x1_im;
-    x2_re_1 <= x2_re;
-    x2_im_1 <= x2_im;
-    w1_re_1 <= w1_re;
-    w1_im_1 <= w1_im;
-    w2_re_1 <= w2_re;
-    w2_im_1 <= w2_im;
+  // One row of w * x for bit i of x, sign-extended to 28 bits. The row of
+  // the sign bit is subtracted, and a subtracted row is inverted here with
+  // its +1 collected in the constant row.
+  function automatic logic [WIDTH-1:0] partial_row(
+    input logic signed [15:0] weight,
+    input logic signed [9:0]  sample,
+    input int                 position,
+    input logic               negate
+  );
+    logic [WIDTH-1:0] row;
+    row = sample[position] ? (WIDTH'(weight) << position) : '0;
+    return ((position == 9) != negate) ? ~row : row;
+  endfunction
+
+  // stage 1: partial products of each branch in carry-save form
+  // The constant row holds the rounding 2048 and one for every inverted
+  // row: 4 in the real part, 1 + 9 + 1 + 9 in the imaginary part.
+  logic [ROWS-1:0][WIDTH-1:0] re_rows_1;
+  logic [ROWS-1:0][WIDTH-1:0] re_rows_2;
+  logic [ROWS-1:0][WIDTH-1:0] im_rows_1;
+  logic [ROWS-1:0][WIDTH-1:0] im_rows_2;
+
+  always_comb begin
+    for (int i = 0; i < 10; i++) begin
+      re_rows_1[i] = partial_row(w1_re, x1_re, i, 1'b0);
+      re_rows_1[10 + i] = partial_row(w1_im, x1_im, i, 1'b0);
+      re_rows_2[i] = partial_row(w2_re, x2_re, i, 1'b0);
+      re_rows_2[10 + i] = partial_row(w2_im, x2_im, i, 1'b0);
+      im_rows_1[i] = partial_row(w1_re, x1_im, i, 1'b0);
+      im_rows_1[10 + i] = partial_row(w1_im, x1_re, i, 1'b1);
+      im_rows_2[i] = partial_row(w2_re, x2_im, i, 1'b0);
+      im_rows_2[10 + i] = partial_row(w2_im, x2_re, i, 1'b1);
+    end
+    re_rows_1[20] = WIDTH'(2048 + 4);
+    re_rows_2[20] = '0;
+    im_rows_1[20] = WIDTH'(2048 + 20);
+    im_rows_2[20] = '0;
   end
 
-  // weight bytes, upper signed and lower unsigned
-  logic signed [7:0] w1_re_high;
-  logic signed [7:0] w1_im_high;
-  logic signed [7:0] w2_re_high;
-  logic signed [7:0] w2_im_high;
-  logic signed [8:0] w1_re_low;
-  logic signed [8:0] w1_im_low;
-  logic signed [8:0] w2_re_low;
-  logic signed [8:0] w2_im_low;
+  logic [WIDTH-1:0] re_sum_1;
+  logic [WIDTH-1:0] re_carry_1;
+  logic [WIDTH-1:0] re_sum_2;
+  logic [WIDTH-1:0] re_carry_2;
+  logic [WIDTH-1:0] im_sum_1;
+  logic [WIDTH-1:0] im_carry_1;
+  logic [WIDTH-1:0] im_sum_2;
+  logic [WIDTH-1:0] im_carry_2;
 
-  assign w1_re_high = w1_re_1[15:8];
-  assign w1_im_high = w1_im_1[15:8];
-  assign w2_re_high = w2_re_1[15:8];
-  assign w2_im_high = w2_im_1[15:8];
-  assign w1_re_low = signed'({1'b0, w1_re_1[7:0]});
-  assign w1_im_low = signed'({1'b0, w1_im_1[7:0]});
-  assign w2_re_low = signed'({1'b0, w2_re_1[7:0]});
-  assign w2_im_low = signed'({1'b0, w2_im_1[7:0]});
+  solver_carry_save #(
+    .ROWS  (ROWS),
+    .WIDTH (WIDTH)
+  ) u_re_branch1 (
+    .rows  (re_rows_1),
+    .sum   (re_sum_1),
+    .carry (re_carry_1)
+  );
 
-  // stage 2: partial products
-  logic signed [17:0] w1re_x1re_high;
-  logic signed [17:0] w1im_x1im_high;
-  logic signed [17:0] w2re_x2re_high;
-  logic signed [17:0] w2im_x2im_high;
-  logic signed [17:0] w1re_x1im_high;
-  logic signed [17:0] w1im_x1re_high;
-  logic signed [17:0] w2re_x2im_high;
-  logic signed [17:0] w2im_x2re_high;
-  logic signed [18:0] w1re_x1re_low;
-  logic signed [18:0] w1im_x1im_low;
-  logic signed [18:0] w2re_x2re_low;
-  logic signed [18:0] w2im_x2im_low;
-  logic signed [18:0] w1re_x1im_low;
-  logic signed [18:0] w1im_x1re_low;
-  logic signed [18:0] w2re_x2im_low;
-  logic signed [18:0] w2im_x2re_low;
+  solver_carry_save #(
+    .ROWS  (ROWS),
+    .WIDTH (WIDTH)
+  ) u_re_branch2 (
+    .rows  (re_rows_2),
+    .sum   (re_sum_2),
+    .carry (re_carry_2)
+  );
 
-  always_ff @(posedge clk) begin
-    w1re_x1re_high <= w1_re_high * x1_re_1;
-    w1im_x1im_high <= w1_im_high * x1_im_1;
-    w2re_x2re_high <= w2_re_high * x2_re_1;
-    w2im_x2im_high <= w2_im_high * x2_im_1;
-    w1re_x1im_high <= w1_re_high * x1_im_1;
-    w1im_x1re_high <= w1_im_high * x1_re_1;
-    w2re_x2im_high <= w2_re_high * x2_im_1;
-    w2im_x2re_high <= w2_im_high * x2_re_1;
-    w1re_x1re_low <= w1_re_low * x1_re_1;
-    w1im_x1im_low <= w1_im_low * x1_im_1;
-    w2re_x2re_low <= w2_re_low * x2_re_1;
-    w2im_x2im_low <= w2_im_low * x2_im_1;
-    w1re_x1im_low <= w1_re_low * x1_im_1;
-    w1im_x1re_low <= w1_im_low * x1_re_1;
-    w2re_x2im_low <= w2_re_low * x2_im_1;
-    w2im_x2re_low <= w2_im_low * x2_re_1;
-  end
+  solver_carry_save #(
+    .ROWS  (ROWS),
+    .WIDTH (WIDTH)
+  ) u_im_branch1 (
+    .rows  (im_rows_1),
+    .sum   (im_sum_1),
+    .carry (im_carry_1)
+  );
 
-  // stage 3: sums with the rounding constant
-  logic signed [27:0] sum_re_high;
-  logic signed [27:0] sum_im_high;
-  logic signed [27:0] sum_re_low;
-  logic signed [27:0] sum_im_low;
-  logic signed [27:0] sum_re_2;
-  logic signed [27:0] sum_im_2;
-  logic signed [27:0] sum_re_3;
-  logic signed [27:0] sum_im_3;
+  solver_carry_save #(
+    .ROWS  (ROWS),
+    .WIDTH (WIDTH)
+  ) u_im_branch2 (
+    .rows  (im_rows_2),
+    .sum   (im_sum_2),
+    .carry (im_carry_2)
+  );
 
-  assign sum_re_high = w1re_x1re_high + w1im_x1im_high + w2re_x2re_high + w2im_x2im_high;
-  assign sum_im_high = w1re_x1im_high - w1im_x1re_high + w2re_x2im_high - w2im_x2re_high;
-  assign sum_re_low = w1re_x1re_low + w1im_x1im_low + w2re_x2re_low + w2im_x2im_low;
-  assign sum_im_low = w1re_x1im_low - w1im_x1re_low + w2re_x2im_low - w2im_x2re_low;
-  assign sum_re_2 = (sum_re_high <<< 8) + sum_re_low + 28'sd2048;
-  assign sum_im_2 = (sum_im_high <<< 8) + sum_im_low + 28'sd2048;
+  logic [3:0][WIDTH-1:0] re_rows;
+  logic [3:0][WIDTH-1:0] im_rows;
 
   always_ff @(posedge clk) begin
-    sum_re_3 <= sum_re_2;
-    sum_im_3 <= sum_im_2;
+    re_rows <= {re_carry_2, re_sum_2, re_carry_1, re_sum_1};
+    im_rows <= {im_carry_2, im_sum_2, im_carry_1, im_sum_1};
   end
 
-  // stage 4: shift and clamp
+  // stage 2: both branches, low part of the sum
+  logic [WIDTH-1:0] re_sum;
+  logic [WIDTH-1:0] re_carry;
+  logic [WIDTH-1:0] im_sum;
+  logic [WIDTH-1:0] im_carry;
+
+  solver_carry_save #(
+    .ROWS  (4),
+    .WIDTH (WIDTH)
+  ) u_re_merge (
+    .rows  (re_rows),
+    .sum   (re_sum),
+    .carry (re_carry)
+  );
+
+  solver_carry_save #(
+    .ROWS  (4),
+    .WIDTH (WIDTH)
+  ) u_im_merge (
+    .rows  (im_rows),
+    .sum   (im_sum),
+    .carry (im_carry)
+  );
+
+  logic [LOW:0]           re_low;
+  logic [LOW:0]           im_low;
+  logic [WIDTH-LOW-1:0]   re_high_sum;
+  logic [WIDTH-LOW-1:0]   re_high_carry;
+  logic [WIDTH-LOW-1:0]   im_high_sum;
+  logic [WIDTH-LOW-1:0]   im_high_carry;
+  logic [2:0]             re_low_top;
+  logic [2:0]             im_low_top;
+
+  assign re_low = (LOW+1)'(re_sum[LOW-1:0]) + (LOW+1)'(re_carry[LOW-1:0]);
+  assign im_low = (LOW+1)'(im_sum[LOW-1:0]) + (LOW+1)'(im_carry[LOW-1:0]);
+
+  always_ff @(posedge clk) begin
+    re_high_sum <= re_sum[WIDTH-1:LOW];
+    re_high_carry <= re_carry[WIDTH-1:LOW];
+    im_high_sum <= im_sum[WIDTH-1:LOW];
+    im_high_carry <= im_carry[WIDTH-1:LOW];
+    re_low_top <= re_low[LOW:LOW-2];
+    im_low_top <= im_low[LOW:LOW-2];
+  end
+
+  // stage 3: high part, giving (s + 2048) >> 12
   logic signed [15:0] scaled_re;
   logic signed [15:0] scaled_im;
 
-  assign scaled_re = sum_re_3[27:12];
-  assign scaled_im = sum_im_3[27:12];
+  always_ff @(posedge clk) begin
+    scaled_re <= {re_high_sum + re_high_carry + (WIDTH-LOW)'(re_low_top[2]), re_low_top[1:0]};
+    scaled_im <= {im_high_sum + im_high_carry + (WIDTH-LOW)'(im_low_top[2]), im_low_top[1:0]};
+  end
 
+  // stage 4: clamp
   always_ff @(posedge clk) begin
     if (scaled_re > 16'sd511)
       y_re <= 10'sd511;

@@ -53,12 +53,25 @@ module fft_butterfly #(
   end
 
   // trivial rotation
+  // The negated value is formed from the inverted operands in the same
+  // adder, because a separate negation after the sum doubles the carry
+  // chain. -((l + d + 1) >> 1) equals (-l - d) >> 1 = (~l + ~d + 2) >> 1.
+  logic signed [WIDTH+1:0] negative_sum_re;
+  logic signed [WIDTH+1:0] negative_sum_im;
+  logic signed [WIDTH-1:0] negative_re;
+  logic signed [WIDTH-1:0] negative_im;
+
+  assign negative_sum_re = (WIDTH+2)'(~line_re) + (WIDTH+2)'(~data_re) + (WIDTH+2)'(2);
+  assign negative_sum_im = (WIDTH+2)'(~line_im) + (WIDTH+2)'(~data_im) + (WIDTH+2)'(2);
+  assign negative_re = second_half ? WIDTH'(negative_sum_re >>> 1) : -line_re;
+  assign negative_im = second_half ? WIDTH'(negative_sum_im >>> 1) : -line_im;
+
   always_ff @(posedge clk) begin
     if (rotate && ROTATION == 1) begin
       result_re <= stage_im;
-      result_im <= -stage_re;
+      result_im <= negative_re;
     end else if (rotate) begin
-      result_re <= -stage_im;
+      result_re <= negative_im;
       result_im <= stage_re;
     end else begin
       result_re <= stage_re;

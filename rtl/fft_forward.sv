@@ -18,7 +18,8 @@ module fft_forward (
   // Element indices at the stage inputs. An element that enters in cycle
   // F(b) + c reaches the input of a step with latency L in F(b) + c + L,
   // so its index register loads frame_cycle - (L - 1). The twiddle tables
-  // are read two cycles early and take frame_cycle - (L - 3).
+  // are read two cycles early and take frame_cycle - (L - 3), and T6
+  // decodes its signs one cycle early with frame_cycle - (L - 2).
   logic [6:0] index_stage1;
   logic [6:0] index_stage2;
   logic [6:0] index_twiddle2;
@@ -39,7 +40,7 @@ module fft_forward (
     index_twiddle4 <= frame_cycle - 7'd3;
     index_stage5 <= frame_cycle - 7'd9;
     index_stage6 <= frame_cycle - 7'd14;
-    index_twiddle6 <= frame_cycle - 7'd17;
+    index_twiddle6 <= frame_cycle - 7'd16;
     index_stage7 <= frame_cycle - 7'd20;
   end
 
@@ -218,12 +219,12 @@ module fft_forward (
     .WIDTH     (WIDTH),
     .CONJUGATE (1'b0)
   ) u_twiddle6 (
-    .clk       (clk),
-    .index     (index_twiddle6),
-    .data_re   (stage6_re),
-    .data_im   (stage6_im),
-    .result_re (twiddle6_re),
-    .result_im (twiddle6_im)
+    .clk         (clk),
+    .index_ahead (index_twiddle6),
+    .data_re     (stage6_re),
+    .data_im     (stage6_im),
+    .result_re   (twiddle6_re),
+    .result_im   (twiddle6_im)
   );
 
   // stage 7

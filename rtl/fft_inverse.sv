@@ -16,7 +16,8 @@ module fft_inverse (
 
   // Element indices at the stage inputs, loaded with slot - (L - 1) for a
   // step whose input lags the unit input by L cycles. The twiddle tables
-  // are read two cycles early and take slot - (L - 3).
+  // are read two cycles early and take slot - (L - 3), and T6* decodes
+  // its signs one cycle early with slot - (L - 2).
   logic [6:0] index_stage7;
   logic [6:0] index_twiddle6;
   logic [6:0] index_stage6;
@@ -30,7 +31,7 @@ module fft_inverse (
 
   always_ff @(posedge clk) begin
     index_stage7 <= slot - 7'd6;
-    index_twiddle6 <= slot - 7'd8;
+    index_twiddle6 <= slot - 7'd7;
     index_stage6 <= slot - 7'd11;
     index_stage5 <= slot - 7'd14;
     index_twiddle4 <= slot - 7'd17;
@@ -80,12 +81,12 @@ module fft_inverse (
     .WIDTH     (WIDTH),
     .CONJUGATE (1'b1)
   ) u_twiddle6 (
-    .clk       (clk),
-    .index     (index_twiddle6),
-    .data_re   (stage7_re),
-    .data_im   (stage7_im),
-    .result_re (twiddle6_re),
-    .result_im (twiddle6_im)
+    .clk         (clk),
+    .index_ahead (index_twiddle6),
+    .data_re     (stage7_re),
+    .data_im     (stage7_im),
+    .result_re   (twiddle6_re),
+    .result_im   (twiddle6_im)
   );
 
   // stage 6 and T5*

@@ -14,8 +14,8 @@ module fft_twiddle #(
 
   localparam int QUARTER = POINTS / 4;
   localparam int SCALE = 128 / POINTS;
-  localparam int PRODUCT = WIDTH + 7;
-  localparam int SUM = WIDTH + 13;
+  localparam int SUM = WIDTH + 9;
+  localparam int LOW = 12;
 
   // The exponent and the table are each given a register stage, so the
   // index is that of the element two cycles ahead of data_re and data_im.
@@ -50,85 +50,141 @@ module fft_twiddle #(
 
   always_ff @(posedge clk) begin
     twiddle_re <= rom_re;
-    twiddle_im <= CONJUGATE ? -rom_im : rom_im;
+    twiddle_im <= rom_im;
   end
 
-  // We form three real products instead of four:
-  //   re' = wr (re + im) - im (wr + wi)
-  //   im' = wr (re + im) + re (wi - wr)
-  // The sums are exact integers, so the rounding below is unchanged, and
-  // |wr + wi| and |wi - wr| stay under 725, within 11 bits.
-  logic signed [WIDTH:0]   operand_sum;
+  // radix-4 Booth digits of the twiddle, {negative, two, one}
+  function automatic logic [2:0] booth_digit(input logic signed [10:0] weight, input int digit);
+    logic [11:0] extended;
+    logic        high;
+    logic        middle;
+    logic        low;
+    extended = 12'(weight);
+    high = extended[2 * digit + 1];
+    middle = extended[2 * digit];
+    low = (digit == 0) ? 1'b0 : extended[2 * digit - 1];
+    return {high & !(middle & low), (high & !middle & !low) | (!high & middle & low), middle ^ low};
+  endfunction
+
   logic signed [WIDTH-1:0] operand_re;
   logic signed [WIDTH-1:0] operand_im;
-  logic signed [10:0]      w_real;
-  logic signed [10:0]      w_sum;
-  logic signed [10:0]      w_difference;
+  logic [5:0][2:0]         digits_re;
+  logic [5:0][2:0]         digits_im;
 
   always_ff @(posedge clk) begin
-    operand_sum <= (WIDTH+1)'(data_re) + (WIDTH+1)'(data_im);
     operand_re <= data_re;
     operand_im <= data_im;
-    w_real <= twiddle_re;
-    w_sum <= twiddle_re + twiddle_im;
-    w_difference <= twiddle_im - twiddle_re;
+    for (int i = 0; i < 6; i++) begin
+      digits_re[i] <= booth_digit(twiddle_re, i);
+      digits_im[i] <= booth_digit(twiddle_im, i);
+    end
   end
 
-  // Each twiddle operand is split into a signed upper part (bits 10..5)
-  // and an unsigned lower part (bits 4..0), so the first register stage
-  // holds six narrow partial products.
-  logic signed [5:0] real_high;
-  logic signed [5:0] real_low;
-  logic signed [5:0] sum_high;
-  logic signed [5:0] sum_low;
-  logic signed [5:0] difference_high;
-  logic signed [5:0] difference_low;
+  // products in carry-save form
+  // Each result is the sum of two products of six Booth rows each, reduced
+  // to a sum and a carry row. A negative row is the inverted multiple with
+  // zeros shifted in, and its +1 at bit 2i is placed in the free low bits
+  // of the next row, or in the constant row with the rounding 256 for the
+  // last digit. The conjugate only flips the signs of the w_im products.
+  localparam bit NEGATE_RE = !CONJUGATE;
+  localparam bit NEGATE_IM = CONJUGATE;
 
-  assign real_high = w_real[10:5];
-  assign real_low = {1'b0, w_real[4:0]};
-  assign sum_high = w_sum[10:5];
-  assign sum_low = {1'b0, w_sum[4:0]};
-  assign difference_high = w_difference[10:5];
-  assign difference_low = {1'b0, w_difference[4:0]};
+  function automatic logic booth_negative(input logic [2:0] digit, input logic negate);
+    return (digit[1] || digit[0]) && (digit[2] != negate);
+  endfunction
 
-  // partial products
-  logic signed [PRODUCT-1:0] common_high;
-  logic signed [PRODUCT-1:0] common_low;
-  logic signed [PRODUCT-1:0] im_sum_high;
-  logic signed [PRODUCT-1:0] im_sum_low;
-  logic signed [PRODUCT-1:0] re_difference_high;
-  logic signed [PRODUCT-1:0] re_difference_low;
+  function automatic logic [SUM-1:0] booth_row(
+    input logic signed [WIDTH-1:0] data,
+    input logic [2:0]              digit,
+    input logic                    negate,
+    input int                      position
+  );
+    logic [SUM-1:0] multiple;
+    multiple = digit[1] ? (SUM'(data) << 1) : digit[0] ? SUM'(data) : '0;
+    return (booth_negative(digit, negate) ? ~multiple : multiple) << (2 * position);
+  endfunction
 
-  always_ff @(posedge clk) begin
-    common_high <= operand_sum * real_high;
-    common_low <= operand_sum * real_low;
-    im_sum_high <= operand_im * sum_high;
-    im_sum_low <= operand_im * sum_low;
-    re_difference_high <= operand_re * difference_high;
-    re_difference_low <= operand_re * difference_low;
+  logic [12:0][SUM-1:0] re_rows;
+  logic [12:0][SUM-1:0] im_rows;
+
+  always_comb begin
+    for (int i = 0; i < 6; i++) begin
+      re_rows[i] = booth_row(operand_re, digits_re[i], 1'b0, i);
+      re_rows[6 + i] = booth_row(operand_im, digits_im[i], NEGATE_RE, i);
+      im_rows[i] = booth_row(operand_im, digits_re[i], 1'b0, i);
+      im_rows[6 + i] = booth_row(operand_re, digits_im[i], NEGATE_IM, i);
+    end
+    for (int i = 1; i < 6; i++) begin
+      re_rows[i] = (re_rows[i] & ~(SUM'(1) << (2 * i - 2))) | (SUM'(booth_negative(digits_re[i - 1], 1'b0)) << (2 * i - 2));
+      re_rows[6 + i] = (re_rows[6 + i] & ~(SUM'(1) << (2 * i - 2))) | (SUM'(booth_negative(digits_im[i - 1], NEGATE_RE)) << (2 * i - 2));
+      im_rows[i] = (im_rows[i] & ~(SUM'(1) << (2 * i - 2))) | (SUM'(booth_negative(digits_re[i - 1], 1'b0)) << (2 * i - 2));
+      im_rows[6 + i] = (im_rows[6 + i] & ~(SUM'(1) << (2 * i - 2))) | (SUM'(booth_negative(digits_im[i - 1], NEGATE_IM)) << (2 * i - 2));
+    end
+    re_rows[12] = SUM'(256) + (SUM'(booth_negative(digits_re[5], 1'b0)) << 10) + (SUM'(booth_negative(digits_im[5], NEGATE_RE)) << 10);
+    im_rows[12] = SUM'(256) + (SUM'(booth_negative(digits_re[5], 1'b0)) << 10) + (SUM'(booth_negative(digits_im[5], NEGATE_IM)) << 10);
   end
 
-  // products
-  logic signed [SUM-1:0] common;
-  logic signed [SUM-1:0] im_sum;
-  logic signed [SUM-1:0] re_difference;
+  logic [SUM-1:0] re_sum;
+  logic [SUM-1:0] re_carry;
+  logic [SUM-1:0] im_sum;
+  logic [SUM-1:0] im_carry;
+
+  solver_carry_save #(
+    .ROWS  (13),
+    .WIDTH (SUM)
+  ) u_re_rows (
+    .rows  (re_rows),
+    .sum   (re_sum),
+    .carry (re_carry)
+  );
+
+  solver_carry_save #(
+    .ROWS  (13),
+    .WIDTH (SUM)
+  ) u_im_rows (
+    .rows  (im_rows),
+    .sum   (im_sum),
+    .carry (im_carry)
+  );
+
+  logic [SUM-1:0] re_sum_1;
+  logic [SUM-1:0] re_carry_1;
+  logic [SUM-1:0] im_sum_1;
+  logic [SUM-1:0] im_carry_1;
 
   always_ff @(posedge clk) begin
-    common <= (SUM'(common_high) <<< 5) + SUM'(common_low) + SUM'(256);
-    im_sum <= (SUM'(im_sum_high) <<< 5) + SUM'(im_sum_low);
-    re_difference <= (SUM'(re_difference_high) <<< 5) + SUM'(re_difference_low);
+    re_sum_1 <= re_sum;
+    re_carry_1 <= re_carry;
+    im_sum_1 <= im_sum;
+    im_carry_1 <= im_carry;
   end
 
-  // rounding and scaling
-  logic signed [SUM-1:0] total_re;
-  logic signed [SUM-1:0] total_im;
+  // low part, up to the first result bit
+  logic [LOW:0]         re_low;
+  logic [LOW:0]         im_low;
+  logic [SUM-LOW-1:0]   re_high_sum;
+  logic [SUM-LOW-1:0]   re_high_carry;
+  logic [SUM-LOW-1:0]   im_high_sum;
+  logic [SUM-LOW-1:0]   im_high_carry;
+  logic [LOW-9:0]       re_low_top;
+  logic [LOW-9:0]       im_low_top;
 
-  assign total_re = common - im_sum;
-  assign total_im = common + re_difference;
+  assign re_low = (LOW+1)'(re_sum_1[LOW-1:0]) + (LOW+1)'(re_carry_1[LOW-1:0]);
+  assign im_low = (LOW+1)'(im_sum_1[LOW-1:0]) + (LOW+1)'(im_carry_1[LOW-1:0]);
 
   always_ff @(posedge clk) begin
-    result_re <= WIDTH'(total_re >>> 9);
-    result_im <= WIDTH'(total_im >>> 9);
+    re_high_sum <= re_sum_1[SUM-1:LOW];
+    re_high_carry <= re_carry_1[SUM-1:LOW];
+    im_high_sum <= im_sum_1[SUM-1:LOW];
+    im_high_carry <= im_carry_1[SUM-1:LOW];
+    re_low_top <= re_low[LOW:9];
+    im_low_top <= im_low[LOW:9];
+  end
+
+  // high part and scaling by 2^-9
+  always_ff @(posedge clk) begin
+    result_re <= {re_high_sum + re_high_carry + (SUM-LOW)'(re_low_top[LOW-9]), re_low_top[LOW-10:0]};
+    result_im <= {im_high_sum + im_high_carry + (SUM-LOW)'(im_low_top[LOW-9]), im_low_top[LOW-10:0]};
   end
 
 endmodule

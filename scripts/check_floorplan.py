@@ -5,7 +5,7 @@ import sys
 
 from openroad import Design, Tech
 
-from pin_plan import GROUPS, LAYERS, group_of
+from pin_plan import LAYERS, group_of
 
 odb_in = sys.argv[1]
 env = os.environ
@@ -93,7 +93,6 @@ for index, first in enumerate(macros):
 supply = ("POWER", "GROUND")
 edges = {"west": lambda x, y: x < 0.5, "east": lambda x, y: x > width - 0.5 and y < height / 2,
          "south": lambda x, y: y < 0.5}
-spans = {name: (edge, start, end) for name, edge, start, end, _ in GROUPS}
 for bterm in block.getBTerms():
     if bterm.getSigType() in supply:
         continue

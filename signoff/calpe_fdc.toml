@@ -10,11 +10,11 @@ gds = "build/final/calpe_fdc.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/scan_ports.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift.sdc", "constraints/scan_ports.sdc"]
 
 [[macro]]
 name = "fakeregfile_64x64"
