@@ -58,7 +58,7 @@ FLOOR_STAMP := $(BUILD)/floorplan/stamp-$(FLOOR_KEY)
 GLOBAL_STAMP := $(BUILD)/place/stamp-global-$(GLOBAL_KEY)
 PLACE_STAMP := $(BUILD)/place/stamp-detail-$(PLACE_KEY)
 
-.PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-selftest cts route finish clean
+.PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-selftest cts route finish views clean
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOOR_STAMP)
@@ -153,9 +153,20 @@ ci-layout:
 ci-early:
 	signoff run signoff/calpe_fdc.toml --early $(BUILD)/place/2_stitched.odb -j 4
 
-cts route finish:
-	@echo "$@: not yet"
-	@exit 1
+# Clock tree and repair
+CTS_INPUTS := flow/load_corners.tcl flow/cts.tcl flow/stage_report.tcl
+CTS_KEY := $(call digest,$(CTS_INPUTS),$(PLACE_KEY))
+CTS_STAMP := $(BUILD)/cts/stamp-$(CTS_KEY)
+
+cts: $(CTS_STAMP)
+
+$(CTS_STAMP): $(PLACE_STAMP)
+	rm -rf $(BUILD)/cts && mkdir -p $(BUILD)/cts
+	STAGE_IN=$(BUILD)/place/3_detail.odb STAGE_OUT=$(BUILD)/cts/4_cts.odb \
+	  $(call timed,cts) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts/4_cts.log
+	STAGE_IN=$(BUILD)/cts/4_cts.odb PARASITICS=placement REPORT=$(BUILD)/cts/timing.rpt \
+	  $(call timed,cts_report) $(OPENROAD) flow/stage_report.tcl 2>&1 | tee $(BUILD)/cts/timing.log
+	touch $@
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(LIB_DIR)

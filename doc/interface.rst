@@ -134,8 +134,15 @@ t + L, with L fixed between 72 and 199. The error of a block's first sample
 carries the marker tag, the other 95 the error tag, in output order. With L
 below 72 an error can reach its buffer entry before the previous block's
 error there has been read, and it is dropped as an overflow. With L above
-199 the errors come too late for the error transform and are flagged as
-missed slots.
+199 the first block's errors come too late for the error transform and
+are flagged as missed slots. The marker carries no block number, so a
+latency that stays between about 201 and 328 is indistinguishable from one
+of L - 128 for the next block: after the first flagged block the errors are
+matched one block off and no further flag is raised. Flag 1 therefore marks
+the moment the latency left its range, and the link must be brought back
+into range (or the block reset) before the statistics can be trusted again.
+Coming back from L = 200 to a shorter L costs one more block, because the
+late marker's entry is still full when the next block's marker arrives.
 
 Faults
 ------

@@ -391,6 +391,12 @@ written later than the read that found the miss are dropped without a flag.
 The buffer is read and checked only from frame 4 on, for blocks 0 and
 later.
 
+A latency above 199 is flagged when its first block misses its slot. The
+marker carries no block number, so a latency held between about 201 and 328
+then looks like one of L - 128 for the next block, and later blocks are
+matched one block off without a further flag. The sticky flag 1 records
+that the link left its range.
+
 A marker with no awaited block is dropped. It sets flag 1 unless no marker
 has been accepted since reset, so that errors still returning from before a
 reset are dropped silently. Errors with no block open are dropped likewise.

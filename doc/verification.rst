@@ -47,17 +47,45 @@ Run                Covers
 =================  ==========================================================
 workload           sustained full rate, MMSE converged, ``FIGURE output_msps``
                    and ``FIGURE latency_cycles``, activity for power
-startup            reset to MMSE through branch choice and training, weights
-                   reach the model's values, no zero-weighted block
+startup            reset to MMSE with k_R = 4 and k_p = 2, branch B chosen,
+                   unequal ramps, weights reach the model's values
 antiphase          branch B the negative of branch A plus noise
 dead_branch        branch B at zero
-full_scale         full-scale correlated branches (R12 range)
-link_faults        dropped error, extra error, dropped marker, stray marker
+full_scale         16-QAM at full scale with DC offsets of both signs, R12 at
+                   its limit, both forward FFT clamps, det below the bound
+link_faults        dropped error, extra error, dropped marker, stray marker,
+                   an error gap of 12 blocks while branch B turns by 90
+                   degrees (weights stay below 1.1 afterwards)
 latency_min        L = 72, then L = 71 (buffer overflow flagged)
-latency_max        L = 199, then L = 200 (missed slot flagged)
-config             k, delta and flag clear changed mid-stream, broken packets
+latency_max        L = 199, 200, back to 150 to 175, a pause inside a block,
+                   L = 201, and a miss while the block is still open
+config             k, delta (also 0) and flag clear changed mid-stream, clear
+                   data at B(b) - 3 and B(b) - 2, set and clear in one cycle,
+                   broken packets
 resets             reset in mid-traffic and mid-block at the minimum length,
-                   a sample and a link item in the first accepted cycle A0
-input_faults       input overrun and underrun, re-alignment
+                   a sample and a link item in A0 and ignored ones in A0 - 1,
+                   a marker after reset before any accepted marker
+input_faults       input overrun (one first seen in frame cycle 127) and
+                   underrun, re-alignment
 solver_bound       det below the bound (weights kept, flag 2)
 =================  ==========================================================
+
+The unit testbenches in ``tb/unit`` check each FFT, the combiner, the
+store, the statistics, the weight memory, the solver (at 16, 32 and 64
+bins) and the 128x64 wrapper against vectors that ``tests/unit/*.py`` make
+with ``model/arith.py`` (``make unit-vectors unit-tests``). ``make
+fourstate`` runs the bench in Icarus, which keeps X, on the resets and
+start-up vectors.
+
+Known gaps
+----------
+
+Some saturation paths are never reached by the vectors: the clamp of D in
+the statistics, the clamp of Y in the combiner and the output stage's
+saturation need a weight gain above one or crafted errors. The count limit
+of 1,024 update frames needs about 131,000 cycles and is not reached either.
+The FFT unit vectors seldom hit an exact rounding tie in the inverse
+twiddle step. Two mutants survive that we believe no input can reveal: a
+bit of the forward FFT's clamp compare that cannot change its result, and a
+phase compare in the solver's reciprocal whose operands do not change
+between the phases it selects.

@@ -1,0 +1,47 @@
+# Global routing and repair on its parasitics
+source flow/load_corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+read_sdc $::env(SCAN_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set stage_dir [file dirname $::env(STAGE_OUT)]
+
+# Layers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_global_routing_layer_adjustment M2 0.5
+
+# First route
+pin_access
+global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+# Electrical repair
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_design.rpt
+
+# Setup, then hold with scan enable free
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+repair_timing -hold -hold_margin 10 -setup_margin 0 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_timing.rpt
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+write_guides [file rootname $::env(STAGE_OUT)].guide
+write_db $::env(STAGE_OUT)
