@@ -58,7 +58,7 @@ FLOOR_STAMP := $(BUILD)/floorplan/stamp-$(FLOOR_KEY)
 GLOBAL_STAMP := $(BUILD)/place/stamp-global-$(GLOBAL_KEY)
 PLACE_STAMP := $(BUILD)/place/stamp-detail-$(PLACE_KEY)
 
-.PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-selftest cts route finish views clean
+.PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-selftest cts groute route clean
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOOR_STAMP)
@@ -154,7 +154,7 @@ ci-early:
 	signoff run signoff/calpe_fdc.toml --early $(BUILD)/place/2_stitched.odb -j 4
 
 # Clock tree and repair
-CTS_INPUTS := flow/load_corners.tcl flow/cts.tcl flow/stage_report.tcl
+CTS_INPUTS := flow/slvt_lef.tcl flow/load_corners.tcl flow/cts.tcl flow/stage_report.tcl
 CTS_KEY := $(call digest,$(CTS_INPUTS),$(PLACE_KEY))
 CTS_STAMP := $(BUILD)/cts/stamp-$(CTS_KEY)
 
@@ -162,11 +162,44 @@ cts: $(CTS_STAMP)
 
 $(CTS_STAMP): $(PLACE_STAMP)
 	rm -rf $(BUILD)/cts && mkdir -p $(BUILD)/cts
-	STAGE_IN=$(BUILD)/place/3_detail.odb STAGE_OUT=$(BUILD)/cts/4_cts.odb \
+	STAGE_IN=$(BUILD)/place/3_detail.odb STAGE_OUT=$(BUILD)/cts/1_slvt.odb $(OPENROAD) flow/slvt_lef.tcl > $(BUILD)/cts/1_slvt.log
+	STAGE_IN=$(BUILD)/cts/1_slvt.odb STAGE_OUT=$(BUILD)/cts/4_cts.odb \
 	  $(call timed,cts) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts/4_cts.log
 	STAGE_IN=$(BUILD)/cts/4_cts.odb PARASITICS=placement REPORT=$(BUILD)/cts/timing.rpt \
 	  $(call timed,cts_report) $(OPENROAD) flow/stage_report.tcl 2>&1 | tee $(BUILD)/cts/timing.log
 	touch $@
 
+# Global routing and repair
+GROUTE_INPUTS := flow/route.tcl
+GROUTE_KEY := $(call digest,$(GROUTE_INPUTS),$(CTS_KEY))
+GROUTE_STAMP := $(BUILD)/route/stamp-global-$(GROUTE_KEY)
+
+groute: $(GROUTE_STAMP)
+
+$(GROUTE_STAMP): $(CTS_STAMP)
+	rm -rf $(BUILD)/route && mkdir -p $(BUILD)/route
+	STAGE_IN=$(BUILD)/cts/4_cts.odb STAGE_OUT=$(BUILD)/route/5_global.odb \
+	  $(call timed,global_route) $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route/5_global.log
+	STAGE_IN=$(BUILD)/route/5_global.odb PARASITICS=global_routing REPORT=$(BUILD)/route/timing_global.rpt \
+	  $(call timed,global_report) $(OPENROAD) flow/stage_report.tcl 2>&1 | tee $(BUILD)/route/timing_global.log
+	touch $@
+
+# Detailed routing
+ROUTE_INPUTS := flow/detail_route.tcl
+ROUTE_KEY := $(call digest,$(ROUTE_INPUTS),$(GROUTE_KEY))
+ROUTE_STAMP := $(BUILD)/route/stamp-detail-$(ROUTE_KEY)
+
+route: $(ROUTE_STAMP)
+
+$(ROUTE_STAMP): $(GROUTE_STAMP)
+	rm -f $(BUILD)/route/stamp-detail-*
+	STAGE_IN=$(BUILD)/route/5_global.odb STAGE_OUT=$(BUILD)/route/6_detail.odb \
+	  $(call timed,detail_route) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/route/6_detail.log
+	touch $@
+
+-include flow/finish.mk
+-include flow/checks.mk
+-include eco/eco.mk
+
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(LIB_DIR)
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(LIB_DIR)

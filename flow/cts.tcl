@@ -19,38 +19,56 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Tree
-# The tree stays LVT, and the tree builder finds no layout for an SLVT dummy load anyway.
+# Tree, all LVT
 set_dont_use *_ASAP7_75t_SL
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets
 
-# Macro clock pins onto the nearest leaf net
-# A leaf net is one that a tree buffer drives and that reaches flops directly.
+# Macro clock buffers
+# Each macro clock pin loads 25 fF, as much as fifty flops, and a leaf net that took both pins of a
+# macro reached it 50 ps after the flops, which left the write data 37 ps short of hold at FF.
+# Each macro instead gets a BUFx12 of its own beside its clock pins, fed from the net that feeds
+# the leaf buffer nearest to it, so it sits at the same depth as the register leaves.
 set leaves {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} continue
-  set net [[$inst findITerm Y] getNet]
-  foreach load [$net getITerms] {
-    if {[string match {*DF*} [[[$load getInst] getMaster] getName]]} {
-      lappend leaves $inst $net
-      break
-    }
-  }
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  lappend leaves $inst
 }
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set macro_nets [dict create]
 foreach {iterm old_net} $macro_clocks {
-  lassign [$iterm getAvgXY] found pin_x pin_y
+  dict lappend macro_nets [$iterm getInst] $iterm
+}
+dict for {macro iterms} $macro_nets {
+  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
   set best ""
-  foreach {buffer net} $leaves {
-    lassign [$buffer getLocation] x y
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best} {
       set best $distance
-      set nearest $net
+      set nearest $leaf
     }
   }
-  $iterm connect $nearest
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$nearest getName], [format %.1f [expr {$best / 1000.0}]] um away"
+  set parent [[$nearest findITerm A] getNet]
+  set name [string map {. _} [$macro getName]]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$name]
+  set net [odb::dbNet_create $block clknet_macro_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms { $iterm connect $net }
+
+  # Beside the clock pins, just outside the halo on the pin side
+  set box [$macro getBBox]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - 3000}]
+  } else {
+    set x [expr {[$box xMax] + 1500}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "[$macro getName] clocked by [$buffer getName] from [$parent getName], leaf [$nearest getName] [format %.1f [expr {$best / 1000.0}]] um away"
 }
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $::env(DONT_USE_CELLS)
@@ -73,12 +91,12 @@ report_worst_slack -min
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 detailed_placement
 
-# Hold repair with scan enable free
-# Shift paths from one scan flop to the next need hold buffers too, and they are only timed when
-# scan_en is not held. Its own port paths are left alone, since both modes hold it constant.
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-repair_timing -hold -hold_margin 15 -setup_margin 0 -verbose
+# Hold repair
+# The scan input pins keep their hold checks with scan_en held at 0, so shift paths are repaired here too.
+# Most of the misses are scan links from one flop to the next, so the delay cells are freed for this step.
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
+set_dont_use $::env(DONT_USE_CELLS)
 detailed_placement
 check_placement -verbose
 global_connect

@@ -1,13 +1,5 @@
-# The stage's database, then slow and fast corners with LVT and SLVT cells
-read_db $::env(STAGE_IN)
-set_thread_count $::env(THREADS)
-
-# SLVT masters join the database at the first stage that repairs timing
-# They must be there before Liberty is read, or their cells are marked dont_use for want of a layout.
-if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] eq "NULL"} {
-  read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-}
-
+# Slow and fast corners with LVT and SLVT cells, then the stage's database
+# Liberty goes first: read after the database, its cells find no layout in the tree builder.
 define_corners slow fast
 foreach {corner process} {slow SS fast FF} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
@@ -17,6 +9,8 @@ foreach {corner process} {slow SS fast FF} {
   }
   foreach lib $::env(MACRO_LIBS) { read_liberty -corner $corner $lib }
 }
+read_db $::env(STAGE_IN)
+set_thread_count $::env(THREADS)
 
 # Wire parasitics
 # The platform gives M8 and M9 no resistance, so they take the extraction rules' values.

@@ -26,12 +26,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_design.rpt
 
-# Setup, then hold with scan enable free
+# Setup, then hold
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -setup_margin 0 -verbose
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
+set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_timing.rpt

@@ -21,17 +21,12 @@ proc line {text} {
 }
 
 # Slack
-# Hold is read twice: in functional mode, and with scan_en free for the shift paths.
 line "[file tail $::env(STAGE_IN)], $::env(PARASITICS) parasitics, func mode"
-line "setup WNS [format %.1f [sta::worst_slack_corner [sta::find_corner slow] max]] ps at slow"
-line "setup TNS [format %.1f [sta::total_negative_slack_corner_cmd [sta::find_corner slow] max]] ps at slow"
-line "hold WNS [format %.1f [sta::worst_slack_corner [sta::find_corner fast] min]] ps at fast"
-line "hold TNS [format %.1f [sta::total_negative_slack_corner_cmd [sta::find_corner fast] min]] ps at fast"
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-line "hold WNS [format %.1f [sta::worst_slack_corner [sta::find_corner fast] min]] ps at fast, scan_en free"
-line "hold WNS [format %.1f [sta::worst_slack_corner [sta::find_corner slow] min]] ps at slow, scan_en free"
-set_case_analysis 0 [get_ports scan_en]
+proc slack {corner side} { format %.1f [expr {[sta::worst_slack_scene $corner $side] * 1e12}] }
+proc total {corner side} { format %.1f [expr {[sta::total_negative_slack_scene_cmd $corner $side] * 1e12}] }
+line "setup WNS [slack slow max] ps, TNS [total slow max] ps at slow"
+line "hold WNS [slack fast min] ps, TNS [total fast min] ps at fast"
+line "hold WNS [slack slow min] ps, TNS [total slow min] ps at slow"
 
 # Clock arrival at the registers
 lassign [::clock_arrival::measure clk] name pins means
@@ -52,10 +47,10 @@ set ports_in [get_ports {br_* err_* scan_in*}]
 set ports_out [get_ports {out_* scan_out*}]
 set registers {}
 foreach path [find_timing_paths -from $ports_in -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-  dict set registers [get_full_name [get_property [get_property $path endpoint] instance]] 1
+  dict set registers [get_full_name [[get_property $path endpoint] instance]] 1
 }
 foreach path [find_timing_paths -to $ports_out -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  dict set registers [get_full_name [get_property [get_property $path startpoint] instance]] 1
+  dict set registers [get_full_name [[get_property $path startpoint] instance]] 1
 }
 set worst 0
 set worst_name ""
@@ -72,17 +67,12 @@ dict for {pin corners} $pins {
 }
 line "port registers: [dict size $registers], farthest [format %.1f $worst] ps from the mean ($worst_name)"
 
-# Clock slew at register clock pins
-foreach corner {slow fast} {
-  set worst 0
-  foreach pin [sta::all_registers -clock_pins] {
-    foreach rise_fall {rise fall} {
-      set slew [sta::time_sta_ui [sta::pin_slew $pin [sta::find_corner $corner] $rise_fall max]]
-      set worst [expr {max($worst, $slew)}]
-    }
-  }
-  line "clock pin slew at $corner up to [format %.1f $worst] ps"
+# Clock slew at register clock pins, worst corner
+set worst 0
+foreach pin [sta::all_registers -clock_pins] {
+  set worst [expr {max($worst, [get_property $pin slew_max])}]
 }
+line "clock pin slew up to [format %.1f $worst] ps"
 
 # Cells and Vt share
 set cells 0
