@@ -186,15 +186,15 @@ $(GROUTE_STAMP): $(CTS_STAMP)
 
 # Detailed routing
 ROUTE_INPUTS := flow/detail_route.tcl
-ROUTE_KEY := $(call digest,$(ROUTE_INPUTS),$(GROUTE_KEY))
+ROUTE_KEY := $(call digest,$(ROUTE_INPUTS),$(GROUTE_KEY) $(ROUTE_THREADS))
 ROUTE_STAMP := $(BUILD)/route/stamp-detail-$(ROUTE_KEY)
 
 route: $(ROUTE_STAMP)
 
 $(ROUTE_STAMP): $(GROUTE_STAMP)
 	rm -f $(BUILD)/route/stamp-detail-*
-	STAGE_IN=$(BUILD)/route/5_global.odb STAGE_OUT=$(BUILD)/route/6_detail.odb \
-	  $(call timed,detail_route) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/route/6_detail.log
+	STAGE_IN=$(BUILD)/route/5_global.odb STAGE_OUT=$(BUILD)/route/6_detail.odb THREADS=$(ROUTE_THREADS) \
+	  $(call timed,detail_route) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl 2>&1 | tee $(BUILD)/route/6_detail.log
 	touch $@
 
 -include flow/finish.mk

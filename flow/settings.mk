@@ -3,6 +3,8 @@
 DESIGN := calpe_fdc
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS := 8
+# Detailed routing takes most of the run, and gets the cores that the other stages leave to side jobs
+ROUTE_THREADS := 10
 
 # Synthesis
 ABC_DELAY_PS := 943
