@@ -3,8 +3,8 @@ read_db $::env(STAGE_IN)
 set_thread_count $::env(THREADS)
 set stage_dir [file dirname $::env(STAGE_OUT)]
 
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $stage_dir/route_drc.rpt -output_maze $stage_dir/maze.log \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -drc_report_iter_step 5 -verbose 1
 
 # Antennas
