@@ -495,6 +495,17 @@ There is one clock, ``clk``, in both modes: ``func`` at 943 ps with
 separate macro tree, so that their read data arrive with the registers that
 take them.
 
+The tree is one build of BUFx12 in LVT, with sink clustering and its wires
+estimated on M5, the layer its trunk uses. Each macro clock pin loads
+25 fF, as much as fifty flops, so the macros are taken off the net while
+the tree is built. Each then gets a BUFx12 of its own beside its clock pins,
+fed from the net that feeds the nearest leaf buffer, which puts it at the
+depth of a register leaf. The ``clk`` pin is in the middle of the south
+edge, about 98 um from the root buffer, so a BUFx16f at the pin drives that
+wire. Timing repair after the tree reads the SDC again with the tree built,
+so the port budgets count from the mean register arrival, and repairs setup
+at SS and hold at FF in one session with both corners loaded.
+
 Register banks with one write enable (the 64 entries of each input buffer
 and the 96 entries of the error buffer) sit behind ``clock_gate``, an ICG
 cell whose test enable is ``scan_en``, so every gated clock runs in shift.
