@@ -58,7 +58,7 @@ FLOOR_STAMP := $(BUILD)/floorplan/stamp-$(FLOOR_KEY)
 GLOBAL_STAMP := $(BUILD)/place/stamp-global-$(GLOBAL_KEY)
 PLACE_STAMP := $(BUILD)/place/stamp-detail-$(PLACE_KEY)
 
-.PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-selftest cts groute route clean
+.PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-selftest cts groute route close clean
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOOR_STAMP)
@@ -197,9 +197,46 @@ $(ROUTE_STAMP): $(GROUTE_STAMP)
 	  $(call timed,detail_route) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl 2>&1 | tee $(BUILD)/route/6_detail.log
 	touch $@
 
+# Closing ECO on the routed database
+CLOSE_INPUTS := flow/close.tcl
+CLOSE_KEY := $(call digest,$(CLOSE_INPUTS),$(ROUTE_KEY))
+CLOSE_STAMP := $(BUILD)/close/stamp-$(CLOSE_KEY)
+
+close: $(CLOSE_STAMP)
+
+$(CLOSE_STAMP): $(ROUTE_STAMP)
+	rm -rf $(BUILD)/close && mkdir -p $(BUILD)/close
+	STAGE_IN=$(BUILD)/route/6_detail.odb STAGE_OUT=$(BUILD)/close/7_close.odb THREADS=$(ROUTE_THREADS) \
+	  $(call timed,close) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/close.tcl 2>&1 | tee $(BUILD)/close/7_close.log
+	touch $@
+
+# The last routed database, which the finishing stage takes
+ROUTED_ODB := $(BUILD)/route/6_detail.odb
+ROUTED_KEY := $(ROUTE_KEY)
+ROUTED_STAMP := $(ROUTE_STAMP)
+
 -include flow/finish.mk
 -include flow/checks.mk
 -include eco/eco.mk
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(LIB_DIR)
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/close $(LIB_DIR)
+
+# Full build and sign-off, outside CI
+# Every stage from a clean checkout to both revisions' GDS, then signoff on each revision and our
+# own checks. Each step runs to its end so that one report shows every miss.
+.PHONY: signoff
+SIGNOFF_DIR := $(BUILD)/signoff
+signoff:
+	$(MAKE) views
+	$(MAKE) eco
+	mkdir -p $(SIGNOFF_DIR)
+	status=0; \
+	signoff run signoff/calpe_fdc.toml -j 4 --out $(SIGNOFF_DIR)/calpe_fdc > $(SIGNOFF_DIR)/calpe_fdc.log 2>&1 || status=1; \
+	tail -n 1 $(SIGNOFF_DIR)/calpe_fdc.log; \
+	signoff run signoff/calpe_fdc_revb.toml -j 4 --out $(SIGNOFF_DIR)/calpe_fdc_revb > $(SIGNOFF_DIR)/calpe_fdc_revb.log 2>&1 || status=1; \
+	tail -n 1 $(SIGNOFF_DIR)/calpe_fdc_revb.log; \
+	$(MAKE) checks || status=1; \
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_DIR)/calpe_fdc.log || status=1; \
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_DIR)/calpe_fdc_revb.log || status=1; \
+	exit $$status
