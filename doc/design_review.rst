@@ -70,7 +70,8 @@ that degrades it.
      - S
      - Two columns of three across the junction logic, the weight memory
        in the south-east arm.
-     - floorplan script report; ``make check-floorplan``
+     - ``make check-floorplan``; run R1 routes with no overflow and no
+       router violation
    * - 8
      - The b+5 bound counted only the solver.
      - M
@@ -100,7 +101,7 @@ that degrades it.
      - M
      - Revision A closes with 113 ps of setup slack on ``br_`` inputs and
        95 ps on ``out_`` outputs.
-     - revision A timing report at SS, port groups
+     - port slacks of the routed revision A at SS, run S1 record
    * - 13
      - Registers behind a closed clock gate never see a synchronous reset
        and stay X.
@@ -111,8 +112,9 @@ that degrades it.
      - A macro halo blocks the hold buffers meant for the macro inputs.
      - M
      - 1 um halo and a 4 um partial placement blockage beside each pin
-       edge.
-     - hold repair report; ``make check-floorplan``
+       edge, and a clock buffer of its own for each macro.
+     - ``make check-floorplan``; sign-off run S1: one macro data pin
+       misses hold at FF by 0.8 ps, listed as open
    * - 15
      - Per-bin branch selection with equal branches in antiphase picks
        X1 in some bins and -X1 in others, which scrambles the block the

@@ -4,7 +4,8 @@ Runs
 Every run that decided something, newest last. WNS and TNS are setup at SS
 (0.63 V, 100 C) in the functional mode with 5% OCV and 28 ps uncertainty;
 before the clock tree they use ideal clocks and placement parasitics. Hold
-is not timed before the clock tree. Cell counts exclude taps and macros.
+is not timed before the clock tree, and is at FF after it. DRC is the
+count of markers that signoff judges. Cell counts exclude taps and macros.
 Figures resting on the fakeregfile macros' typical-only view are estimates.
 
 =====  ============================  ===========  ========  ========  ====  ========  =====  ========  =========================
@@ -14,7 +15,22 @@ S0     synthesis (Kogge-Stone)       n/a          n/a       n/a       n/a   n/a 
 S1     synthesis (plain adders)      -523 (pre)   n/a       n/a       n/a   n/a       102k   14,456    synthesis.rst
 P1     detailed placement            -137.3       -7.78     n/a       n/a   n/a       106k   n/a       placement.rst
 P2     placement with setup repair   -0.2         -0.0002   n/a       n/a   n/a       107k   16,719    placement.rst
+C1     clock tree, macros on leaves  1.0          0         -37.2     n/a   n/a       122k   18,161    clock_tree.rst
+C2     clock tree, macro buffers     8.6          0         1.7       n/a   n/a       114k   17,706    clock_tree.rst
+R1     global route and repair       5.5          0         5.0       0     n/a       114k   17,728    routing.rst
+R1     detailed route                n/a          n/a       n/a       0     0         114k   17,728    routing.rst
+S1     sign-off of R1, extracted     22.5         0         -4.6      0     49        114k   17,729    signoff_revA.rst
 =====  ============================  ===========  ========  ========  ====  ========  =====  ========  =========================
 
 P2 is the placed trial netlist of commit 379caec plus the flow change that
-the placement record describes. Its picture is placed_revA.png.
+the placement record describes. Its picture is placed_revA.png. C2, R1 and
+S1 are at commit 254a0d5, and routed_revA.png is the finished layout of
+R1.
+
+Wall time per stage of ``make signoff`` on 8 threads (10 for detailed
+routing), from the runtimes files of each stage: synthesis 99 s,
+floorplan with power grid and scan swap 87 s, global placement and
+stitching 44 s, detailed placement with repair 85 s, clock
+tree and repair 169 s, global route and repair 635 s, detailed route
+10,133 s (2 h 49 min, 48.9 GB peak), fill and GDS about 1 min, views about
+6 min, and the sign-off run 45 min.

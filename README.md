@@ -6,39 +6,46 @@ into 128-point overlap-save blocks and transformed, every bin is weighted by
 a regularised 2x2 MMSE solution, and an inverse FFT returns 96 combined
 samples a block. Decision-directed errors from the demapper drive the
 per-bin statistics from which the weights are solved. The design is one
-flat block of about 107,000 placed cells and 13 fakeregfile macros.
+flat block of 114,150 placed cells and 13 fakeregfile macros.
 
-![Placed revision A, run P2](runs/placed_revA.png)
+![Routed revision A, run R1](runs/routed_revA.png)
 
-Status: not signed off. The RTL, the reference model and the testbench are
-complete and agree cycle for cycle; the flow reaches detailed placement with
-setup timing met at the slow corner. Clock tree, routing, GDS, the full
-`signoff` run and the revision B ECO are still to come.
+Status: **not signed off.** Revision A is routed, filled and streamed to
+GDS with no router violation, and the first full `signoff` run (S1) passes
+23 checks, setup timing at every corner among them. It fails six, each
+listed in `signoff/pending` with its figure and cause: hold at FF by
+4.6 ps at seven endpoints, slew at a shared tie cell, static IR drop,
+one DRC rule in the power grid's via stacks, the check of the final
+netlist against the RTL, and the missing run record. The revision B ECO
+is scripted (`eco/`, `signoff/calpe_fdc_revb.toml`) but has not been run
+on the routed database, so revision B is open.
 
 ## Targets
 
-Figures are from run P2 (see `runs/`) on the commit that adds this table,
-and from `signoff run --only lock,design,bench` for the bench figures.
-Timing before the clock tree uses ideal clocks and placement parasitics;
-any figure through a macro rests on its typical-only view and is an
-estimate.
+Figures are from sign-off run S1 on the routed database of run R1, at
+commit 254a0d5, unless the row names another run (see `runs/`). Any figure
+through a macro rests on its typical-only timing view and is an estimate.
 
 | Target | Required | Measured | State |
 |---|---|---|---|
-| Core clock at SS, setup | 943 ps, WNS >= 0 | WNS -0.2 ps placed (P2) | open until routed |
-| Hold at FF | >= 0 | not yet timed | open |
+| Core clock at SS, setup | 943 ps, slack >= 0 | +22.5 ps (S1) | met |
+| Hold at FF | slack >= 0 | -4.6 ps at 7 endpoints (S1) | open |
+| Hold at SS and TT | slack >= 0 | +7.4 ps, +3.1 ps (S1) | met |
+| Scan shift at 100 MHz | slack >= 0 | setup +5.7 ns, hold as above (S1) | open with hold |
 | Throughput | >= 795 MS/s | 795.33 MS/s (bench workload) | met |
 | Latency, sample in to out | <= 560 cycles | 364 cycles (bench workload) | met |
-| Branch input budget, rev. B margin | 113 ps slack at 377 ps | 456 ps (P2) | met before CTS |
-| Output budget, rev. B margin | 95 ps slack at 377 ps | 316 ps (P2) | met before CTS |
-| Error-return input | 424 ps | 422 ps slack (P2) | met before CTS |
-| Utilisation of the L | 52% | 51.6% (P2) | met |
-| SLVT share | <= 32% of cells | 0% (P2) | met so far |
-| Cells | about 50,000 planned | 105,594 synthesised, 106,878 placed | over plan, see specification, Size |
+| Port registers against the mean arrival | 30 ps | 21.5 ps (S1) | met |
+| Clock pin slew at TT | 60 ps | 57.8 ps (S1) | met |
+| SLVT share | <= 32% of cells | 0.19% of 114,150 (own check on S1's database) | met |
+| Utilisation of the L | 52% | 51.6% placed (P2) | met |
+| Static IR drop | <= 3% per rail | 21.2% VDD, 24.3% VSS at 180 mW (S1) | open |
+| DRC | no rule beyond a stock block's | 49 markers of M6.W.2 (S1) | open |
+| LVS | clean | passes, metal traced to cell pins (S1) | met |
+| Routing, M1 to M7 | no violation | 0 markers, nothing above M7 (R1, S1) | met |
+| Revision B port margins in revision A | 113 ps on `br_`, 95 ps on `out_` | 285 ps and 331 ps at SS, extracted | met |
 | Scan | 16 chains of equal length | 16 chains of 1,215 or 1,216 flops | 19,454 flops do not divide by 16 |
-| Static IR drop | <= 3% per rail | not yet run | open |
-| DRC, LVS | clean | not yet routed | open |
-| Revision B ECO | signed off | not started | open |
+| Cells | about 50,000 planned | 105,607 synthesised, 114,150 placed | over plan, see specification, Size |
+| Revision B ECO | signed off | scripted, not run | open |
 
 ## Checks
 
@@ -46,19 +53,35 @@ estimate.
   signoff's lock, design, bench, coverage and mutants, the flow through
   global placement with its constraint and floorplan checks, and
   `signoff run --early` on the placed database.
-- `make fourstate`: the bench in Icarus on the resets and start-up
-  vectors, failing on any unknown output after reset.
+- `make signoff`: every stage from a clean checkout to GDS, the hand-off
+  views, the revision B ECO, `signoff` on both revisions and our own
+  checks. It takes about five hours and needs 48 GB of memory and swap for
+  detailed routing, so it runs outside CI.
+- `make checks`: our own checks of the final database, for the targets
+  that `signoff` does not measure: scan shift through all 16 chains, SLVT
+  share, clock insertion, skew and slew at every tree pin, the four-state
+  reset simulation and the floorplan check. `make checks-selftest` shows
+  each of them failing on a bad input.
 - `make unit-vectors unit-tests`: unit testbenches against the model's
   arithmetic.
-- `make place`: the flow to detailed placement and its timing report.
+
+## Flow
+
+`make synth floorplan place cts groute route finish views` builds the
+stages one after another, each into its own folder under `build/` and each
+rerun only when its inputs' content changes. `make close` is a closing ECO
+on the routed database (clock port buffer, tie fanout, slew and hold on
+extracted parasitics); it is not yet part of the chain, see
+`runs/signoff_revA.rst`.
 
 ## Documents
 
-- `doc/specification.rst`: the plan of record (formats, schedule, units, memories)
+- `doc/specification.rst`: the plan of record (formats, schedule, units, memories, floorplan, clocks)
 - `doc/interface.rst`: port-level behaviour for integration
 - `doc/units.rst`: signals between units
 - `doc/verification.rst`: model, vectors and tests
 - `doc/design_review.rst`: review findings and their cover
+- `runs/`: the run table and a record of each run that decided something
 
 ## Tools
 
