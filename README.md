@@ -71,8 +71,8 @@ through a macro rests on its typical-only timing view and is an estimate.
 stages one after another, each into its own folder under `build/` and each
 rerun only when its inputs' content changes. `make close` is a closing ECO
 on the routed database (clock port buffer, tie fanout, slew and hold on
-extracted parasitics); it is not yet part of the chain, see
-`runs/signoff_revA.rst`.
+extracted parasitics). Its two attempts stopped in the router, so it
+is not part of the chain; see `runs/closing_eco.rst`.
 
 ## Documents
 
