@@ -17,8 +17,12 @@ listed in `signoff/pending` with its figure and cause: hold at FF by
 4.6 ps at seven endpoints, slew at a shared tie cell, static IR drop,
 one DRC rule in the power grid's via stacks, the check of the final
 netlist against the RTL, and the missing run record. The revision B ECO
-is scripted (`eco/`, `signoff/calpe_fdc_revb.toml`) but has not been run
-on the routed database, so revision B is open.
+is scripted but has not been run through sign-off on the routed database,
+so revision B is open.
+
+RTL freeze is not declared yet. The RTL check of S1 is open, and four
+flops of the statistics unit hold a constant, which the slew miss brought
+to light; either may call for an RTL change.
 
 ## Targets
 
