@@ -77,6 +77,33 @@ with ``model/arith.py`` (``make unit-vectors unit-tests``). ``make
 fourstate`` runs the bench in Icarus, which keeps X, on the resets and
 start-up vectors.
 
+Netlist and layout checks
+-------------------------
+
+``signoff`` runs the bench on the synthesised and final netlists, proves
+the final netlist against the synthesised one and times the layout. Our own
+checks cover what it does not (``make checks``, each with a selftest that
+must fail on a bad input, ``make checks-selftest``):
+
+================  ===========================================  ======================
+Check             What it does                                 Selftest input
+================  ===========================================  ======================
+scan-shift        writes the netlist of a database, traces     one flop's scan input
+                  the 16 chains from ``scan_out`` back to      left open
+                  ``scan_in``, shifts a pattern through all
+                  of them in Icarus and compares it at
+                  ``scan_out``
+vt-share          SLVT cells over all logic and clock cells,   a limit under the
+                  at most 32%                                  measured share
+clock-tree        insertion and skew at SS and FF, and the     a 1 ps slew limit
+                  slew at every pin of the tree at typical,
+                  at most 60 ps
+fourstate         the bench in Icarus, no unknown output       none, the bench's own
+                  after reset                                  check
+check-floorplan   utilisation of the L, keep-outs, pin         a 70% utilisation
+                  sides, macro orientation, chains, layers     target
+================  ===========================================  ======================
+
 Known gaps
 ----------
 
