@@ -98,8 +98,9 @@ vt-share          SLVT cells over all logic and clock cells,   a limit under the
 clock-tree        insertion and skew at SS and FF, and the     a 1 ps slew limit
                   slew at every pin of the tree at typical,
                   at most 60 ps
-fourstate         the bench in Icarus, no unknown output       none, the bench's own
-                  after reset                                  check
+fourstate         the bench in Icarus, no unknown output       the send window of
+                  after reset                                  the output stage
+                                                               without its reset
 check-floorplan   utilisation of the L, keep-outs, pin         a 70% utilisation
                   sides, macro orientation, chains, layers     target
 ================  ===========================================  ======================

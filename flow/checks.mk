@@ -104,4 +104,4 @@ checks:
 	cat $(CHECKS_DIR)/summary.txt
 	! grep -q ' FAIL$$' $(CHECKS_DIR)/summary.txt
 
-checks-selftest: scan-shift-selftest vt-share-selftest clock-tree-selftest
+checks-selftest: scan-shift-selftest vt-share-selftest clock-tree-selftest fourstate-selftest

@@ -38,3 +38,18 @@ unit-tests:
 	  $(UNIT_DIR)/$$bench/V$$bench > $(UNIT_DIR)/$$bench/run.log 2>&1 || { tail -5 $(UNIT_DIR)/$$bench/run.log; echo "unit: $$bench failed"; exit 1; }; \
 	  tail -n 1 $(UNIT_DIR)/$$bench/run.log; \
 	done
+
+# The four-state run must fail when one control register misses its reset
+FOURSTATE_SELFTEST_DIR := $(BUILD)/fourstate_selftest
+
+.PHONY: fourstate-selftest
+fourstate-selftest:
+	rm -rf $(FOURSTATE_SELFTEST_DIR) && mkdir -p $(FOURSTATE_SELFTEST_DIR)
+	sed 's/^      sending <= 1.b0;/      sending <= sending;/' rtl/output_stage.sv > $(FOURSTATE_SELFTEST_DIR)/output_stage.sv
+	! cmp -s rtl/output_stage.sv $(FOURSTATE_SELFTEST_DIR)/output_stage.sv
+	iverilog -g2012 -o $(FOURSTATE_SELFTEST_DIR)/sim -s calpe_fdc_tb \
+	  $(filter-out rtl/output_stage.sv,$(RTL_FILES)) $(FOURSTATE_SELFTEST_DIR)/output_stage.sv \
+	  sim/fakeregfile_64x64.v sim/fakeregfile_32x46.v sim/fakeregfile_128x64.v sim/icg_cell.v tb/calpe_fdc_tb.sv
+	vvp -n $(FOURSTATE_SELFTEST_DIR)/sim +test=resets > $(FOURSTATE_SELFTEST_DIR)/resets.log || true
+	! tail -n 1 $(FOURSTATE_SELFTEST_DIR)/resets.log | grep -qx 'BENCH PASS'
+	@echo "fourstate: a send window without reset is caught"
