@@ -1,0 +1,41 @@
+# Revision B, an ECO on the routed revision A database
+
+REVB_DIR := $(BUILD)/revb
+REVB := $(REVB_DIR)/$(DESIGN)
+REVB_FUNC_SDC := constraints/revb/func.sdc
+ECO_TOUCH_PCT := 3
+
+.PHONY: eco eco-macros-selftest
+
+ECO_INPUTS := eco/revb.tcl eco/port_slack.tcl eco/macros_fixed.py flow/load_corners.tcl flow/finish.tcl scripts/gds.py \
+  $(REVB_FUNC_SDC) $(FUNC_SDC) $(SCAN_SDC)
+ECO_KEY := $(call digest,$(ECO_INPUTS),$(FINISH_STAMP) $(ECO_TOUCH_PCT) $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) \
+  $(MAX_ROUTING_LAYER) $(FILL_CELLS) $(GDS_BLACK_BOXES))
+ECO_STAMP := $(REVB_DIR)/stamp-$(ECO_KEY)
+
+eco: $(ECO_STAMP)
+
+# Port slacks before, the ECO, fill and outputs as revision A writes them, then port slacks after
+# Sign-off's frozen check compares no macro places, so macros_fixed.py holds the macros to revision A's.
+$(ECO_STAMP): $(FINISH_STAMP)
+	rm -rf $(REVB_DIR) && mkdir -p $(REVB_DIR)
+	STAGE_IN=$(FINAL).odb FUNC_SDC=$(REVB_FUNC_SDC) LABEL=before REPORT=$(REVB_DIR)/eco.rpt \
+	  $(call timed,slack_before) $(OPENROAD) eco/port_slack.tcl 2>&1 | tee $(REVB_DIR)/slack_before.log
+	STAGE_IN=$(FINAL).odb STAGE_OUT=$(REVB_DIR)/1_eco.odb FUNC_SDC=$(REVB_FUNC_SDC) SPEF=$(REVB_DIR)/before.spef \
+	  REPORT=$(REVB_DIR)/eco.rpt ECO_TOUCH_PCT=$(ECO_TOUCH_PCT) $(call timed,eco) $(OPENROAD) eco/revb.tcl 2>&1 | tee $(REVB_DIR)/1_eco.log
+	STAGE_IN=$(REVB_DIR)/1_eco.odb STAGE_OUT=$(REVB).odb FILL_CELLS="$(FILL_CELLS)" \
+	  $(call timed,finish) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(REVB_DIR)/finish.log
+	$(call timed,gds) klayout -zz -r scripts/gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$(REVB).def \
+	  -rd technology_lef=$(TECH_LEF) -rd macro_lefs="$(MACRO_LEFS)" -rd top=$(DESIGN) -rd black_boxes='$(GDS_BLACK_BOXES)' \
+	  -rd out=$(REVB).gds 2>&1 | tee $(REVB_DIR)/gds.log
+	STAGE_IN=$(REVB).odb FUNC_SDC=$(REVB_FUNC_SDC) LABEL=after REPORT=$(REVB_DIR)/eco.rpt \
+	  $(call timed,slack_after) $(OPENROAD) eco/port_slack.tcl 2>&1 | tee $(REVB_DIR)/slack_after.log
+	cat $(REVB_DIR)/eco.rpt
+	touch $@
+
+# The macro check must reject a database whose macros are not placed yet
+eco-macros-selftest: $(FINISH_STAMP) $(FLOOR_STAMP)
+	mkdir -p $(REVB_DIR)
+	! $(OPENROAD_PYTHON) eco/macros_fixed.py $(FINAL).odb $(BUILD)/floorplan/2_pins.odb > $(REVB_DIR)/macros_selftest.log 2>&1
+	grep -q '^FAIL  u_weights.u_ram.u_macro was ' $(REVB_DIR)/macros_selftest.log
+	@echo "macros_fixed.py rejects unplaced macros"
