@@ -51,3 +51,8 @@ The last 11 were three nets at (24, 115 to 117) um, an M4 end-of-line and
 cut spacing against VSS and a clock net, and an M2 end-of-line pair; the
 stubborn-tiles pass cleared them. The routed design has 595,471 um of wire
 and 1,133,511 vias, 41% of it on M3, and nothing above M7.
+
+The router's memory grows with its thread count: the revision B run B1,
+on the same design with 2 threads, held the whole machine to about 7 GB
+in its first iteration. A later full run should route on fewer threads
+or with swap in place.

@@ -49,7 +49,7 @@ through a macro rests on its typical-only timing view and is an estimate.
 | Revision B port margins in revision A | 113 ps on `br_`, 95 ps on `out_` | 285 ps and 331 ps at SS, extracted | met |
 | Scan | 16 chains of equal length | 16 chains of 1,215 or 1,216 flops | 19,454 flops do not divide by 16 |
 | Cells | about 50,000 planned | 105,607 synthesised, 114,150 placed | over plan, see specification, Size |
-| Revision B ECO | signed off | scripted, not run | open |
+| Revision B ECO | signed off | scripted; run B1 stopped in its detailed route | open |
 
 ## Checks
 
