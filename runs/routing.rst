@@ -53,6 +53,6 @@ stubborn-tiles pass cleared them. The routed design has 595,471 um of wire
 and 1,133,511 vias, 41% of it on M3, and nothing above M7.
 
 The router's memory grows with its thread count: the revision B run B1,
-on the same design with 2 threads, held the whole machine to about 7 GB
-in its first iteration. A later full run should route on fewer threads
+on the same design with 2 threads, left the machine with about 7 GB in
+use during its first iteration. A later full run should route on fewer threads
 or with swap in place.
