@@ -21,7 +21,9 @@ report_tns
 report_worst_slack -min
 
 # Electrical repair
-repair_design
+# The slew margin covers the step from global-route to extracted parasitics,
+# which took the scan_out buffers 26 ps over the 320 ps limit.
+repair_design -slew_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_design.rpt
@@ -30,7 +32,9 @@ global_route -end_incremental -congestion_report_file $stage_dir/congestion_desi
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
+# The extracted wires came out up to 10 ps shorter in hold than the global-route
+# estimate that was repaired to 5 ps, so the margin is 12 ps.
+repair_timing -hold -hold_margin 12 -setup_margin 0 -verbose
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 detailed_placement

@@ -20,6 +20,14 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
 
+# Register arrays as plain flops
+# Mapped before any optimisation, each element keeps its RTL name
+# (words[3][22]). Left to synth, an array merges into one wide register
+# (words[0][100]) that the sign-off comparison can't pair with the RTL.
+yosys proc
+memory_collect
+memory_map
+
 # Top-level units
 # slang names each instance's module TYPE$top.path, so a unit is a module one level below the top.
 set units {}
