@@ -191,6 +191,17 @@ foreach name [concat $added $resized $moved] {
 }
 global_connect
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_eco.rpt -verbose
+
+# The detailed router routes every net that has guides, and the database keeps revision A's guides
+# for all of them. Only nets without wires keep theirs, so the others stand as routed.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[llength [$net getGuides]] == 0} continue
+  $net clearGuides
+  incr cleared
+}
+puts "guides cleared on $cleared routed nets"
 detailed_route -output_drc $stage_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $stage_dir/antennas.rpt
 

@@ -40,7 +40,10 @@ flatten
 # Generic synthesis, no adder cells
 # Plain adders: the Kogge-Stone map gave 165k cells against 117k, and the
 # timing it buys is recovered by repair at placement.
-synth -top $design -noabc
+# No register joins a ROM's read port: the seed table's address register
+# moved behind the table, and the sign-off comparison with the RTL then
+# failed in random runs on the solver's reciprocal.
+synth -top $design -noabc -nordff
 opt -purge
 
 # Registers keep their RTL names
