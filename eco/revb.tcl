@@ -176,12 +176,45 @@ if {$touched > $budget} {
   error "the ECO touched $touched instances ($share%), over its budget of $budget ($::env(ECO_TOUCH_PCT)%)"
 }
 
-# Nets of touched cells lose their wires and are routed again
-set rerouted [llength $moving]
+# Nets of touched cells and of their neighbours lose their wires and are routed again
+# A neighbour's old wire can run where a new cell stands, and the router then stops on its pin
+# with no access point (DRT-1231). Neighbours are the cells within a micron, clock cells aside.
+set cells_by_tile [dict create]
+set tile [expr {5 * $dbu}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  lassign [$inst getLocation] x y
+  dict lappend cells_by_tile "[expr {$x / $tile}],[expr {$y / $tile}]" $inst
+}
+set reach $dbu
+set touched_cells [dict create]
+set to_reroute [dict create]
 foreach name [concat $added $resized $moved] {
-  foreach iterm [[$block findInst $name] getITerms] {
+  set inst [$block findInst $name]
+  dict set touched_cells $name 1
+  dict set to_reroute $name $inst
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  for {set tx [expr {$x0 / $tile - 1}]} {$tx <= $x1 / $tile} {incr tx} {
+    for {set ty [expr {$y0 / $tile - 1}]} {$ty <= $y1 / $tile} {incr ty} {
+      if {![dict exists $cells_by_tile "$tx,$ty"]} continue
+      foreach other [dict get $cells_by_tile "$tx,$ty"] {
+        set near [$other getBBox]
+        if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
+        dict set to_reroute [$other getName] $other
+      }
+    }
+  }
+}
+set rerouted [llength $moving]
+dict for {name inst} $to_reroute {
+  foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $touched_cells $name]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire

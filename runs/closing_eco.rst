@@ -33,3 +33,41 @@ first iteration, about 15 minutes in, since another full routing pass
 database of R1. The tie cell count also shows that repair_tie_fanout
 splits every tie net, about a thousand loads, where the misses came from
 one; a tie split at synthesis would serve as well.
+
+Trials E3 and E4: what the incremental route takes up
+-----------------------------------------------------
+
+Two small trials on R1's finished database, on 4 threads, settled why the
+router took up the whole design. Each inserted one buffer on one net,
+legalised it, removed the wires of the two nets it touched, and ran the
+incremental global route and a detailed route.
+
+The database holds revision A's route guides for 113,474 of its 113,656
+nets. The incremental global route rerouted only the two nets::
+
+    [INFO GRT-0009] rerouting 2 nets.
+    [INFO GRT-0014] Routed nets: 2
+
+In E3 the detailed router then assigned tracks for every net that had
+guides, as in a full route (491,496 vertical wires), and had reached 20% of
+its first iteration after 40 minutes with no violation yet. This is the
+full reroute seen in E1 and E2, with the old wires still in place, which
+explains their million violations once the new wires met them. E3 was
+stopped there.
+
+E4 cleared the guides of every net that still had its wires before the
+detailed route. Track assignment then took 7 vertical and 5 horizontal
+wires, so only the two nets were routed. The first iteration still visits
+every tile of the design: it reached 20% after 9.5 minutes and 29.6 GB,
+and then stopped on a pin of a net that was not touched::
+
+    [ERROR DRT-1231] Pin u_inbuf_a.entry_i\[97\]$_DFF_P_/D does not have access point
+
+The flop stands beside the place where the new buffer was legalised, so its
+old wire ran where the buffer now stands. ``eco/revb.tcl`` now clears the
+guides of every net that keeps its wires, and removes the wires of the
+nets of every cell within a micron of a touched cell as well as those of
+the touched cells, clock nets of untouched cells aside. This has not been
+run yet. At about 50 minutes for one pass on 4 threads, and with the
+router's memory near 30 GB at a fifth of it, an ECO route cannot run beside
+a full detailed route on this machine.
