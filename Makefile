@@ -198,7 +198,7 @@ $(ROUTE_STAMP): $(GROUTE_STAMP)
 	touch $@
 
 # Closing ECO on the routed database
-CLOSE_INPUTS := flow/close.tcl
+CLOSE_INPUTS := flow/close.tcl flow/eco_route.tcl
 CLOSE_KEY := $(call digest,$(CLOSE_INPUTS),$(ROUTE_KEY))
 CLOSE_STAMP := $(BUILD)/close/stamp-$(CLOSE_KEY)
 

@@ -7,7 +7,7 @@ ECO_TOUCH_PCT := 3
 
 .PHONY: eco eco-macros-selftest
 
-ECO_INPUTS := eco/revb.tcl eco/port_slack.tcl eco/macros_fixed.py flow/load_corners.tcl flow/finish.tcl scripts/gds.py \
+ECO_INPUTS := eco/revb.tcl flow/eco_route.tcl eco/port_slack.tcl eco/macros_fixed.py flow/load_corners.tcl flow/finish.tcl scripts/gds.py \
   $(REVB_FUNC_SDC) $(FUNC_SDC) $(SCAN_SDC)
 ECO_KEY := $(call digest,$(ECO_INPUTS),$(FINISH_STAMP) $(ECO_TOUCH_PCT) $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) \
   $(MAX_ROUTING_LAYER) $(FILL_CELLS) $(GDS_BLACK_BOXES))

@@ -1,5 +1,6 @@
 # Revision B on the routed revision A database
 source flow/load_corners.tcl
+source flow/eco_route.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 read_sdc $::env(SCAN_SDC)
@@ -177,64 +178,11 @@ if {$touched > $budget} {
 }
 
 # Nets of touched cells and of their neighbours lose their wires and are routed again
-# A neighbour's old wire can run where a new cell stands, and the router then stops on its pin
-# with no access point (DRT-1231). Neighbours are the cells within a micron, clock cells aside.
-set cells_by_tile [dict create]
-set tile [expr {5 * $dbu}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} continue
-  lassign [$inst getLocation] x y
-  dict lappend cells_by_tile "[expr {$x / $tile}],[expr {$y / $tile}]" $inst
-}
-set reach $dbu
-set touched_cells [dict create]
-set to_reroute [dict create]
-foreach name [concat $added $resized $moved] {
-  set inst [$block findInst $name]
-  dict set touched_cells $name 1
-  dict set to_reroute $name $inst
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
-  for {set tx [expr {$x0 / $tile - 1}]} {$tx <= $x1 / $tile} {incr tx} {
-    for {set ty [expr {$y0 / $tile - 1}]} {$ty <= $y1 / $tile} {incr ty} {
-      if {![dict exists $cells_by_tile "$tx,$ty"]} continue
-      foreach other [dict get $cells_by_tile "$tx,$ty"] {
-        set near [$other getBBox]
-        if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
-        dict set to_reroute [$other getName] $other
-      }
-    }
-  }
-}
-set rerouted [llength $moving]
-dict for {name inst} $to_reroute {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    if {[$net getSigType] eq "CLOCK" && ![dict exists $touched_cells $name]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
-  }
-}
+set rerouted [expr {[llength $moving] + [eco_release_wires $block [concat $added $resized $moved]]}]
 global_connect
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_eco.rpt -verbose
 
-# The detailed router routes every net that has guides, and the database keeps revision A's guides
-# for all of them. Only nets without wires keep theirs, so the others stand as routed.
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  if {[llength [$net getGuides]] == 0} continue
-  $net clearGuides
-  incr cleared
-}
-puts "guides cleared on $cleared routed nets"
+puts "guides cleared on [eco_clear_routed_guides $block] routed nets"
 detailed_route -output_drc $stage_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $stage_dir/antennas.rpt
 

@@ -1,5 +1,6 @@
-# Closing ECO on the routed database: clock port buffer, tie fanout, slew and hold on extracted parasitics
+# Closing ECO on the routed database: clock leaf drive, slew and hold on extracted parasitics
 source flow/load_corners.tcl
+source flow/eco_route.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 read_sdc $::env(SCAN_SDC)
@@ -27,26 +28,21 @@ foreach inst [$block getInsts] {
 # A full global route here gave every net new guides, and the router then took up all wires again.
 global_route -start_incremental
 
-# Clock port buffer
-# The clk pin is on the south edge and the root buffer near the middle of the core, so the port's
-# driver alone gave the root buffer input 71 ps of slew at typical. A BUFx16f at the pin drives that wire.
-set port [$block findBTerm clk]
-set tree_net [$port getNet]
-set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clkbuf_port]
-set port_net [odb::dbNet_create $block clk_port]
-$port_net setSigType CLOCK
-$port connect $port_net
-[$buffer findITerm A] connect $port_net
-[$buffer findITerm Y] connect $tree_net
-set pin_box [[lindex [$port getBPins] 0] getBBox]
-$buffer setLocation [expr {[$pin_box xMin] - 1000}] [expr {[$pin_box yMax] + 3000}]
-$buffer setPlacementStatus PLACED
-
-# Tie cells
-# A TIEHIx1 that fed four constant flops across the statistics unit gave their D pins 3.1 ns of slew,
-# so every tie load gets a tie cell of its own beside it.
-foreach port {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
-  repair_tie_fanout -separation 0.5 -max_fanout 1 $port
+# Clock leaf drive
+# A leaf buffer whose register clock pins see more than 60 ps at the slow corner is resized up,
+# since sign-off allows 60 ps at typical. The tree keeps its shape.
+set strong [get_lib_cells */BUFx16f_ASAP7_75t_L]
+set slow_leaves [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= 60.0} continue
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set cell [get_cells -of_objects $driver]
+  if {[get_property $cell ref_name] ne "BUFx12_ASAP7_75t_L"} continue
+  dict set slow_leaves [get_full_name $cell] $cell
+}
+dict for {name cell} $slow_leaves {
+  replace_cell $cell $strong
+  puts "clock leaf $name resized to BUFx16f_ASAP7_75t_L"
 }
 
 # Slew with a margin, then hold
@@ -70,26 +66,19 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Nets of new, resized and moved cells lose their wires and are routed again
-set touched [dict create]
-set changed 0
+# Nets of new, resized and moved cells and of their neighbours lose their wires and are routed again
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-  }
+  lappend changed $name
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "closing ECO: $changed instances added, resized or moved, [dict size $touched] nets rerouted"
+set released [eco_release_wires $block $changed]
+puts "closing ECO: [llength $changed] instances added, resized or moved, $released nets rerouted"
 global_connect
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_close.rpt
+puts "guides cleared on [eco_clear_routed_guides $block] routed nets"
 
 detailed_route -output_drc $stage_dir/close_drc.rpt -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $stage_dir/antennas.rpt
