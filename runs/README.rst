@@ -20,7 +20,17 @@ C2     clock tree, macro buffers     8.6          0         1.7       n/a   n/a 
 R1     global route and repair       5.5          0         5.0       0     n/a       114k   17,728    routing.rst
 R1     detailed route                n/a          n/a       n/a       0     0         114k   17,728    routing.rst
 S1     sign-off of R1, extracted     22.5         0         -4.6      0     49        114k   17,729    signoff_revA.rst
+A2     synthesis (arrays, -nordff)   n/a          n/a       n/a       n/a   n/a       106k   14,979    revA_run2.rst
+A2     placement with setup repair   3.0          0         n/a       n/a   n/a       n/a    n/a       revA_run2.rst
+A2     clock tree, macro buffers     9.9          0         3.5       n/a   n/a       114k   17,738    revA_run2.rst
+A2     global route and repair       2.9          0         3.3       0     n/a       118k   18,090    revA_run2.rst
+A2     detailed route, iteration 4   n/a          n/a       n/a       0     233 (DRT) 118k   18,090    revA_run2.rst
 =====  ============================  ===========  ========  ========  ====  ========  =====  ========  =========================
+
+A2 is the flow of commit 06c5bdf on the unchanged RTL; its detailed route
+had not ended when this table was last written. The power grid trials G0
+to G4 on C2's database are in ``power_grid.rst``, and the incremental
+route trials E3 and E4 on R1's database in ``closing_eco.rst``.
 
 P2 is the placed trial netlist of commit 379caec plus the flow change that
 the placement record describes. Its picture is placed_revA.png. C2, R1 and

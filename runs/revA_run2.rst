@@ -71,3 +71,50 @@ Hold buffers at the tree    3,376        3,785
 Port registers from mean    21.4 ps      25.6 ps
 Clock pin slew              54.6 ps      49.3 ps
 ==========================  ===========  ===========
+
+Global route
+------------
+
+Global routing on the new grid found no overflow. M3 keeps the most
+demand (394,612 of 1,283,449, 30.8%), and M5 to M7 stay below 7%::
+
+    M2   603581   289771   48.01%   0 / 0 / 0
+    M3  1283449   394612   30.75%   0 / 0 / 0
+    M4   985268   242748   24.64%   0 / 0 / 0
+    M5   971910    63818    6.57%   0 / 0 / 0
+    M6   688854    45482    6.60%   0 / 0 / 0
+    M7   644825     1621    0.25%   0 / 0 / 0
+
+Repair on global-route parasitics ended at +5.1 ps of setup and +12.0 ps of
+hold (the margin), with 3,384 hold buffers. The legalisation and
+incremental route after the repair took back part of it: the stage report
+gives +2.9 ps of setup at SS and +3.3 ps of hold at FF, the latter on the
+port path from ``scan_in[12]`` to the first flop of its chain. The hold
+repair alone took about 30 minutes of the stage's 40, one buffer an
+endpoint for 3,391 endpoints.
+
+The clock pin slew at the slow corner rose to 70.3 ps (R1: 54.6 ps). A
+separate global route of the same database put the nine pins over 60 ps
+on two leaf nets of the error receiver's entry clocks
+(``clknet_1_0__leaf_u_erx.g_entry[62].gated_clk`` and ``[63]``), each a
+BUFx12 driving 13 flops, at up to 69.2 ps. Port registers lie within
+27.3 ps of the mean arrival.
+
+Detailed route
+--------------
+
+Detailed routing on 10 threads converged more slowly than R1's::
+
+    iteration    A2 violations   elapsed    R1 violations   elapsed
+    0            30,336          32 min     27,364          29 min
+    1             4,615          48 min      3,323          41 min
+    2             3,336          35 min      2,114          33 min
+    3               445          38 min         84          21 min
+    4               233 at 90%   18 min         12          14 min
+
+It peaked at 47.7 GB, with 6 GB of the swap file in use while the CI run
+of commit 06c5bdf ran beside it. When this record was written the route
+was still in its fifth iteration, so A2 has no routed database and no
+sign-off run yet. Its causes are not yet read from a violation report:
+the denser M5 straps and the new M7 straps leave less room on M3 to M5,
+and the first iterations' counts grow from the same place.

@@ -10,24 +10,46 @@ flat block of 114,150 placed cells and 13 fakeregfile macros.
 
 ![Routed revision A, run R1](runs/routed_revA.png)
 
-Status: **not signed off.** Revision A is routed, filled and streamed to
-GDS with no router violation, and the first full `signoff` run (S1) passes
-23 checks, setup timing at every corner among them. It fails six, each
-listed in `signoff/pending` with its figure and cause: hold at FF by
-4.6 ps at seven endpoints, slew at a shared tie cell, static IR drop,
-one DRC rule in the power grid's via stacks, the check of the final
-netlist against the RTL, and the missing run record. The revision B ECO
-is scripted but has not been run through sign-off on the routed database,
-so revision B is open.
+Status: **not signed off.** The last full `signoff` run, S1, judged the
+routed revision A of run R1 and passed 23 checks, setup timing at every
+corner among them. It failed six, each listed in `signoff/pending` with its
+figure and cause: hold at FF by 4.6 ps at seven endpoints, slew at a
+shared tie cell, static IR drop, one DRC rule in the power grid's via
+stacks, the check of the final netlist against the RTL, and the missing run
+record.
 
-RTL freeze is not declared yet. The RTL check of S1 is open, and four
-flops of the statistics unit hold a constant, which the slew miss brought
-to light; either may call for an RTL change.
+The flow now carries a fix for each of them, and run A2 rebuilds revision
+A with these fixes (`runs/revA_run2.rst`). A2 was still in detailed
+routing, in its fifth iteration with 233 violations left, when this was
+written, so none of the fixes is signed off yet:
+
+- power grid: a mesh to M9 through M7 straps, macro grids up to M7 and M5
+  straps at 5.4 um; an estimate on R1's clock-tree database with S1's
+  instance power gave 2.1% of drop against 21.2% (`runs/power_grid.rst`).
+  No via above M5 spans more than one layer, which removes the M6.W.2
+  patches.
+- RTL check: register arrays are mapped to flops before optimisation, and
+  no register joins a ROM read port. A trial `signoff run --only rtl` on
+  A2's placed database, with the 75 register bits that synthesis removes
+  listed under `[[retimed]]`, passed every item, its random runs included,
+  but the stale pending row that it asks to remove.
+- tie cells beside each load, a 15% slew margin and a 12 ps hold margin at
+  global route.
+
+The revision B ECO is scripted but has not been run on a routed database
+of the current flow, so revision B is open. The incremental route that
+it and the closing ECO need was traced in trials E3 and E4
+(`runs/closing_eco.rst`): the router retraces every net that keeps its
+guides, so the ECOs now keep guides only on the nets they reroute.
+
+RTL freeze is not declared yet, since the RTL check has passed only in a
+trial. The RTL has not changed since commit 379caec.
 
 ## Targets
 
 Figures are from sign-off run S1 on the routed database of run R1, at
-commit 254a0d5, unless the row names another run (see `runs/`). Any figure
+commit 254a0d5, unless the row names another run (see `runs/`). The flow
+has changed since, as described above. Any figure
 through a macro rests on its typical-only timing view and is an estimate.
 
 | Target | Required | Measured | State |
@@ -74,9 +96,11 @@ through a macro rests on its typical-only timing view and is an estimate.
 `make synth floorplan place cts groute route finish views` builds the
 stages one after another, each into its own folder under `build/` and each
 rerun only when its inputs' content changes. `make close` is a closing ECO
-on the routed database (clock port buffer, tie fanout, slew and hold on
-extracted parasitics). Its two attempts stopped in the router, so it
-is not part of the chain; see `runs/closing_eco.rst`.
+on the routed database (clock leaf drive, slew and hold on extracted
+parasitics). Its incremental route keeps the guides of the nets to route
+only and reroutes the touched cells' neighbours too, after trials E3 and
+E4, but it has not been run in this form and is not part of the chain; see
+`runs/closing_eco.rst`.
 
 ## Documents
 
