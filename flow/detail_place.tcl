@@ -5,13 +5,14 @@ read_sdc $::env(SCAN_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
-estimate_parasitics -placement
 
 # Tie cells
 # Synthesis leaves one tie cell of each kind for the whole design. Each load
 # gets its own beside it, or the shared net spans the block (3.15 ns of slew).
 repair_tie_fanout -separation 0.5 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 repair_tie_fanout -separation 0.5 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+
+estimate_parasitics -placement
 
 # Port buffers and electrical repair
 # buffer_ports skips an input under case analysis, so scan_en is freed for these two steps

@@ -115,6 +115,6 @@ Detailed routing on 10 threads converged more slowly than R1's::
 It peaked at 47.7 GB, with 6 GB of the swap file in use while the CI run
 of commit 06c5bdf ran beside it. When this record was written the route
 was still in its fifth iteration, so A2 has no routed database and no
-sign-off run yet. Its causes are not yet read from a violation report:
-the denser M5 straps and the new M7 straps leave less room on M3 to M5,
-and the first iterations' counts grow from the same place.
+sign-off run yet. The cause of the slower convergence has not been read
+from a violation report. One candidate, not yet checked, is the room that
+the denser M5 straps and the new M7 straps take from the signal layers.
