@@ -24,7 +24,7 @@ A2     synthesis (arrays, -nordff)   n/a          n/a       n/a       n/a   n/a 
 A2     placement with setup repair   3.0          0         n/a       n/a   n/a       n/a    n/a       revA_run2.rst
 A2     clock tree, macro buffers     9.9          0         3.5       n/a   n/a       114k   17,738    revA_run2.rst
 A2     global route and repair       2.9          0         3.3       0     n/a       118k   18,090    revA_run2.rst
-A2     detailed route, iteration 4   n/a          n/a       n/a       0     233 (DRT) 118k   18,090    revA_run2.rst
+A2     detailed route, iteration 5   n/a          n/a       n/a       0     87 (DRT)  118k   18,090    revA_run2.rst
 =====  ============================  ===========  ========  ========  ====  ========  =====  ========  =========================
 
 A2 is the flow of commit 06c5bdf on the unchanged RTL; its detailed route

@@ -110,11 +110,13 @@ Detailed routing on 10 threads converged more slowly than R1's::
     1             4,615          48 min      3,323          41 min
     2             3,336          35 min      2,114          33 min
     3               445          38 min         84          21 min
-    4               233 at 90%   18 min         12          14 min
+    4               156          22 min         12          14 min (guides tiles)
+    5                87          22 min         11           2 min (guides)
+    6 (guides)      87 at 10%    running        11           2 min
 
 It peaked at 47.7 GB, with 6 GB of the swap file in use while the CI run
 of commit 06c5bdf ran beside it. When this record was written the route
-was still in its fifth iteration, so A2 has no routed database and no
+was in its seventh pass (guides tiles, 87 violations left), so A2 has no routed database and no
 sign-off run yet. The cause of the slower convergence has not been read
 from a violation report. One candidate, not yet checked, is the room that
 the denser M5 straps and the new M7 straps take from the signal layers.

@@ -20,7 +20,7 @@ record.
 
 The flow now carries a fix for each of them, and run A2 rebuilds revision
 A with these fixes (`runs/revA_run2.rst`). A2 was still in detailed
-routing, in its fifth iteration with 233 violations left, when this was
+routing, with 87 router violations left after six passes, when this was
 written, so none of the fixes is signed off yet:
 
 - power grid: a mesh to M9 through M7 straps, macro grids up to M7 and M5
