@@ -70,8 +70,8 @@ that degrades it.
      - S
      - Two columns of three across the junction logic, the weight memory
        in the south-east arm.
-     - ``make check-floorplan``; run R1 routes with no overflow and no
-       router violation
+     - ``make check-floorplan``; runs R1 and A2 route with no overflow
+       and no router violation
    * - 8
      - The b+5 bound counted only the solver.
      - M
@@ -101,7 +101,8 @@ that degrades it.
      - M
      - Revision A closes with 113 ps of setup slack on ``br_`` inputs and
        95 ps on ``out_`` outputs.
-     - port slacks of the routed revision A at SS, run S1 record
+     - port slacks of the routed revision A at SS (run A2: 270.5 ps on
+       ``br_``, 342.4 ps on ``out_``, from ``eco/port_slack.tcl``)
    * - 13
      - Registers behind a closed clock gate never see a synchronous reset
        and stay X.
@@ -113,8 +114,8 @@ that degrades it.
      - M
      - 1 um halo and a 4 um partial placement blockage beside each pin
        edge, and a clock buffer of its own for each macro.
-     - ``make check-floorplan``; sign-off run S1: one macro data pin
-       misses hold at FF by 0.8 ps, listed as open
+     - ``make check-floorplan``; sign-off run S3 on run A2: hold met at
+       every corner, +2.1 ps at FF
    * - 15
      - Per-bin branch selection with equal branches in antiphase picks
        X1 in some bins and -X1 in others, which scrambles the block the

@@ -31,7 +31,7 @@ global_route -start_incremental
 # Clock leaf drive
 # A leaf buffer whose register clock pins see more than 60 ps at the slow corner is resized up,
 # since sign-off allows 60 ps at typical. The tree keeps its shape.
-set strong [get_lib_cells */BUFx16f_ASAP7_75t_L]
+set strong [lindex [get_lib_cells */BUFx16f_ASAP7_75t_L] 0]
 set slow_leaves [dict create]
 foreach pin [sta::all_registers -clock_pins] {
   if {[get_property $pin slew_max] <= 60.0} continue

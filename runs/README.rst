@@ -24,11 +24,14 @@ A2     synthesis (arrays, -nordff)   n/a          n/a       n/a       n/a   n/a 
 A2     placement with setup repair   3.0          0         n/a       n/a   n/a       n/a    n/a       revA_run2.rst
 A2     clock tree, macro buffers     9.9          0         3.5       n/a   n/a       114k   17,738    revA_run2.rst
 A2     global route and repair       2.9          0         3.3       0     n/a       118k   18,090    revA_run2.rst
-A2     detailed route, iteration 5   n/a          n/a       n/a       0     87 (DRT)  118k   18,090    revA_run2.rst
+A2     detailed route                n/a          n/a       n/a       0     0 (DRT)   118k   18,090    revA_run2.rst
+S2     sign-off of A2, extracted     11.1         0         2.1       0     0         118k   18,134    revA_run2.rst
+S3     S2 with the hold row removed  11.1         0         2.1       0     0         118k   18,134    revA_run2.rst
+E5     closing ECO on A2 (stopped)   11.1         0         2.1       n/a   n/a       118k   n/a       revA_run2.rst
 =====  ============================  ===========  ========  ========  ====  ========  =====  ========  =========================
 
-A2 is the flow of commit 06c5bdf on the unchanged RTL; its detailed route
-had not ended when this table was last written. The power grid trials G0
+A2 is the flow of commit 06c5bdf on the unchanged RTL, and
+routed_revA2.png is its finished layout. The power grid trials G0
 to G4 on C2's database are in ``power_grid.rst``, and the incremental
 route trials E3 and E4 on R1's database in ``closing_eco.rst``.
 
@@ -38,9 +41,9 @@ S1 are at commit 254a0d5, and routed_revA.png is the finished layout of
 R1.
 
 Wall time per stage of ``make signoff`` on 8 threads (10 for detailed
-routing), from the runtimes files of each stage: synthesis 99 s,
-floorplan with power grid and scan swap 87 s, global placement and
-stitching 44 s, detailed placement with repair 85 s, clock
-tree and repair 169 s, global route and repair 635 s, detailed route
-10,133 s (2 h 49 min, 48.9 GB peak), fill and GDS about 1 min, views about
-6 min, and the sign-off run 45 min.
+routing), from the runtimes files of each stage of A2: synthesis 150 s,
+floorplan with power grid and scan swap 121 s, global placement and
+stitching 52 s, detailed placement with repair and report 126 s, clock
+tree and report 324 s, global route with repair and report 2,456 s,
+detailed route 17,846 s (4 h 57 min, 48.9 GB peak; R1 took 10,133 s), fill
+and GDS 28 s. In R1 the views took about 6 min and the sign-off run 45 min.

@@ -103,20 +103,121 @@ BUFx12 driving 13 flops, at up to 69.2 ps. Port registers lie within
 Detailed route
 --------------
 
-Detailed routing on 10 threads converged more slowly than R1's::
+The first attempt at the detailed route was stopped by the end of a
+session in its seventh pass. The second, on the same global-route
+database and 10 threads, repeated the first pass for pass, as it
+should::
 
-    iteration    A2 violations   elapsed    R1 violations   elapsed
-    0            30,336          32 min     27,364          29 min
-    1             4,615          48 min      3,323          41 min
-    2             3,336          35 min      2,114          33 min
-    3               445          38 min         84          21 min
-    4               156          22 min         12          14 min (guides tiles)
-    5                87          22 min         11           2 min (guides)
-    6 (guides)      87 at 10%    running        11           2 min
+    pass               violations   elapsed   CPU time   R1 violations
+    0                      30,336    33 min    238 min          27,364
+    1                       4,615    48 min    320 min           3,323
+    2                       3,336    35 min    234 min           2,114
+    3                         445    34 min    164 min              84
+    4                         156    18 min     65 min              12
+    5                          87    19 min     37 min              11
+    6 (guides tiles)           42    25 min     35 min              11
+    7 (guides tiles)           27    12 min     22 min               0
+    8 (guides tiles)           18     8 min     16 min
+    9 (guides tiles)           18    10 min     18 min
+    10 (guides tiles)           6     8 min     12 min
+    11 (guides tiles)           6     2 min      4 min
+    12 (stubborn tiles)         0    40 min    382 min
 
-It peaked at 47.7 GB, with 6 GB of the swap file in use while the CI run
-of commit 06c5bdf ran beside it. When this record was written the route
-was in its seventh pass (guides tiles, 87 violations left), so A2 has no routed database and no
-sign-off run yet. The cause of the slower convergence has not been read
-from a violation report. One candidate, not yet checked, is the room that
-the denser M5 straps and the new M7 straps take from the signal layers.
+The route ended clean after 4 h 53 min (R1: 2 h 49 min) and peaked at
+48.9 GB. From the fourth pass on the router keeps only two
+of its ten threads busy, since a few tiles with violations take the
+longest, so each late pass costs 8 to 25 minutes for a handful of
+markers. R1 needed eight passes.
+
+The violation reports show where the route is slow. After pass 5, 85 of
+the 87 markers lay in two spots: 59 at x 30 to 50 um, y 130 to 140 um, among
+the 64 entry clock gates of the branch A input buffer, and 26 at x 240
+to 250 um, y 50 to 60 um, among the 96 entry clock gates of the error
+receiver. The nets involved there are the root and leaf nets of the
+small trees behind each gate (``clknet_0_u_inbuf_a.g_entry[*].gated_clk``
+alone 26 times), which carry the tree's double-spacing rule, and the
+supply pads that the M2-to-M5 via stacks leave on M3 and M4. After pass
+10 four of the six markers left are against VDD or VSS on M3 or M4::
+
+    Metal Spacing  VSS  clknet_1_1__leaf_u_erx.g_entry[90].gated_clk  M3 (240.105, 40.483)
+    Metal Spacing  _065832_  clknet_0_u_inbuf_b.g_entry[30].gated_clk  M6 (18.933, 107.360)
+    Metal Spacing  VDD  net1959  M3 (35.097, 132.553)
+    Metal Spacing  VSS  net1790  M3 (40.305, 130.663)
+    Short          VSS  clknet_0_u_erx.g_entry[83].gated_clk  M4 (240.008, 50.208)
+    Short          VDD  net1790  M3 (40.407, 129.853)
+
+The grid of A2 puts its core M5 straps at 5.4 um, twice as dense as in
+R1, and so has twice the via stacks from M2 to M5, each with its pads on
+M3 and M4. Clusters of clock gates with their non-default-rule nets
+meet those pads and leave the router little room. Two changes answer
+this for the next run and are to be judged at global route first: the
+core M5 straps back at 10.8 um (G3 in ``power_grid.rst``, 2.5% of drop
+in the estimate, against 3%), with the 5.4 um pitch kept only beside the
+32x46 macros, where G3's worst point lay; and placement padding around
+the entry clock gates of the input buffers and the error receiver.
+
+Fill and GDS took half a minute. The layout picture is
+``routed_revA2.png``.
+
+Sign-off runs S2 and S3
+-----------------------
+
+S2 was the full ``signoff run`` on A2's final database, with the pending
+list as written before the run: a row for hold at FF and a row for the
+clock slew. Every check passed but the clock slew, and the hold row
+failed as stale::
+
+    FAIL  slack   48 of 49 items passed
+          fail pending/hold/*/FF: nothing fails under the pending row calpe_fdc:slack:hold/*/FF: remove the row
+    OPEN  clocks  8 of 10 items passed
+          fail slew/func/TT: 70.975 ps (at most 60), u_erx.entry_word[729]$_DFF_P_/CLK; 13 of 19441 pins over
+    SIGNOFF FAIL calpe_fdc (not signed off): 26 passed; failed: slack; open: clocks
+
+S3 is the same run on the same database with the hold row removed. Each
+item of S1 against A2:
+
+=====================  ==============================  ==============================
+Item                   S1 (R1)                         S2/S3 (A2)
+=====================  ==============================  ==============================
+setup at SS            +22.5 ps                        +11.1 ps
+hold at FF             -4.6 ps, 7 endpoints            +2.1 ps
+hold at SS, TT         +7.4 ps, +3.1 ps                +12.9 ps, +8.7 ps
+slew, data pins        3.15 ns at 6 pins (tie cell)    0 pins over, worst 0.305 ns
+clock pin slew at TT   57.8 ps                         70.98 ps at 13 pins
+IR drop VDD, VSS       21.2%, 24.3%                    2.08%, 1.50%
+DRC                    49 markers of M6.W.2            0 markers
+rtl registers          597 differ                      20,077 of 20,130 proved, random runs clean
+port registers, SS     21.5 ps from the mean           25.6 ps
+power (workload, TT)   180 mW                          180.4 mW
+=====================  ==============================  ==============================
+
+The IR drop of 2.08% on VDD equals the analyze_power_grid estimate of
+grid G4 in ``power_grid.rst``. The worst point is the error FFT's 32x46
+macro, as in the estimate.
+
+The clock slew comes from the small trees behind the error receiver's
+96 entry clock gates, whose leaf buffers drive about 13 flops each, and
+the worst pin hangs on the tree of entry 34. The closing ECO picks
+BUFx12 leaves whose register pins exceed 60 ps at the slow corner in the
+flow's own extraction, and it resized only the leaves of entries 61 and
+62 (E5 below). Why it left entry 34, whether the flow's extraction reads
+those pins lower than sign-off's or the pins hang on another kind of
+driver, has not been read yet. The ECO's choice has to cover sign-off's
+list of pins over the limit.
+
+Closing ECO trial E5
+--------------------
+
+``make close`` ran once on A2's routed database beside S2. Its first
+attempt stopped at once::
+
+    [ERROR STA-0116] lib_cell must be a single lib cell.
+    Error: close.tcl, 46 STA-0116
+
+With both corners loaded, ``get_lib_cells */BUFx16f_ASAP7_75t_L`` names
+two cells. The script now takes the first. The second attempt extracted
+the routed wires (setup +11.08 ps, hold +2.12 ps, the same as S2), resized
+two clock leaves, inserted 9 buffers for slew and capacitance and one for
+hold, and left 12 instances changed and 657 nets to reroute. It was
+stopped in the first pass of its detailed route to give S3 the memory,
+so E5 gives no routed database and no figure after the route.

@@ -6,72 +6,62 @@ into 128-point overlap-save blocks and transformed, every bin is weighted by
 a regularised 2x2 MMSE solution, and an inverse FFT returns 96 combined
 samples a block. Decision-directed errors from the demapper drive the
 per-bin statistics from which the weights are solved. The design is one
-flat block of 114,150 placed cells and 13 fakeregfile macros.
+flat block of 117,737 placed cells and 13 fakeregfile macros.
 
-![Routed revision A, run R1](runs/routed_revA.png)
+![Routed revision A, run A2](runs/routed_revA2.png)
 
-Status: **not signed off.** The last full `signoff` run, S1, judged the
-routed revision A of run R1 and passed 23 checks, setup timing at every
-corner among them. It failed six, each listed in `signoff/pending` with its
-figure and cause: hold at FF by 4.6 ps at seven endpoints, slew at a
-shared tie cell, static IR drop, one DRC rule in the power grid's via
-stacks, the check of the final netlist against the RTL, and the missing run
-record.
+Status: **not signed off.** Sign-off run S3 judged the routed revision A
+of run A2 and passed every check but one: the clock slew at the typical
+corner reaches 70.98 ps at 13 of 19,441 clock pins, against 60 ps, on
+leaf buffers of the error receiver's gated entry clocks. That item is
+listed in `signoff/pending`, so the verdict is SIGNOFF OPEN. Setup and
+hold are met in both modes at SS, TT and FF, and the static IR drop
+(2.08%), DRC, LVS and the check of the final netlist against the RTL
+pass (`runs/revA_run2.rst`).
 
-The flow now carries a fix for each of them, and run A2 rebuilds revision
-A with these fixes (`runs/revA_run2.rst`). A2 was still in detailed
-routing, with 87 router violations left after six passes, when this was
-written, so none of the fixes is signed off yet:
+The closing ECO (`make close`), which resizes such clock leaves, reached
+its incremental route and was stopped there to free the machine for
+the sign-off run, so it is not part of the chain yet. Its choice of
+leaves comes from the flow's own extraction, which put two other leaves
+of the same unit over 60 ps, so the clock slew stays open.
 
-- power grid: a mesh to M9 through M7 straps, macro grids up to M7 and M5
-  straps at 5.4 um; an estimate on R1's clock-tree database with S1's
-  instance power gave 2.1% of drop against 21.2% (`runs/power_grid.rst`).
-  No via above M5 spans more than one layer, which removes the M6.W.2
-  patches.
-- RTL check: register arrays are mapped to flops before optimisation, and
-  no register joins a ROM read port. A trial `signoff run --only rtl` on
-  A2's placed database, with the 75 register bits that synthesis removes
-  listed under `[[retimed]]`, passed every item, its random runs included,
-  but the stale pending row that it asks to remove.
-- tie cells beside each load, a 15% slew margin and a 12 ps hold margin at
-  global route.
+The revision B ECO is scripted but has not been run on A2's database,
+so revision B is open. On A2's database at revision B's budgets, before
+any edit, the branch inputs keep 157.5 ps of setup slack at SS and the
+combined outputs 247.4 ps (`eco/port_slack.tcl`, flow extraction).
 
-The revision B ECO is scripted but has not been run on a routed database
-of the current flow, so revision B is open. The incremental route that
-it and the closing ECO need was traced in trials E3 and E4
-(`runs/closing_eco.rst`): the router retraces every net that keeps its
-guides, so the ECOs now keep guides only on the nets they reroute.
-
-RTL freeze is not declared yet, since the RTL check has passed only in a
-trial. The RTL has not changed since commit 379caec.
+RTL freeze: the RTL of commit 379caec is frozen. It passed the rtl check
+in full in S3, and has not changed since that commit. From here on any
+RTL change needs a reason from a report, the review or a failing test,
+recorded with the change.
 
 ## Targets
 
-Figures are from sign-off run S1 on the routed database of run R1, at
-commit 254a0d5, unless the row names another run (see `runs/`). The flow
-has changed since, as described above. Any figure
-through a macro rests on its typical-only timing view and is an estimate.
+Figures are from sign-off run S3 on the routed database of run A2, built
+by the flow of commit 06c5bdf on the RTL of commit 379caec, unless the
+row names another run (see `runs/`). Any figure through a macro rests on
+its typical-only timing view and is an estimate.
 
 | Target | Required | Measured | State |
 |---|---|---|---|
-| Core clock at SS, setup | 943 ps, slack >= 0 | +22.5 ps (S1) | met |
-| Hold at FF | slack >= 0 | -4.6 ps at 7 endpoints (S1) | open |
-| Hold at SS and TT | slack >= 0 | +7.4 ps, +3.1 ps (S1) | met |
-| Scan shift at 100 MHz | slack >= 0 | setup +5.7 ns, hold as above (S1) | open with hold |
-| Throughput | >= 795 MS/s | 795.33 MS/s (bench workload) | met |
-| Latency, sample in to out | <= 560 cycles | 364 cycles (bench workload) | met |
-| Port registers against the mean arrival | 30 ps | 21.5 ps (S1) | met |
-| Clock pin slew at TT | 60 ps | 57.8 ps (S1) | met |
-| SLVT share | <= 32% of cells | 0.19% of 114,150 (own check on S1's database) | met |
+| Core clock at SS, setup | 943 ps, slack >= 0 | +11.1 ps (S3) | met |
+| Hold at FF | slack >= 0 | +2.1 ps (S3) | met |
+| Hold at SS and TT | slack >= 0 | +12.9 ps, +8.7 ps (S3) | met |
+| Scan shift at 100 MHz | slack >= 0 | setup +5.70 ns, hold +2.1 ps (S3) | met |
+| Throughput | >= 795 MS/s | 795.33 MS/s (bench workload, S3) | met |
+| Latency, sample in to out | <= 560 cycles | 364 cycles (bench workload, S3) | met |
+| Port registers against the mean arrival | 47.15 ps (5% of the period) | 25.6 ps at SS (S3) | met |
+| Clock pin slew at TT | 60 ps | 70.98 ps at 13 pins (S3) | open |
+| SLVT share | <= 32% of cells | 0.19% of 114,150 (own check on S1's database) | met, not rerun on A2 |
 | Utilisation of the L | 52% | 51.6% placed (P2) | met |
-| Static IR drop | <= 3% per rail | 21.2% VDD, 24.3% VSS at 180 mW (S1) | open |
-| DRC | no rule beyond a stock block's | 49 markers of M6.W.2 (S1) | open |
-| LVS | clean | passes, metal traced to cell pins (S1) | met |
-| Routing, M1 to M7 | no violation | 0 markers, nothing above M7 (R1, S1) | met |
-| Revision B port margins in revision A | 113 ps on `br_`, 95 ps on `out_` | 285 ps and 331 ps at SS, extracted | met |
-| Scan | 16 chains of equal length | 16 chains of 1,215 or 1,216 flops | 19,454 flops do not divide by 16 |
-| Cells | about 50,000 planned | 105,607 synthesised, 114,150 placed | over plan, see specification, Size |
-| Revision B ECO | signed off | scripted; run B1 stopped in its detailed route | open |
+| Static IR drop | <= 3% per rail | 2.08% VDD, 1.50% VSS at 180 mW (S3) | met |
+| DRC | no rule beyond a stock block's | 0 markers, 258 rules (S3) | met |
+| LVS | clean | passes (S3) | met |
+| Routing, M1 to M7 | no violation | 0 markers, nothing above M7 (A2, S3) | met |
+| Revision B port margins in revision A | 113 ps on `br_`, 95 ps on `out_` | 270.5 ps and 342.4 ps at SS (A2, flow extraction) | met |
+| Scan | 16 chains of equal length | 16 chains of 1,215 or 1,216 flops (S1) | 19,454 flops do not divide by 16 |
+| Cells | about 50,000 planned | 105,577 synthesised, 118,251 nets routed (A2) | over plan, see specification, Size |
+| Revision B ECO | signed off | scripted, not run on A2 | open |
 
 ## Checks
 
