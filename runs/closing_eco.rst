@@ -71,3 +71,8 @@ the touched cells, clock nets of untouched cells aside. This has not been
 run yet. At about 50 minutes for one pass on 4 threads, and with the
 router's memory near 30 GB at a fifth of it, an ECO route cannot run beside
 a full detailed route on this machine.
+
+The closing ECO in this form ran once, as trial E5 on A2's routed
+database (``revA_run2.rst``). It changed 12 instances and released 657
+nets, cleared the guides of 117,414 routed nets, and was stopped in the
+first pass of its detailed route to free the memory for a sign-off run.

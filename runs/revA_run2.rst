@@ -196,14 +196,15 @@ grid G4 in ``power_grid.rst``. The worst point is the error FFT's 32x46
 macro, as in the estimate.
 
 The clock slew comes from the small trees behind the error receiver's
-96 entry clock gates, whose leaf buffers drive about 13 flops each, and
-the worst pin hangs on the tree of entry 34. The closing ECO picks
-BUFx12 leaves whose register pins exceed 60 ps at the slow corner in the
-flow's own extraction, and it resized only the leaves of entries 61 and
-62 (E5 below). Why it left entry 34, whether the flow's extraction reads
-those pins lower than sign-off's or the pins hang on another kind of
-driver, has not been read yet. The ECO's choice has to cover sign-off's
-list of pins over the limit.
+96 entry clock gates. The worst pin, ``u_erx.entry_word[729]``, belongs to
+entry 61: its leaf buffer ``clkbuf_1_0__f_u_erx.g_entry[61].gated_clk``
+is a BUFx12 whose 12 flops spread over 14 x 33 um (x 223 to 237 um, y 42
+to 75 um), since the placer puts the entry's flops by their data
+connections. Our own clock tree check on the views' SPEF reads the same
+pin at 75.3 ps at SS, 71.0 ps at TT and 70.1 ps at FF. The closing ECO
+picked this leaf and that of entry 62 (E5 below), so it aims at the right
+nets, but whether a BUFx16f is enough for a 33 um leaf is not known until
+E5 has routed and been extracted.
 
 Closing ECO trial E5
 --------------------

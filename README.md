@@ -19,11 +19,11 @@ hold are met in both modes at SS, TT and FF, and the static IR drop
 (2.08%), DRC, LVS and the check of the final netlist against the RTL
 pass (`runs/revA_run2.rst`).
 
-The closing ECO (`make close`), which resizes such clock leaves, reached
-its incremental route and was stopped there to free the machine for
-the sign-off run, so it is not part of the chain yet. Its choice of
-leaves comes from the flow's own extraction, which put two other leaves
-of the same unit over 60 ps, so the clock slew stays open.
+The closing ECO (`make close`), which resizes such clock leaves, picked
+the two leaves over the limit (entries 61 and 62; entry 61's 12 flops
+spread over 33 um). It reached its incremental route and was stopped
+there to free the machine for the sign-off run, so it is not part of the
+chain yet and the clock slew stays open.
 
 The revision B ECO is scripted but has not been run on A2's database,
 so revision B is open. On A2's database at revision B's budgets, before
@@ -51,15 +51,16 @@ its typical-only timing view and is an estimate.
 | Throughput | >= 795 MS/s | 795.33 MS/s (bench workload, S3) | met |
 | Latency, sample in to out | <= 560 cycles | 364 cycles (bench workload, S3) | met |
 | Port registers against the mean arrival | 47.15 ps (5% of the period) | 25.6 ps at SS (S3) | met |
-| Clock pin slew at TT | 60 ps | 70.98 ps at 13 pins (S3) | open |
-| SLVT share | <= 32% of cells | 0.19% of 114,150 (own check on S1's database) | met, not rerun on A2 |
+| Clock pin slew at TT | 60 ps | 70.98 ps at 13 pins (S3); own check 71.0 ps | open |
+| Clock insertion and skew at SS | figures only | 294.7 to 352.7 ps, skew 58.0 ps (own check on A2) | no limit |
+| SLVT share | <= 32% of cells | 0.24% of 118,740 (own check on A2's final database) | met |
 | Utilisation of the L | 52% | 51.6% placed (P2) | met |
 | Static IR drop | <= 3% per rail | 2.08% VDD, 1.50% VSS at 180 mW (S3) | met |
 | DRC | no rule beyond a stock block's | 0 markers, 258 rules (S3) | met |
 | LVS | clean | passes (S3) | met |
 | Routing, M1 to M7 | no violation | 0 markers, nothing above M7 (A2, S3) | met |
 | Revision B port margins in revision A | 113 ps on `br_`, 95 ps on `out_` | 270.5 ps and 342.4 ps at SS (A2, flow extraction) | met |
-| Scan | 16 chains of equal length | 16 chains of 1,215 or 1,216 flops (S1) | 19,454 flops do not divide by 16 |
+| Scan | 16 chains of equal length | 16 chains shift through, 19,439 flops (own check on A2) | 19,439 flops do not divide by 16 |
 | Cells | about 50,000 planned | 105,577 synthesised, 118,251 nets routed (A2) | over plan, see specification, Size |
 | Revision B ECO | signed off | scripted, not run on A2 | open |
 
@@ -71,8 +72,9 @@ its typical-only timing view and is an estimate.
   `signoff run --early` on the placed database.
 - `make signoff`: every stage from a clean checkout to GDS, the hand-off
   views, the revision B ECO, `signoff` on both revisions and our own
-  checks. It takes about five hours and needs 48 GB of memory and swap for
-  detailed routing, so it runs outside CI.
+  checks. It takes about seven hours, five of them in detailed routing
+  (run A2), and needs 48 GB of memory and swap for detailed routing, so it
+  runs outside CI.
 - `make checks`: our own checks of the final database, for the targets
   that `signoff` does not measure: scan shift through all 16 chains, SLVT
   share, clock insertion, skew and slew at every tree pin, the four-state
@@ -89,8 +91,9 @@ rerun only when its inputs' content changes. `make close` is a closing ECO
 on the routed database (clock leaf drive, slew and hold on extracted
 parasitics). Its incremental route keeps the guides of the nets to route
 only and reroutes the touched cells' neighbours too, after trials E3 and
-E4, but it has not been run in this form and is not part of the chain; see
-`runs/closing_eco.rst`.
+E4. Its one run in this form, trial E5 on A2's database, was stopped in
+its detailed route, so it is not part of the chain; see
+`runs/closing_eco.rst` and `runs/revA_run2.rst`.
 
 ## Documents
 
