@@ -206,6 +206,23 @@ picked this leaf and that of entry 62 (E5 below), so it aims at the right
 nets, but whether a BUFx16f is enough for a 33 um leaf is not known until
 E5 has routed and been extracted.
 
+Our own checks on A2's final database (``make checks``, views' SPEF)::
+
+    scan-shift       16 of 16 chains passed, 19439 flops                PASS
+    vt-share         SLVT 0.24% of 118,740 cells, limit 32%             PASS
+    clock-tree       clock slew 71.0 ps at typical (limit 60)           FAIL
+    fourstate        2 of 2 tests passed                                PASS
+    check-floorplan  0 of 302 items failed                              PASS
+
+    slow: insertion 294.7 / 317.9 / 352.7 ps (min/mean/max), skew 58.0 ps
+    fast: insertion 179.9 / 196.0 / 217.5 ps (min/mean/max), skew 37.5 ps
+
+The worst setup path at SS in S3 ends in the statistics unit
+(``u_stats.first_digits[40]`` to ``u_stats.g_sums[3].biased_rows[11]``,
++11.1 ps), and the worst hold path at FF is a scan path from the branch B
+input buffer into branch A's (``u_inbuf_b.read_index[7]`` to
+``u_inbuf_a.entry_i[0]`` SI, +2.1 ps).
+
 Closing ECO trial E5
 --------------------
 
