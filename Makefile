@@ -198,22 +198,30 @@ $(ROUTE_STAMP): $(GROUTE_STAMP)
 	touch $@
 
 # Closing ECO on the routed database
-CLOSE_INPUTS := flow/close.tcl flow/eco_route.tcl
+# The edits, a route of the released nets in a scratch database that holds every other net as
+# special wiring, the routed wires copied back, then antennas, extracted timing and clock pin slew.
+CLOSE_INPUTS := flow/close.tcl flow/eco_route.tcl scripts/eco_scratch_route.py scripts/eco_splice_wires.py flow/close_report.tcl
 CLOSE_KEY := $(call digest,$(CLOSE_INPUTS),$(ROUTE_KEY))
 CLOSE_STAMP := $(BUILD)/close/stamp-$(CLOSE_KEY)
+ECO_CELL_LEFS := $(SC_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)
 
 close: $(CLOSE_STAMP)
 
 $(CLOSE_STAMP): $(ROUTE_STAMP)
 	rm -rf $(BUILD)/close && mkdir -p $(BUILD)/close
-	STAGE_IN=$(BUILD)/route/6_detail.odb STAGE_OUT=$(BUILD)/close/7_close.odb THREADS=$(ROUTE_THREADS) \
-	  $(call timed,close) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/close.tcl 2>&1 | tee $(BUILD)/close/7_close.log
+	STAGE_IN=$(BUILD)/route/6_detail.odb STAGE_OUT=$(BUILD)/close/7_patched.odb ROUTE_NETS=$(BUILD)/close/route_nets.txt \
+	  $(call timed,close_edits) $(OPENROAD) flow/close.tcl 2>&1 | tee $(BUILD)/close/7_edits.log
+	PATCHED_DEF=$(BUILD)/close/7_patched.def ROUTE_NETS=$(BUILD)/close/route_nets.txt SCRATCH_OUT=$(BUILD)/close/scratch.odb \
+	  CELL_LEFS="$(ECO_CELL_LEFS)" $(call timed,close_route) $(OPENROAD_PYTHON) scripts/eco_scratch_route.py 2>&1 | tee $(BUILD)/close/7_route.log
+	STAGE_IN=$(BUILD)/close/7_patched.odb SCRATCH_IN=$(BUILD)/close/scratch.odb ROUTE_NETS=$(BUILD)/close/route_nets.txt \
+	  STAGE_OUT=$(BUILD)/close/7_close.odb $(call timed,close_splice) $(OPENROAD_PYTHON) scripts/eco_splice_wires.py 2>&1 | tee $(BUILD)/close/7_splice.log
+	STAGE_IN=$(BUILD)/close/7_close.odb $(call timed,close_report) $(OPENROAD) flow/close_report.tcl 2>&1 | tee $(BUILD)/close/7_report.log
 	touch $@
 
 # The last routed database, which the finishing stage takes
-ROUTED_ODB := $(BUILD)/route/6_detail.odb
-ROUTED_KEY := $(ROUTE_KEY)
-ROUTED_STAMP := $(ROUTE_STAMP)
+ROUTED_ODB := $(BUILD)/close/7_close.odb
+ROUTED_KEY := $(CLOSE_KEY)
+ROUTED_STAMP := $(CLOSE_STAMP)
 
 -include flow/finish.mk
 -include flow/checks.mk

@@ -7,7 +7,7 @@ ECO_TOUCH_PCT := 3
 
 .PHONY: eco eco-macros-selftest
 
-ECO_INPUTS := eco/revb.tcl flow/eco_route.tcl eco/port_slack.tcl eco/macros_fixed.py flow/load_corners.tcl flow/finish.tcl scripts/gds.py \
+ECO_INPUTS := eco/revb.tcl flow/eco_route.tcl scripts/eco_scratch_route.py scripts/eco_splice_wires.py eco/port_slack.tcl eco/macros_fixed.py flow/load_corners.tcl flow/finish.tcl scripts/gds.py \
   $(REVB_FUNC_SDC) $(FUNC_SDC) $(SCAN_SDC)
 ECO_KEY := $(call digest,$(ECO_INPUTS),$(FINISH_STAMP) $(ECO_TOUCH_PCT) $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) \
   $(MAX_ROUTING_LAYER) $(FILL_CELLS) $(GDS_BLACK_BOXES))
@@ -21,8 +21,13 @@ $(ECO_STAMP): $(FINISH_STAMP)
 	rm -rf $(REVB_DIR) && mkdir -p $(REVB_DIR)
 	STAGE_IN=$(FINAL).odb FUNC_SDC=$(REVB_FUNC_SDC) LABEL=before REPORT=$(REVB_DIR)/eco.rpt \
 	  $(call timed,slack_before) $(OPENROAD) eco/port_slack.tcl 2>&1 | tee $(REVB_DIR)/slack_before.log
-	STAGE_IN=$(FINAL).odb STAGE_OUT=$(REVB_DIR)/1_eco.odb FUNC_SDC=$(REVB_FUNC_SDC) SPEF=$(REVB_DIR)/before.spef \
-	  REPORT=$(REVB_DIR)/eco.rpt ECO_TOUCH_PCT=$(ECO_TOUCH_PCT) $(call timed,eco) $(OPENROAD) eco/revb.tcl 2>&1 | tee $(REVB_DIR)/1_eco.log
+	STAGE_IN=$(FINAL).odb STAGE_OUT=$(REVB_DIR)/1_patched.odb FUNC_SDC=$(REVB_FUNC_SDC) SPEF=$(REVB_DIR)/before.spef \
+	  ROUTE_NETS=$(REVB_DIR)/route_nets.txt REPORT=$(REVB_DIR)/eco.rpt ECO_TOUCH_PCT=$(ECO_TOUCH_PCT) \
+	  $(call timed,eco) $(OPENROAD) eco/revb.tcl 2>&1 | tee $(REVB_DIR)/1_eco.log
+	PATCHED_DEF=$(REVB_DIR)/1_patched.def ROUTE_NETS=$(REVB_DIR)/route_nets.txt SCRATCH_OUT=$(REVB_DIR)/scratch.odb \
+	  CELL_LEFS="$(ECO_CELL_LEFS)" $(call timed,eco_route) $(OPENROAD_PYTHON) scripts/eco_scratch_route.py 2>&1 | tee $(REVB_DIR)/1_route.log
+	STAGE_IN=$(REVB_DIR)/1_patched.odb SCRATCH_IN=$(REVB_DIR)/scratch.odb ROUTE_NETS=$(REVB_DIR)/route_nets.txt \
+	  STAGE_OUT=$(REVB_DIR)/1_eco.odb $(call timed,eco_splice) $(OPENROAD_PYTHON) scripts/eco_splice_wires.py 2>&1 | tee $(REVB_DIR)/1_splice.log
 	STAGE_IN=$(REVB_DIR)/1_eco.odb STAGE_OUT=$(REVB).odb FILL_CELLS="$(FILL_CELLS)" \
 	  $(call timed,finish) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(REVB_DIR)/finish.log
 	$(call timed,gds) klayout -zz -r scripts/gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$(REVB).def \

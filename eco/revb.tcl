@@ -24,10 +24,8 @@ foreach inst [$block getInsts] {
 }
 set budget [expr {int([dict size $start] * $::env(ECO_TOUCH_PCT) / 100.0)}]
 
-# The edits inside an incremental route
-# A full global route gives every net new guides, and the router then takes up all wires again.
+# Fill goes, and comes back after the route
 remove_fillers
-global_route -start_incremental
 
 # Error-return pins
 # The group turns the south-east corner: each pin lands on the south edge as far from the corner as it
@@ -69,8 +67,7 @@ if {$needed > $free} {
   error "the error-return pins need [expr {$needed / $dbu}] um of the south edge, and [expr {double($free) / $dbu}] um are free"
 }
 
-# A pin move alone leaves the net off the incremental router's list, and the net keeps its old guides
-# to the east edge. Reconnecting the port puts it on the list.
+# The moved ports' nets lose their wires and are routed again
 set moved_pins {}
 foreach entry $moving {
   lassign $entry bterm gap
@@ -80,8 +77,6 @@ foreach entry $moving {
   set net [$bterm getNet]
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  $bterm disconnect
-  $bterm connect $net
 }
 
 # Port paths
@@ -177,14 +172,19 @@ if {$touched > $budget} {
   error "the ECO touched $touched instances ($share%), over its budget of $budget ($::env(ECO_TOUCH_PCT)%)"
 }
 
-# Nets of touched cells and of their neighbours lose their wires and are routed again
+# Nets of touched cells and of their neighbours lose their wires
+# The routing itself runs in a scratch database (scripts/eco_scratch_route.py), where every other net
+# is held as special wiring. An incremental route here found hundreds of violations in its first pass
+# in places where it routed nothing.
 set rerouted [expr {[llength $moving] + [eco_release_wires $block [concat $added $resized $moved]]}]
 global_connect
-global_route -end_incremental -congestion_report_file $stage_dir/congestion_eco.rpt -verbose
-
-puts "guides cleared on [eco_clear_routed_guides $block] routed nets"
-detailed_route -output_drc $stage_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1
-check_antennas -report_file $stage_dir/antennas.rpt
+set route_list [open $::env(ROUTE_NETS) w]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  puts $route_list [$net getName]
+}
+close $route_list
 
 # Report
 set report [open $::env(REPORT) a]
@@ -199,3 +199,4 @@ puts $report ""
 close $report
 
 write_db $::env(STAGE_OUT)
+write_def [file rootname $::env(STAGE_OUT)].def

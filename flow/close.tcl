@@ -1,4 +1,4 @@
-# Closing ECO on the routed database: clock leaf drive, slew and hold on extracted parasitics
+# Closing ECO on the routed database: long clock leaves split, hold on extracted parasitics
 source flow/load_corners.tcl
 source flow/eco_route.tcl
 set ::clock_tree_built 1
@@ -24,29 +24,74 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# The edits inside an incremental route
-# A full global route here gave every net new guides, and the router then took up all wires again.
-global_route -start_incremental
-
-# Clock leaf drive
-# A leaf buffer whose register clock pins see more than 60 ps at the slow corner is resized up,
-# since sign-off allows 60 ps at typical. The tree keeps its shape.
-set strong [lindex [get_lib_cells */BUFx16f_ASAP7_75t_L] 0]
-set slow_leaves [dict create]
+# Clock leaves split in two
+# On A2 the far clock pins of a long leaf saw 75 ps at slow and 70 ps at fast, so the wire sets the
+# slew, not the driver (BUFx16f gave 71 ps, BUFx24 69 ps). A leaf with a register clock pin over the
+# limit at slow is cut at the median of its sinks along its longer side, and a copy of its buffer,
+# fed from the same net, drives the half that lies away from the buffer.
+set slew_limit 60.0
+set leaves [dict create]
 foreach pin [sta::all_registers -clock_pins] {
-  if {[get_property $pin slew_max] <= 60.0} continue
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  set cell [get_cells -of_objects $driver]
-  if {[get_property $cell ref_name] ne "BUFx12_ASAP7_75t_L"} continue
-  dict set slow_leaves [get_full_name $cell] $cell
+  if {[get_property $pin slew_max] <= $slew_limit} continue
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  dict set leaves [$net getName] $net
 }
-dict for {name cell} $slow_leaves {
-  replace_cell $cell $strong
-  puts "clock leaf $name resized to BUFx16f_ASAP7_75t_L"
+set split_count 0
+dict for {name net} $leaves {
+  set driver {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend sinks [list $iterm {*}[$iterm getAvgXY]]
+    }
+  }
+  set buffer [$driver getInst]
+  set source_net [[$buffer findITerm A] getNet]
+  set xs [lmap sink $sinks { lindex $sink 2 }]
+  set ys [lmap sink $sinks { lindex $sink 3 }]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 2 : 3}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set low [lrange $sinks 0 [expr {$half - 1}]]
+  set high [lrange $sinks $half end]
+  lassign [$driver getAvgXY] found buffer_x buffer_y
+  set buffer_at [expr {$axis == 2 ? $buffer_x : $buffer_y}]
+  set low_mean [expr {[tcl::mathop::+ {*}[lmap sink $low { lindex $sink $axis }]] / double([llength $low])}]
+  set high_mean [expr {[tcl::mathop::+ {*}[lmap sink $high { lindex $sink $axis }]] / double([llength $high])}]
+  set far [expr {abs($buffer_at - $low_mean) > abs($buffer_at - $high_mean) ? $low : $high}]
+
+  incr split_count
+  set copy [odb::dbInst_create $block [$buffer getMaster] "clkbuf_split_$split_count"]
+  set copy_net [odb::dbNet_create $block "clknet_split_$split_count"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $source_net
+
+  # The tree's double-spacing rule on the feeding net left two markers against held wires in the
+  # scratch route (trial E7), so the rerouted net takes the default rule. It is under 20 um long.
+  $source_net setNonDefaultRule NULL
+  [$copy findITerm Y] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $far {
+    lassign $sink iterm found x y
+    $iterm disconnect
+    $iterm connect $copy_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+
+  # The leaf's old wire still reaches the sinks that moved
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  puts "clock leaf $name: [llength $sinks] sinks, [llength $far] moved to [$copy getName]"
 }
 
-# Slew with a margin, then hold
-repair_design -slew_margin 10 -cap_margin 10
+# Hold after the split
+# Sign-off S3 found no data slew or capacitance over its limits, so repair_design is not run here.
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 3 -setup_margin 0 -verbose
 set_dont_use $::env(DONT_USE_CELLS)
@@ -75,11 +120,16 @@ foreach inst [$block getInsts] {
   lappend changed $name
 }
 set released [eco_release_wires $block $changed]
-puts "closing ECO: [llength $changed] instances added, resized or moved, $released nets rerouted"
+puts "closing ECO: [llength $changed] instances added, resized or moved, $released nets to route"
 global_connect
-global_route -end_incremental -congestion_report_file $stage_dir/congestion_close.rpt
-puts "guides cleared on [eco_clear_routed_guides $block] routed nets"
 
-detailed_route -output_drc $stage_dir/close_drc.rpt -drc_report_iter_step 5 -verbose 1
-check_antennas -report_file $stage_dir/antennas.rpt
+# The routing itself runs in a scratch database, where every other net is held as special wiring
 write_db $::env(STAGE_OUT)
+write_def [file rootname $::env(STAGE_OUT)].def
+set route_list [open $::env(ROUTE_NETS) w]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  puts $route_list [$net getName]
+}
+close $route_list

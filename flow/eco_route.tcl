@@ -1,4 +1,4 @@
-# Wires and guides for an ECO route on a routed database
+# Wires to release for an ECO route on a routed database
 
 # Nets of the touched cells and of their neighbours lose their wires
 # A neighbour's old wire can run where a new cell stands, and the router then stops on its pin with
@@ -50,18 +50,4 @@ proc eco_release_wires {block touched_names} {
     }
   }
   return $released
-}
-
-# Guides only on the nets to route
-# The detailed router routes every net that has guides, and the database keeps the full route's
-# guides for all of them. Nets that keep their wires lose their guides, so they stand as routed.
-proc eco_clear_routed_guides {block} {
-  set cleared 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    if {[llength [$net getGuides]] == 0} continue
-    $net clearGuides
-    incr cleared
-  }
-  return $cleared
 }
