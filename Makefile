@@ -200,7 +200,7 @@ $(ROUTE_STAMP): $(GROUTE_STAMP)
 # Closing ECO on the routed database
 # The edits, a route of the released nets in a scratch database that holds every other net as
 # special wiring, the routed wires copied back, then antennas, extracted timing and clock pin slew.
-CLOSE_INPUTS := flow/close.tcl flow/eco_route.tcl scripts/eco_scratch_route.py scripts/eco_splice_wires.py flow/close_report.tcl
+CLOSE_INPUTS := flow/extract.tcl flow/close.tcl flow/eco_route.tcl scripts/eco_scratch_route.py scripts/eco_splice_wires.py flow/close_report.tcl
 CLOSE_KEY := $(call digest,$(CLOSE_INPUTS),$(ROUTE_KEY))
 CLOSE_STAMP := $(BUILD)/close/stamp-$(CLOSE_KEY)
 ECO_CELL_LEFS := $(SC_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)
@@ -209,7 +209,10 @@ close: $(CLOSE_STAMP)
 
 $(CLOSE_STAMP): $(ROUTE_STAMP)
 	rm -rf $(BUILD)/close && mkdir -p $(BUILD)/close
-	STAGE_IN=$(BUILD)/route/6_detail.odb STAGE_OUT=$(BUILD)/close/7_patched.odb ROUTE_NETS=$(BUILD)/close/route_nets.txt \
+	STAGE_IN=$(BUILD)/route/6_detail.odb SPEF_OUT=$(BUILD)/close/routed.spef \
+	  $(call timed,close_extract) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/close/7_extract.log
+	STAGE_IN=$(BUILD)/route/6_detail.odb SPEF=$(BUILD)/close/routed.spef STAGE_OUT=$(BUILD)/close/7_patched.odb \
+	  ROUTE_NETS=$(BUILD)/close/route_nets.txt \
 	  $(call timed,close_edits) $(OPENROAD) flow/close.tcl 2>&1 | tee $(BUILD)/close/7_edits.log
 	PATCHED_DEF=$(BUILD)/close/7_patched.def ROUTE_NETS=$(BUILD)/close/route_nets.txt SCRATCH_OUT=$(BUILD)/close/scratch.odb \
 	  CELL_LEFS="$(ECO_CELL_LEFS)" $(call timed,close_route) $(OPENROAD_PYTHON) scripts/eco_scratch_route.py 2>&1 | tee $(BUILD)/close/7_route.log

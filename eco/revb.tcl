@@ -79,6 +79,17 @@ foreach entry $moving {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 
+# Held nets that the new error-return wires pass too close to
+# The scratch router did not flag corner spacing against held wiring. Sign-off's routing check on
+# trial B3 found three M3 corner spacing markers between these nets and err_q[3], err_q[7] and
+# err_q[8], so they are routed again together with the error-return nets.
+foreach name {_011602_ _022170_ net2202} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "net $name is not in the database" }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+
 # Port paths
 # Repair may change only the cells between a port and its flop, and the nets that feed nothing else.
 # Everything else stays dont_touch, the clock tree and the macros included.

@@ -11,9 +11,7 @@ set block [ord::get_db_block]
 set stage_dir [file dirname $::env(STAGE_OUT)]
 
 # Extracted parasitics of the routed wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $stage_dir/routed.spef
-foreach corner {slow fast} { read_spef -corner $corner $stage_dir/routed.spef }
+foreach corner {slow fast} { read_spef -corner $corner $::env(SPEF) }
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators

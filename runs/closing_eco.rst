@@ -76,3 +76,89 @@ The closing ECO in this form ran once, as trial E5 on A2's routed
 database (``revA_run2.rst``). It changed 12 instances and released 657
 nets, cleared the guides of 117,414 routed nets, and was stopped in the
 first pass of its detailed route to free the memory for a sign-off run.
+
+Clock leaf probe on A2
+----------------------
+
+Sign-off S3 left one open item, the clock slew at 13 register clock pins
+of the error receiver's entry 61 and 62 leaves. A probe on A2's routed
+database with its extracted parasitics read the slew at every register
+clock pin at the slow corner and resized the three leaf buffers with a
+pin over 55 ps (entries 61, 62 and 77)::
+
+    leaf driver          worst clock pin at slow (ps)
+    BUFx12 (as built)    75.3
+    BUFx16f              71.1
+    BUFx24               68.9
+
+The same pin reads 70.1 ps at the fast corner (own clock-tree check), so
+the wire sets the edge, not the driver. The entry 62 leaf has 99 um of
+wire to 13 flops spread over 34 um, entry 61 82 um to 12. The closing ECO
+therefore splits each leaf in two at the median of its sinks along the
+longer side, and a copy of the leaf buffer, fed from the same net, drives
+the half away from the buffer.
+
+E6: split leaves, routed in place (stopped)
+-------------------------------------------
+
+E6 ran the split on A2's routed database with the incremental route of
+E5. It moved 7 and 6 flops to the two copies, added 6 hold buffers (the
+estimate at that point had -10.9 ps at ``u_erx.entry_word[702]``), and
+released 364 nets. The detailed router then found no violation up to
+20% of its first pass and over a million from 30% on, with its memory at
+47 GB and the machine swapping::
+
+    Completing 20% with 0 violations.
+    Completing 30% with 1256202 violations.
+    Completing 50% with 1256202 violations.
+    elapsed time = 00:11:49, memory = 47078.89 (MB).
+
+The markers named nets that kept their wires (the error receiver's data
+nets ``net1871``, ``net1841`` and others), not the released ones. The
+revision B run B2 (``revision_b.rst``), which routed only 23 nets and
+moved no cell, showed the same effect in places where it routed nothing.
+E6 was stopped after 12 minutes. An in-place route of a few nets on this
+database does not work with this router.
+
+E7: route in a scratch database
+-------------------------------
+
+The edits now end with the patched database, its DEF and the list of
+nets without wires. ``scripts/eco_scratch_route.py`` reads the DEF,
+turns every net that kept its wires into special wiring (117,705 nets,
+2,091,866 shapes), and routes the listed 374 nets, global then detailed.
+``scripts/eco_splice_wires.py`` copies their wires back into the patched
+database by layer and via name. The first pass took 1 min 49 s at 7 GB
+with 915 violations, and the violations fell to 2 in 18 passes and stayed
+there through 29 further passes (30 minutes in all)::
+
+    violation type: Short
+        srcs: net:VSS net:clknet_0_u_erx.g_entry\[61\].gated_clk
+        bbox = (236.2770, 56.5290) - (236.8190, 56.5440) on Layer M6
+    violation type: Metal Spacing
+        srcs: net:_021283_ net:clknet_0_u_erx.g_entry\[62\].gated_clk
+        bbox = (235.9360, 55.0880) - (235.9680, 55.9200) on Layer M7
+
+Both were on the nets that feed the split leaves, which carry the tree's
+double-spacing rule. These nets are under 20 um long, so the ECO gives
+them the default rule.
+
+E8: the closing ECO of record
+-----------------------------
+
+E8 is ``make close`` at commit 7a3df41, and ``flow/finish.mk`` takes its
+result. On 8 threads: edits 125 s, scratch route 479 s (13.5 GB), splice
+4 s, report 112 s. The route reached 0 violations in its own check, and
+the report on the flow's extraction read:
+
+=====================================  ==========  ==========
+Figure                                 A2          E8
+=====================================  ==========  ==========
+setup slack at SS                      +11.08 ps   +11.08 ps
+hold slack at FF                       +2.12 ps    +3.04 ps
+worst register clock pin slew, slow    75.3 ps     57.8 ps
+antenna violations                     0           0
+instances added                        n/a         8
+=====================================  ==========  ==========
+
+The worst clock pin is now on entry 77's leaf, which was not split.

@@ -20,8 +20,9 @@ def error(text):
 
 # Masters and via references of the DEF
 # A via is counted by its place in the wiring (the word after a point), not by its name, so a via
-# that no LEF defines is counted too.
-keywords = {"(", "NEW", "+", ";", "RECT", "MASK", "VIRTUAL"}
+# that no LEF defines is counted too. Wires that extraction has ordered stack vias on one point
+# ("( x y ) VIA23 VIA12").
+keywords = {"(", "NEW", "+", ";", "RECT", "MASK", "VIRTUAL", "DO", "BY", "STEP"}
 masters = set()
 def_vias = collections.Counter()
 section = None
@@ -42,11 +43,13 @@ with open(def_file) as design:
             masters.add(words[2])
         elif section in ("NETS", "SPECIALNETS"):
             for index, word in enumerate(words):
-                if previous == ")" and word not in keywords:
+                if previous in (")", "via") and word not in keywords:
                     count = 1
                     if index + 4 < len(words) and words[index + 1] == "DO" and words[index + 3] == "BY":
                         count = int(words[index + 2]) * int(words[index + 4])
                     def_vias[word] += count
+                    previous = "via"
+                    continue
                 previous = word
 
 # Cell libraries by threshold voltage, as the masters' names show
