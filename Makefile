@@ -200,7 +200,7 @@ $(ROUTE_STAMP): $(GROUTE_STAMP)
 # Closing ECO on the routed database
 # The edits, a route of the released nets in a scratch database that holds every other net as
 # special wiring, the routed wires copied back, then antennas, extracted timing and clock pin slew.
-CLOSE_INPUTS := flow/extract.tcl flow/close.tcl flow/eco_route.tcl scripts/eco_scratch_route.py scripts/eco_splice_wires.py flow/close_report.tcl
+CLOSE_INPUTS := flow/extract.tcl flow/close.tcl flow/close_reroute.txt flow/eco_route.tcl scripts/eco_scratch_route.py scripts/eco_splice_wires.py flow/close_report.tcl
 CLOSE_KEY := $(call digest,$(CLOSE_INPUTS),$(ROUTE_KEY))
 CLOSE_STAMP := $(BUILD)/close/stamp-$(CLOSE_KEY)
 ECO_CELL_LEFS := $(SC_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)
@@ -212,7 +212,7 @@ $(CLOSE_STAMP): $(ROUTE_STAMP)
 	STAGE_IN=$(BUILD)/route/6_detail.odb SPEF_OUT=$(BUILD)/close/routed.spef \
 	  $(call timed,close_extract) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/close/7_extract.log
 	STAGE_IN=$(BUILD)/route/6_detail.odb SPEF=$(BUILD)/close/routed.spef STAGE_OUT=$(BUILD)/close/7_patched.odb \
-	  ROUTE_NETS=$(BUILD)/close/route_nets.txt \
+	  ROUTE_NETS=$(BUILD)/close/route_nets.txt CLOSE_REROUTE=flow/close_reroute.txt \
 	  $(call timed,close_edits) $(OPENROAD) flow/close.tcl 2>&1 | tee $(BUILD)/close/7_edits.log
 	PATCHED_DEF=$(BUILD)/close/7_patched.def ROUTE_NETS=$(BUILD)/close/route_nets.txt SCRATCH_OUT=$(BUILD)/close/scratch.odb \
 	  CELL_LEFS="$(ECO_CELL_LEFS)" $(call timed,close_route) $(OPENROAD_PYTHON) scripts/eco_scratch_route.py 2>&1 | tee $(BUILD)/close/7_route.log
@@ -222,9 +222,11 @@ $(CLOSE_STAMP): $(ROUTE_STAMP)
 	touch $@
 
 # The last routed database, which the finishing stage takes
-ROUTED_ODB := $(BUILD)/close/7_close.odb
-ROUTED_KEY := $(CLOSE_KEY)
-ROUTED_STAMP := $(CLOSE_STAMP)
+# The closing ECO met the clock slew but left corner spacing and line-end markers around its new
+# wires (runs E9 and E10), so the chain takes the detailed route's database.
+ROUTED_ODB := $(BUILD)/route/6_detail.odb
+ROUTED_KEY := $(ROUTE_KEY)
+ROUTED_STAMP := $(ROUTE_STAMP)
 
 -include flow/finish.mk
 -include flow/checks.mk

@@ -187,13 +187,15 @@ if {$touched > $budget} {
 # The routing itself runs in a scratch database (scripts/eco_scratch_route.py), where every other net
 # is held as special wiring. An incremental route here found hundreds of violations in its first pass
 # in places where it routed nothing.
-set rerouted [expr {[llength $moving] + [eco_release_wires $block [concat $added $resized $moved]]}]
+eco_release_wires $block [concat $added $resized $moved]
 global_connect
+set rerouted 0
 set route_list [open $::env(ROUTE_NETS) w]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
   puts $route_list [$net getName]
+  incr rerouted
 }
 close $route_list
 

@@ -119,6 +119,26 @@ foreach inst [$block getInsts] {
 }
 set released [eco_release_wires $block $changed]
 puts "closing ECO: [llength $changed] instances added, resized or moved, $released nets to route"
+
+# Held nets that the first route of record passed too close to
+# The scratch router does not flag corner spacing or line-end rules against held wiring, and
+# sign-off S5 found 109 such markers around the new wires. Both nets of each marker are routed
+# again here, without a non-default rule.
+set odb_names [dict create]
+foreach net [$block getNets] { dict set odb_names [string map {\\ {}} [$net getName]] $net }
+set reroute [open $::env(CLOSE_REROUTE)]
+set marked 0
+foreach line [split [read $reroute] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  if {![dict exists $odb_names $line]} { error "net $line of $::env(CLOSE_REROUTE) is not in the database" }
+  set net [dict get $odb_names $line]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  $net setNonDefaultRule NULL
+  incr marked
+}
+close $reroute
+puts "closing ECO: $marked nets of marked places routed again"
 global_connect
 
 # The routing itself runs in a scratch database, where every other net is held as special wiring

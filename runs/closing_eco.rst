@@ -1,5 +1,8 @@
-Closing ECO attempts E1 and E2 on R1
-====================================
+Closing ECO
+===========
+
+E1 and E2 on R1
+---------------
 
 ``flow/close.tcl`` (``make close``) was written to take up the hold and
 slew misses of sign-off run S1 on the routed database of R1, before fill:
@@ -143,22 +146,104 @@ Both were on the nets that feed the split leaves, which carry the tree's
 double-spacing rule. These nets are under 20 um long, so the ECO gives
 them the default rule.
 
-E8: the closing ECO of record
------------------------------
+E8: closed database, sign-off S4 (failed)
+-----------------------------------------
 
-E8 is ``make close`` at commit 7a3df41, and ``flow/finish.mk`` takes its
-result. On 8 threads: edits 125 s, scratch route 479 s (13.5 GB), splice
-4 s, report 112 s. The route reached 0 violations in its own check, and
-the report on the flow's extraction read:
+E8 is ``make close`` at commit 7a3df41. On 8 threads: edits 125 s,
+scratch route 479 s (13.5 GB), splice 4 s, report 112 s. The route
+reached 0 violations in its own check, and the report on the flow's
+extraction read setup +11.08 ps, hold +3.04 ps, the worst register clock
+pin at 57.8 ps at slow, and no antenna violation. Its stream, though,
+warned of joined M2 paths, and sign-off S4 on it failed routing, drc and
+lvs while the clock slew passed::
+
+    fail rules/Corner_Spacing/M3: 6557 in .../routing/violations.txt
+    fail gds/wires: 20 wires, vias or pins of the database are missing from the GDS
+    fail rule/V1.M2.EN.2: 34951 of 'enclosure of V1 by M2 on one side : 5nm'
+
+The 40,667 routing markers (28,679 of them M2 minimum area) lay across
+the whole die, not near the edits. close.tcl had extracted parasitics in
+the session that then wrote the database, and extraction reorders the
+wires that it reads: the DEF of that database writes stacked vias on one
+point (``( x y ) VIA23 VIA12``), its shapes differ, and 44,867 nets were
+written so. Neither B3 nor A2's own stages extract before writing a
+database. The SPEF now comes from ``flow/extract.tcl``, a session that
+writes no database, and the DEF check in ``scripts/gds.py`` counts
+stacked vias too.
+
+E9: extraction apart, sign-off S5 (failed)
+------------------------------------------
+
+E9 is ``make close`` at commit 8b602d5. On 8 threads: extraction 36 s,
+edits 96 s, scratch route 487 s (13.4 GB), splice 4 s, report 133 s.
+The same two leaves were split, the same 6 hold buffers were added, and
+374 nets were routed to 0 violations in the router's own check. The
+stream was clean (no joined paths, the DEF's vias all in the GDS), and
+sign-off S5 passed clocks, lvs and every timing check, but failed routing
+and drc with markers only around the new wires::
+
+    fail rules/Corner_Spacing/M2: 23 ...
+    fail rules/Corner_Spacing/M3: 64 ...
+    fail rules/Corner_Spacing/M4: 7 ...
+    fail rules/Lef58EolKeepOut/M4: 12 ...
+    fail rules/Lef58SpacingEndOfLine/M4: 3 ...
+    fail rule/M3.S.6: 23 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+
+All 109 routing markers lie between x = 194 and 243 um and y = 32 and
+82 um, each between a rerouted net and a held one or between two
+rerouted nets. The scratch router does not flag corner spacing and
+line-end rules against the held special wiring, which it cannot move.
+Trial B3 had shown the same with three markers, and routing both nets
+of each marker again cleared them in revision B's next run without new
+ones. ``scripts/marker_nets.py`` wrote the 156 nets of S5's markers to
+``flow/close_reroute.txt``, and ``flow/close.tcl`` now routes them again
+with the released nets, without a non-default rule.
+
+E10: second route, sign-off S6 (failed)
+---------------------------------------
+
+E10 is ``make close`` with ``flow/close_reroute.txt``. It routed 467 nets (93 more than
+E9) to 0 violations in 7 passes (1,441, 229, 143, 15, 3, 3, 0) in 574 s
+at 10.2 GB, with the other 117,612 nets held. From the report on the
+flow's extraction:
 
 =====================================  ==========  ==========
-Figure                                 A2          E8
+Figure                                 A2          E10
 =====================================  ==========  ==========
 setup slack at SS                      +11.08 ps   +11.08 ps
-hold slack at FF                       +2.12 ps    +3.04 ps
-worst register clock pin slew, slow    75.3 ps     57.8 ps
+hold slack at FF                       +2.12 ps    +3.07 ps
+worst register clock pin slew, slow    75.3 ps     57.7 ps
 antenna violations                     0           0
 instances added                        n/a         8
+nets routed again                      n/a         467
 =====================================  ==========  ==========
 
 The worst clock pin is now on entry 77's leaf, which was not split.
+
+Sign-off S6 on E10 passed 26 checks, the clock slew among them (our own
+check read 56.0 ps at typical), and failed routing and drc again with
+the same kind and number of markers in the same area, now on other
+pairs of nets::
+
+    fail rules/Corner_Spacing/M2: 22 ...
+    fail rules/Corner_Spacing/M3: 64 ...
+    fail rule/M3.S.6: 31 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+
+That is 108 routing markers against S5's 109, and 42 drc markers against
+37. Routing more nets again moves the markers to the new boundary between
+routed and held wiring, so this loop does not converge. A route that
+closes must let the router check and move the neighbouring wires, which
+the in-place route (E6) could not do on this database.
+
+Decision
+--------
+
+The clock slew item has now been missed by three different attempts: a
+stronger leaf driver (4 ps, E5 and the probe), the split leaves routed
+in place (E6, did not converge), and the split leaves routed in a
+scratch database (E9 and E10, slew met at the cost of 109 and 108
+routing markers and 37 and 42 drc markers). The chain therefore keeps A2's
+detailed route (``ROUTED_ODB`` in the Makefile), whose only open item is
+the clock slew at 13 pins, and revision B is built on it. ``make close``
+stays in the repository with ``flow/close_reroute.txt`` as the record of
+these runs and is not part of the chain.
