@@ -28,10 +28,28 @@ A2     detailed route                n/a          n/a       n/a       0     0 (D
 S2     sign-off of A2, extracted     11.1         0         2.1       0     0         118k   18,134    revA_run2.rst
 S3     S2 with the hold row removed  11.1         0         2.1       0     0         118k   18,134    revA_run2.rst
 E5     closing ECO on A2 (stopped)   11.1         0         2.1       n/a   n/a       118k   n/a       revA_run2.rst
+E6     closing ECO, in place (stop)  11.1         0         2.1       n/a   1.26M     118k   n/a       closing_eco.rst
+B2     revision B, in place (stop)   n/a          n/a       n/a       n/a   835       118k   n/a       revision_b.rst
+E7     closing ECO, scratch route    n/a          n/a       n/a       n/a   2 (DRT)   118k   n/a       closing_eco.rst
+B3     revision B, scratch route     11.1         0         2.1       0     3 (rte)   118k   18,134    revision_b.rst
+E8     closing ECO, scratch route    11.1         0         3.0       n/a   0 (DRT)   118k   18,135    closing_eco.rst
+S4     sign-off of E8, extracted     11.1         0         3.0       0     37,437    118k   18,135    closing_eco.rst
+E9     E8, extraction apart          11.1         0         3.0       n/a   0 (DRT)   118k   18,135    closing_eco.rst
+S5     sign-off of E9, extracted     11.1         0         3.0       0     37        118k   18,135    closing_eco.rst
+B4     revision B on E9              11.1         0         3.0       0     37        118k   18,135    revision_b.rst
+E10    E9 with 93 more nets routed   11.1         0         3.1       n/a   0 (DRT)   118k   18,135    closing_eco.rst
+S6     sign-off of E10, extracted    11.1         0         3.1       0     42        118k   18,135    closing_eco.rst
+B6     revision B on A2, of record   11.1 (RB6)   0         2.1       n/a   0 (DRT)   118k   18,134    revision_b.rst
+S7     sign-off of A2, of record     11.1         0         2.1       0     0         118k   18,134    revA_run2.rst
+RB6    sign-off of B6, revision B    11.1         0         2.1       0     0         118k   18,134    revision_b.rst
 =====  ============================  ===========  ========  ========  ====  ========  =====  ========  =========================
 
 A2 is the flow of commit 06c5bdf on the unchanged RTL, and
-routed_revA2.png is its finished layout. The power grid trials G0
+routed_revA2.png is its finished layout. It is the revision A of record:
+the closing ECO runs E6 to E10 met the clock slew only at the cost of
+routing and drc markers (``closing_eco.rst``), so the chain keeps A2's
+route. DRC counts marked (DRT) are the router's own, (rte) is signoff's
+routing check, and the others are signoff's drc deck. The power grid trials G0
 to G4 on C2's database are in ``power_grid.rst``, and the incremental
 route trials E3 and E4 on R1's database in ``closing_eco.rst``.
 
@@ -46,4 +64,6 @@ floorplan with power grid and scan swap 121 s, global placement and
 stitching 52 s, detailed placement with repair and report 126 s, clock
 tree and report 324 s, global route with repair and report 2,456 s,
 detailed route 17,846 s (4 h 57 min, 48.9 GB peak; R1 took 10,133 s), fill
-and GDS 28 s. In R1 the views took about 6 min and the sign-off run 45 min.
+and GDS 28 s. The views took 5 min at commit 27b0945, revision B's
+``make eco`` (B6) 9 min, and each sign-off run (S7, RB6, side by side at
+``-j 7``) 27 min.

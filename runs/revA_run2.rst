@@ -202,9 +202,9 @@ is a BUFx12 whose 12 flops spread over 14 x 33 um (x 223 to 237 um, y 42
 to 75 um), since the placer puts the entry's flops by their data
 connections. Our own clock tree check on the views' SPEF reads the same
 pin at 75.3 ps at SS, 71.0 ps at TT and 70.1 ps at FF. The closing ECO
-picked this leaf and that of entry 62 (E5 below), so it aims at the right
-nets, but whether a BUFx16f is enough for a 33 um leaf is not known until
-E5 has routed and been extracted.
+picked this leaf and that of entry 62 (E5 below). A BUFx16f there gains
+only 4 ps, and the runs that split the two leaves instead are in
+``closing_eco.rst``.
 
 Our own checks on A2's final database (``make checks``, views' SPEF)::
 
@@ -239,3 +239,7 @@ two clock leaves, inserted 9 buffers for slew and capacitance and one for
 hold, and left 12 instances changed and 657 nets to reroute. It was
 stopped in the first pass of its detailed route to give S3 the memory,
 so E5 gives no routed database and no figure after the route.
+
+A2 stays the revision A of record. Its finish and views were rebuilt at
+commit 27b0945 from the same routed database, and sign-off run S7 on them
+is the verdict that the README quotes.

@@ -80,3 +80,51 @@ slack among them:
   scratch router did not flag them, so ``eco/revb.tcl`` now routes those
   three nets again with the ports' nets;
 - record: ``runs/signoff.csv`` had no row for ``calpe_fdc_revb`` yet.
+
+B4 and B5 on the closed databases
+---------------------------------
+
+B4 ran on the database of closing run E9 and B5 on that of E10
+(``closing_eco.rst``), each routing 26 nets (the 23 error-return nets
+and the three nets of B3's markers). Both routes reached 0 violations in
+four passes. Sign-off on B4 (``--record``) passed 27 checks, frozen,
+equiv, rtl, lvs and clocks among them, and failed only routing and drc.
+Its 109 routing markers were exactly those of revision A's sign-off S5
+on E9, so they came from the closing ECO, and none of B3's three was
+left. B5's sign-off was stopped when E10 was set aside.
+
+B6, the revision B of record
+----------------------------
+
+B6 is ``make eco`` on A2's finished database, at commit 27b0945, on 8
+threads: port slacks before 117 s, edits 114 s, scratch route 135 s
+(26 nets, 0 violations in six passes), splice 4 s, fill 8 s, GDS 22 s,
+port slacks after 125 s. It added, resized and moved nothing (0% of the
+3% budget) and moved the 23 error-return pins to the east end of the
+south edge (x = 217.3 to 255.9 um). Port slacks under the revision B SDC
+(ps, flow extraction):
+
+==================  =========  =========  =========  =========
+group               setup SS   setup FF   hold SS    hold FF
+==================  =========  =========  =========  =========
+branch inputs       157.5      289.2      41.1       13.0
+error inputs        210.9      338.2      89.7       42.7
+combined outputs    247.4      344.3      77.6       35.7
+==================  =========  =========  =========  =========
+
+The error inputs lost 20.8 ps of setup slack to the longer wires from
+the south edge and gained 7.7 ps of hold at FF. The branch inputs and outputs keep what
+revision A left them: 270.5 ps and 342.4 ps of setup slack at SS under
+revision A's budgets, of which revision B's later budgets take 113 ps and
+95 ps.
+
+Sign-off run RB6 (``signoff run signoff/calpe_fdc_revb.toml --record``)
+on B6 gave SIGNOFF OPEN: 28 checks passed, and the one open item is the
+clock slew that revision B inherits from revision A's frozen tree
+(70.99 ps at TT at the same 13 pins). frozen found no change to ports,
+logic, clock tree, pins or outline, goals read 0% of instances touched
+with 25 nets rerouted, equiv and rtl passed, routing found no marker (B3's
+three are gone), and drc and lvs passed. At the revision B budgets the
+worst output path has 250.1 ps of setup slack at SS, and the design's
+worst setup and hold paths are revision A's (+11.1 ps at SS, +2.1 ps at
+FF).
