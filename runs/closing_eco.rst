@@ -202,7 +202,8 @@ with the released nets, without a non-default rule.
 E10: second route, sign-off S6 (failed)
 ---------------------------------------
 
-E10 is ``make close`` with ``flow/close_reroute.txt``. It routed 467 nets (93 more than
+E10 is ``make close`` with ``flow/close_reroute.txt``, as committed in
+27b0945. It routed 467 nets (93 more than
 E9) to 0 violations in 7 passes (1,441, 229, 143, 15, 3, 3, 0) in 574 s
 at 10.2 GB, with the other 117,612 nets held. From the report on the
 flow's extraction:

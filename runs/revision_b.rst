@@ -2,13 +2,16 @@ Revision B
 ==========
 
 Revision B is ``make eco`` (``eco/revb.tcl``) on the finished revision A
-database of run R1, signed off by ``signoff/calpe_fdc_revb.toml``, which
+database, signed off by ``signoff/calpe_fdc_revb.toml``, which
 reads the revision B port budgets (``signoff/calpe_fdc_revb.limits.toml``)
 ahead of the locked revision A limits and freezes ports, logic, clock tree,
 pins and outline against revision A, except the ``err_*`` pins that the
 ECO moves. ``signoff validate`` reads both files.
 
-Port slacks of revision A's database under the revision B SDC
+B1 on R1 (not finished)
+-----------------------
+
+Port slacks of R1's database under the revision B SDC
 (``constraints/revb/func.sdc``: 490 ps on ``br_*``, 472 ps on ``out_*``),
 extracted, before any edit (ps)::
 
@@ -17,11 +20,8 @@ extracted, before any edit (ps)::
     error inputs            233.5      359.3       34.6        8.2
     combined outputs        236.4      342.1       83.9       38.7
 
-B1 on R1 (not finished)
------------------------
-
 So the revision B budgets need no repair on the port paths. B1 moved the
-20 error-return pins to the east end of the south edge (x = 222.6 to
+error-return pins to the east end of the south edge (x = 222.6 to
 255.9 um, on the south edge's pin layer), found no setup miss and 54 hold
 misses, which it could not all repair within its budget (RSZ-0064), and
 started the incremental detailed route on 2 threads. That route had
@@ -128,3 +128,8 @@ three are gone), and drc and lvs passed. At the revision B budgets the
 worst output path has 250.1 ps of setup slack at SS, and the design's
 worst setup and hold paths are revision A's (+11.1 ps at SS, +2.1 ps at
 FF).
+
+Our own checks (``make checks``) were run on revision A's final database
+only, not on B6's. B6 changes no cell and no clock net, which sign-off's
+frozen check confirms, so the scan chains and the clock tree are
+revision A's.
