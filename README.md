@@ -107,7 +107,9 @@ in-place incremental route could not route a few nets on this database
 (runs E6 and B2). The scratch router does not flag corner spacing and
 line-end rules against the held wiring, so sign-off's routing check is
 what judges an ECO route. That is why revision B routes three held nets
-again with its own, and why `make close`, the closing ECO that splits the
+again with its own, named from trial B3's markers, so a revision A
+database other than A2's needs a new revision B sign-off to confirm that
+list. It is also why `make close`, the closing ECO that splits the
 two long clock leaves, is not part of the chain (runs E9 and E10 in
 `runs/closing_eco.rst`).
 
