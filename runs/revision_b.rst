@@ -129,7 +129,13 @@ worst output path has 250.1 ps of setup slack at SS, and the design's
 worst setup and hold paths are revision A's (+11.1 ps at SS, +2.1 ps at
 FF).
 
-Our own checks (``make checks``) were run on revision A's final database
-only, not on B6's. B6 changes no cell and no clock net, which sign-off's
-frozen check confirms, so the scan chains and the clock tree are
-revision A's.
+Of our own checks, scan shift and the SLVT share were run on B6's
+database (``make scan-shift vt-share CHECK_ODB=build/revb/calpe_fdc.odb``)::
+
+    scan-shift: 16 of 16 chains passed, 19439 flops, PASS
+    vt-share: SLVT 0.24% of 118,740 cells, limit 32%, PASS
+
+The clock tree check was not run on it, since it reads extracted
+parasitics only for revision A's final database. B6 changes no cell and
+no clock net, which sign-off's frozen check confirms, so the clock tree
+is revision A's, and sign-off RB6 read the same clock slew.
