@@ -58,7 +58,7 @@ FLOOR_STAMP := $(BUILD)/floorplan/stamp-$(FLOOR_KEY)
 GLOBAL_STAMP := $(BUILD)/place/stamp-global-$(GLOBAL_KEY)
 PLACE_STAMP := $(BUILD)/place/stamp-detail-$(PLACE_KEY)
 
-.PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-selftest cts groute route close clean
+.PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-selftest cts groute route close close-markers clean
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOOR_STAMP)
@@ -199,9 +199,15 @@ $(ROUTE_STAMP): $(GROUTE_STAMP)
 
 # Closing ECO on the routed database
 # The edits, a route of the released nets in a scratch database that holds every other net as
-# special wiring, the routed wires copied back, then antennas, extracted timing and clock pin slew.
-CLOSE_INPUTS := flow/extract.tcl flow/close.tcl flow/close_reroute.txt flow/eco_route.tcl scripts/eco_scratch_route.py scripts/eco_splice_wires.py flow/close_report.tcl
-CLOSE_KEY := $(call digest,$(CLOSE_INPUTS),$(ROUTE_KEY))
+# special wiring, with keepouts at earlier trials' markers, the routed wires copied back, then
+# antennas, extracted timing and clock pin slew.
+# Keepouts over held shapes within a reach of earlier trials' markers, widened by a margin
+# (scripts/eco_scratch_route.py): 10 nm over the M2 and M3 spacing of 18 nm covers the corner
+# spacing of 20 nm and the line-end keepout of 25 nm
+CLOSE_KEEPOUT_MARGIN_NM := 10
+CLOSE_KEEPOUT_REACH_NM := 10
+CLOSE_INPUTS := flow/extract.tcl flow/close.tcl flow/close_reroute.txt flow/close_keepouts.txt flow/eco_route.tcl scripts/eco_scratch_route.py scripts/eco_splice_wires.py flow/close_report.tcl
+CLOSE_KEY := $(call digest,$(CLOSE_INPUTS),$(ROUTE_KEY) $(CLOSE_KEEPOUT_MARGIN_NM) $(CLOSE_KEEPOUT_REACH_NM))
 CLOSE_STAMP := $(BUILD)/close/stamp-$(CLOSE_KEY)
 ECO_CELL_LEFS := $(SC_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)
 
@@ -212,14 +218,30 @@ $(CLOSE_STAMP): $(ROUTE_STAMP)
 	STAGE_IN=$(BUILD)/route/6_detail.odb SPEF_OUT=$(BUILD)/close/routed.spef \
 	  $(call timed,close_extract) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/close/7_extract.log
 	STAGE_IN=$(BUILD)/route/6_detail.odb SPEF=$(BUILD)/close/routed.spef STAGE_OUT=$(BUILD)/close/7_patched.odb \
-	  ROUTE_NETS=$(BUILD)/close/route_nets.txt CLOSE_REROUTE=flow/close_reroute.txt \
+	  ROUTE_NETS=$(BUILD)/close/route_nets.txt CLOSE_REROUTE=flow/close_reroute.txt TOUCHED_INSTS=$(BUILD)/close/touched.txt \
 	  $(call timed,close_edits) $(OPENROAD) flow/close.tcl 2>&1 | tee $(BUILD)/close/7_edits.log
 	PATCHED_DEF=$(BUILD)/close/7_patched.def ROUTE_NETS=$(BUILD)/close/route_nets.txt SCRATCH_OUT=$(BUILD)/close/scratch.odb \
-	  CELL_LEFS="$(ECO_CELL_LEFS)" $(call timed,close_route) $(OPENROAD_PYTHON) scripts/eco_scratch_route.py 2>&1 | tee $(BUILD)/close/7_route.log
+	  TOUCHED_INSTS=$(BUILD)/close/touched.txt RELEASED_OUT=$(BUILD)/close/released.txt \
+	  KEEPOUTS=flow/close_keepouts.txt KEEPOUT_MARGIN_NM=$(CLOSE_KEEPOUT_MARGIN_NM) \
+	  KEEPOUT_REACH_NM=$(CLOSE_KEEPOUT_REACH_NM) CELL_LEFS="$(ECO_CELL_LEFS)" $(call timed,close_route) $(OPENROAD_PYTHON) scripts/eco_scratch_route.py 2>&1 | tee $(BUILD)/close/7_route.log
 	STAGE_IN=$(BUILD)/close/7_patched.odb SCRATCH_IN=$(BUILD)/close/scratch.odb ROUTE_NETS=$(BUILD)/close/route_nets.txt \
-	  STAGE_OUT=$(BUILD)/close/7_close.odb $(call timed,close_splice) $(OPENROAD_PYTHON) scripts/eco_splice_wires.py 2>&1 | tee $(BUILD)/close/7_splice.log
+	  RELEASED=$(BUILD)/close/released.txt STAGE_OUT=$(BUILD)/close/7_close.odb $(call timed,close_splice) $(OPENROAD_PYTHON) scripts/eco_splice_wires.py 2>&1 | tee $(BUILD)/close/7_splice.log
 	STAGE_IN=$(BUILD)/close/7_close.odb $(call timed,close_report) $(OPENROAD) flow/close_report.tcl 2>&1 | tee $(BUILD)/close/7_report.log
 	touch $@
+
+# The router's rule check around the closing ECO's wires, before and after it
+# It steers the next trial: build/close/keepouts.txt is flow/close_keepouts.txt with the places that
+# the closed database adds. It is no sign-off check, and the chain does not run it.
+close-markers: $(CLOSE_STAMP)
+	STAGE_IN=$(BUILD)/close/7_close.odb NET_FILES="$(BUILD)/close/route_nets.txt $(BUILD)/close/released.txt" \
+	  BOX_OUT=$(BUILD)/close/marker_box.txt $(OPENROAD_PYTHON) scripts/close_marker_box.py
+	STAGE_IN=$(BUILD)/route/6_detail.odb MARKER_BOX="$$(cat $(BUILD)/close/marker_box.txt)" MARKERS_OUT=$(BUILD)/close/markers_before.rpt \
+	  $(OPENROAD) flow/close_markers.tcl > $(BUILD)/close/markers_before.log 2>&1
+	STAGE_IN=$(BUILD)/close/7_close.odb MARKER_BOX="$$(cat $(BUILD)/close/marker_box.txt)" MARKERS_OUT=$(BUILD)/close/markers_after.rpt \
+	  $(OPENROAD) flow/close_markers.tcl > $(BUILD)/close/markers_after.log 2>&1
+	cp flow/close_keepouts.txt $(BUILD)/close/keepouts.txt
+	python3 scripts/new_markers.py $(BUILD)/close/markers_before.rpt $(BUILD)/close/markers_after.rpt $(BUILD)/close/keepouts.txt \
+	  "$$(git rev-parse --short HEAD)"
 
 # The last routed database, which the finishing stage takes
 # The closing ECO met the clock slew but left corner spacing and line-end markers around its new

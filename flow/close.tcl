@@ -1,4 +1,4 @@
-# Closing ECO on the routed database: long clock leaves split, hold on extracted parasitics
+# Closing ECO on the routed database: long clock leaves split in two
 source flow/load_corners.tcl
 source flow/eco_route.tcl
 set ::clock_tree_built 1
@@ -88,11 +88,8 @@ dict for {name net} $leaves {
   puts "clock leaf $name: [llength $sinks] sinks, [llength $far] moved to [$copy getName]"
 }
 
-# Hold after the split
-# Sign-off S3 found no data slew or capacitance over its limits, so repair_design is not run here.
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 3 -setup_margin 0 -verbose
-set_dont_use $::env(DONT_USE_CELLS)
+# Hold is judged after the route, on extracted parasitics (flow/close_hold.tcl): before it, the new
+# nets have no parasitics, and trial E10 repaired six hold endpoints on a wire-load estimate.
 
 # Only new and resized cells move in legalisation
 set locked {}
@@ -109,7 +106,11 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Nets of new, resized and moved cells and of their neighbours lose their wires and are routed again
+# Nets of new, resized and moved cells lose their wires and are routed again
+# Trial E10 released the nets of every cell within a micron as well (364 nets for 8 cells), and each
+# rerouted net can meet held wiring at a corner or line end that the scratch router does not check.
+# Now only the cells' own nets are released here, and the scratch route releases the nets whose
+# wires cross a new cell on M1, V1 or M2 (scripts/eco_scratch_route.py, TOUCHED_INSTS).
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -117,13 +118,26 @@ foreach inst [$block getInsts] {
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
   lappend changed $name
 }
-set released [eco_release_wires $block $changed]
-puts "closing ECO: [llength $changed] instances added, resized or moved, $released nets to route"
+set released 0
+foreach name $changed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr released
+    }
+  }
+}
+set touched [open $::env(TOUCHED_INSTS) w]
+puts $touched [join $changed \n]
+close $touched
+puts "closing ECO: [llength $changed] instances added, resized or moved, $released more nets to route"
 
-# Held nets that the first route of record passed too close to
-# The scratch router does not flag corner spacing or line-end rules against held wiring, and
-# sign-off S5 found 109 such markers around the new wires. Both nets of each marker are routed
-# again here, without a non-default rule.
+# Nets that the routing markers of an earlier trial named
+# The scratch router does not flag corner spacing or line-end rules against held wiring. Both nets
+# of each such marker are routed again here, without a non-default rule.
 set odb_names [dict create]
 foreach net [$block getNets] { dict set odb_names [string map {\\ {}} [$net getName]] $net }
 set reroute [open $::env(CLOSE_REROUTE)]

@@ -248,3 +248,72 @@ detailed route (``ROUTED_ODB`` in the Makefile), whose only open item is
 the clock slew at 13 pins, and revision B is built on it. ``make close``
 stays in the repository with ``flow/close_reroute.txt`` as the record of
 these runs and is not part of the chain.
+
+E11 and E12: fewer released nets
+--------------------------------
+
+E10 released the nets of every cell within a micron of a new cell (364
+nets for 8 cells), and every rerouted net can meet held wiring at a
+corner or line end. E11 (``make close``, edits of ``flow/close.tcl`` at
+this session's first commit) releases only the new cells' own nets, and
+the scratch route releases the nets whose wires cross a new cell's
+footprint on M1, V1 or M2, so that no held wire covers a new pin
+(``TOUCHED_INSTS`` in ``scripts/eco_scratch_route.py``). Hold repair
+left the edits: E10 had repaired six hold endpoints on a wire-load
+estimate of the new nets, and E11's extracted report shows none missed.
+The same two leaves were split (7 and 6 flops moved), and 21 nets were
+routed (6 of the edits, 15 crossing the new cells) to 0 violations::
+
+    closing ECO: 2 instances added, resized or moved, 2 more nets to route
+    released 15 nets whose wires cross a new or moved cell
+    held 118052 nets as special wiring, 2061300 shapes; routing 21 nets
+    worst slack max 11.08
+    worst slack min 2.12
+    worst register clock pin slew at slow 57.4 ps (u_erx.entry_word[398]$_DFF_P_/CLK)
+
+``signoff run --only routing`` on E11's database (a trial configuration
+with its own output folder, not recorded) found 11 markers, all
+between a rerouted net and a held one::
+
+    fail rules/Corner_Spacing/M2: 2 ... _000737_ and net1851 at 211.889 74.691 um, ...
+    fail rules/Corner_Spacing/M3: 6 ...
+    fail rules/Lef58EolKeepOut/M3: 3 ... clknet_1_0__leaf_u_erx.g_entry[58].gated_clk and net1866 ...
+
+E12 routed the 16 nets of those markers again with the rest: 30 nets,
+0 violations in the router's own count, and the same number of new
+markers elsewhere (15 in the router's check, 11 of them between two
+nets). As in E10, routing the nets of each marker again moves the
+markers.
+
+The router's check around the route
+-----------------------------------
+
+``flow/close_markers.tcl`` runs the detailed router's rule check
+(``drt::check_drc``) in the box around the rerouted wires, on the closed
+database and on the database before the ECO, and
+``scripts/new_markers.py`` lists the markers that the closed database
+adds. It steers the next trial and is no sign-off check. On the global
+route's gcells of 0.57 um the check found 98 markers in E11's box on A2's
+own route, where sign-off finds none; on gcells of 1.71 um 17, and on
+2.43 um none. The markers of the fine grid lie at the check's tile edges
+(for example single-net M2 spacing markers along y = 39.870 um), so the
+check now runs on 2.43 um gcells. There it found on E11 exactly the 11
+markers of sign-off's routing check.
+
+The same tile-edge markers explain why the in-place routes E6 and B2
+reported violations where nothing was routed: the router reads the held
+wiring on the global route's fine grid.
+
+E13 to E15: neighbours held as regular wiring (stopped)
+-------------------------------------------------------
+
+To let the router see its neighbours, E13 kept the 7,179 nets with
+wires in the route's box as regular wiring without guides, and held
+only the rest as special wiring. On the 0.57 um grid its first pass
+reported 787 violations at 90%, as B2 did, and it was stopped. E14 ran
+the detailed route on 2.43 um gcells: its first pass took 35 minutes,
+with one thread busy for most of it, and ended with 706 violations, most
+of them M1 and M2 spacing among the held nets (198 and 329). E15, the
+same on 1.71 um gcells, was stopped in its first pass with 377. The
+router does not route nets without guides, so it cannot clear these, and
+the approach was dropped; the code for it was not kept.

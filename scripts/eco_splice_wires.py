@@ -87,6 +87,18 @@ def copy_wire(source_net, net):
 
 with open(os.environ["ROUTE_NETS"]) as names:
     to_route = names.read().split()
+# Nets that the scratch route released because their wires crossed a new or moved cell
+released = []
+if os.environ.get("RELEASED"):
+    with open(os.environ["RELEASED"]) as names:
+        released = names.read().split()
+    for name in released:
+        net = block.findNet(name)
+        if net is None or net.getWire() is None:
+            sys.exit(f"ERROR: released net {name} has no wires in the patched database")
+        odb.dbWire_destroy(net.getWire())
+    to_route += released
+    print(f"{len(released)} released nets lose their old wires")
 copied = 0
 for name in to_route:
     net = block.findNet(name)
