@@ -244,11 +244,10 @@ close-markers: $(CLOSE_STAMP)
 	  "$$(git rev-parse --short HEAD)"
 
 # The last routed database, which the finishing stage takes
-# The closing ECO met the clock slew but left corner spacing and line-end markers around its new
-# wires (runs E9 and E10), so the chain takes the detailed route's database.
-ROUTED_ODB := $(BUILD)/route/6_detail.odb
-ROUTED_KEY := $(ROUTE_KEY)
-ROUTED_STAMP := $(ROUTE_STAMP)
+# The closing ECO splits the two clock leaves whose far pins missed the slew limit (trial E18).
+ROUTED_ODB := $(BUILD)/close/7_close.odb
+ROUTED_KEY := $(CLOSE_KEY)
+ROUTED_STAMP := $(CLOSE_STAMP)
 
 -include flow/finish.mk
 -include flow/checks.mk
