@@ -236,8 +236,8 @@ routed and held wiring, so this loop does not converge. A route that
 closes must let the router check and move the neighbouring wires, which
 the in-place route (E6) could not do on this database.
 
-Decision
---------
+Decision after E10
+------------------
 
 The clock slew item has now been missed by three different attempts: a
 stronger leaf driver (4 ps, E5 and the probe), the split leaves routed
@@ -317,3 +317,93 @@ of them M1 and M2 spacing among the held nets (198 and 329). E15, the
 same on 1.71 um gcells, was stopped in its first pass with 377. The
 router does not route nets without guides, so it cannot clear these, and
 the approach was dropped; the code for it was not kept.
+
+E16 to E18: keepouts at the markers
+-----------------------------------
+
+``flow/close_keepouts.txt`` lists the places of earlier markers (layer
+and box), written by ``scripts/new_markers.py`` from the router's check
+(``make close-markers``). The scratch route puts a routing obstruction
+over each held shape on that layer within 10 nm of a place, widened by
+10 nm and cut to the place's neighbourhood; the router keeps its
+minimum spacing of 18 nm from it, and so the corner spacing of 20 nm
+and the line-end keepout of 25 nm from the held shape. A place whose
+nets were both routed, which has no held shape near it, is marked again
+in the next trial and then gets the obstruction over the place itself
+(a "place" line). The scratch route now also stops when the router ends
+with violations, which it did not check before.
+
+=====  ==============================================  ==================  =====================
+Trial  Keepouts                                        Router at the end   New markers (check)
+=====  ==============================================  ==================  =====================
+E16    the 11 places of E11, 30 nm over each place     4 violations        not run
+E17    held shapes at the 11 places of E11             0                   3, at one place
+E18    as E17, that place as a "place" keepout         0                   0
+=====  ==============================================  ==================  =====================
+
+E16's obstructions covered the rerouted nets' own vias at two places
+(``Short`` between ``net1851`` or ``_023234_`` and an obstruction on M2),
+and the router ended after its last pass with four violations; the
+scratch route did not stop on them then, and E16 was not used. E17 has
+three markers at one place, between two routed nets
+(``clknet_1_0__leaf_u_erx.g_entry[58].gated_clk`` and ``net1866``, line-end
+keepout on M3 at 226.91, 45.80 um), which the router does not flag
+between its own wires either. With that place kept out, E18 left no
+marker.
+
+E18 is ``make close`` at commit 8ec94c4 with the keepout file of the
+next commit, on 8 threads: extraction 32 s, edits 85 s, scratch route
+294 s (6.3 GB), splice 4 s, report 116 s. It splits the same two leaves
+(7 and 6 flops moved to ``clkbuf_split_1`` and ``clkbuf_split_2``),
+adds no other cell and reroutes 21 nets. From its report on the flow's
+extraction:
+
+=====================================  ==========  ==========
+Figure                                 A2          E18
+=====================================  ==========  ==========
+setup slack at SS                      +11.08 ps   +11.08 ps
+hold slack at FF                       +2.12 ps    +2.12 ps
+worst register clock pin slew, slow    75.3 ps     57.4 ps
+antenna violations                     0           0
+instances added                        n/a         2
+nets routed again                      n/a         21
+router's new markers around the route  n/a         0
+=====================================  ==========  ==========
+
+The chain now takes E18's database (``ROUTED_ODB`` in the Makefile).
+
+S8: sign-off of revision A on E18
+---------------------------------
+
+S8 is ``signoff run signoff/calpe_fdc.toml -j 4 --record`` on the
+finished database of E18 (``make views`` at commit 36cfd45), with the
+clock slew row taken out of ``signoff/pending``. It gave
+``SIGNOFF PASS calpe_fdc: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record`` in 36 minutes::
+
+    PASS  clocks       10 of 10 items passed
+      slew/func/TT: 51.738 ps (at most 60), u_erx.entry_word[398]$_DFF_P_/CLK; 0 of 19441 pins over
+      port_skew/func/SS/clk: 0.025552 ns (at most 0.04715); 0 of 119 port registers over
+    PASS  routing      6 of 6 items passed
+      rules: 0 violations; opens: 0 of 118253 signal nets open; shorts: 0 shorts
+    PASS  drc          3 of 3 items passed (258 rules)
+    PASS  slack        48 of 48 items passed
+      setup/func/SS: 0.011076 ns; hold/func/FF: 0.002124 ns; hold/func/SS: 0.012987 ns
+    PASS  ir           drop/VDD 2.0833 %, drop/VSS 1.5023 %
+    PASS  lvs, equiv, rtl, gatesim, bench, coverage, mutants, power (180.4 mW)
+
+Our own checks on the same database (``make checks``, hand-off SPEF)::
+
+    scan-shift       16 of 16 chains passed, 19439 flops                PASS
+    vt-share         SLVT 0.24% of 118,742 cells, limit 32%             PASS
+    clock-tree       clock slew 56.0 ps at typical (limit 60)           PASS
+    fourstate        2 of 2 tests passed                                PASS
+    check-floorplan  0 of 302 items failed                              PASS
+
+The clock-tree check reads every tree pin, buffers' inputs and outputs
+as well as the sinks: at typical the highest is 56.0 ps at
+``clkbuf_leaf_14_clk/A`` and 51.7 ps at the register and macro clock
+pins; at slow 57.4 ps at those pins and 64.6 ps at the output of the
+macro clock buffer ``clkbuf_macro_u_ifft_u_line64_u_macro``, which
+sign-off, judging at typical, does not count. The pending list is now
+empty.

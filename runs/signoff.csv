@@ -1,7 +1,7 @@
 name,figure,value
 calpe_fdc,bench_latency_cycles,364
 calpe_fdc,bench_output_msps,795.33
-calpe_fdc,cell_area_um2,18134.2
+calpe_fdc,cell_area_um2,18134.6
 calpe_fdc,core_area_um2,51524
 calpe_fdc,die_area_um2,53592
 calpe_fdc,excepted_endpoints,0
@@ -12,7 +12,7 @@ calpe_fdc,power_mw,180.405
 calpe_fdc,setup_slack_ns,0.011076
 calpe_fdc,synth_cells,105577
 calpe_fdc,timed_endpoints,79870
-calpe_fdc,wire_length_um,604832
+calpe_fdc,wire_length_um,604862
 calpe_fdc_revb,bench_latency_cycles,364
 calpe_fdc_revb,bench_output_msps,795.33
 calpe_fdc_revb,cell_area_um2,18134.2
