@@ -7,15 +7,16 @@ ECO_TOUCH_PCT := 3
 
 .PHONY: eco eco-macros-selftest
 
-ECO_INPUTS := eco/revb.tcl flow/eco_route.tcl scripts/eco_scratch_route.py scripts/eco_splice_wires.py eco/port_slack.tcl eco/macros_fixed.py flow/load_corners.tcl flow/finish.tcl scripts/gds.py \
+ECO_INPUTS := eco/revb.tcl eco/revb_keepouts.txt flow/eco_route.tcl scripts/eco_scratch_route.py scripts/eco_splice_wires.py eco/port_slack.tcl eco/macros_fixed.py flow/load_corners.tcl flow/finish.tcl scripts/gds.py \
   $(REVB_FUNC_SDC) $(FUNC_SDC) $(SCAN_SDC)
 ECO_KEY := $(call digest,$(ECO_INPUTS),$(FINISH_STAMP) $(ECO_TOUCH_PCT) $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) \
-  $(MAX_ROUTING_LAYER) $(FILL_CELLS) $(GDS_BLACK_BOXES))
+  $(MAX_ROUTING_LAYER) $(FILL_CELLS) $(GDS_BLACK_BOXES) $(CLOSE_KEEPOUT_MARGIN_NM) $(CLOSE_KEEPOUT_REACH_NM))
 ECO_STAMP := $(REVB_DIR)/stamp-$(ECO_KEY)
 
 eco: $(ECO_STAMP)
 
 # Port slacks before, the ECO, fill and outputs as revision A writes them, then port slacks after
+# The scratch route keeps out of the places where trial B7 left a routing marker (eco/revb_keepouts.txt).
 # Sign-off's frozen check compares no macro places, so macros_fixed.py holds the macros to revision A's.
 $(ECO_STAMP): $(FINISH_STAMP)
 	rm -rf $(REVB_DIR) && mkdir -p $(REVB_DIR)
@@ -25,6 +26,7 @@ $(ECO_STAMP): $(FINISH_STAMP)
 	  ROUTE_NETS=$(REVB_DIR)/route_nets.txt REPORT=$(REVB_DIR)/eco.rpt ECO_TOUCH_PCT=$(ECO_TOUCH_PCT) \
 	  $(call timed,eco) $(OPENROAD) eco/revb.tcl 2>&1 | tee $(REVB_DIR)/1_eco.log
 	PATCHED_DEF=$(REVB_DIR)/1_patched.def ROUTE_NETS=$(REVB_DIR)/route_nets.txt SCRATCH_OUT=$(REVB_DIR)/scratch.odb \
+	  KEEPOUTS=eco/revb_keepouts.txt KEEPOUT_MARGIN_NM=$(CLOSE_KEEPOUT_MARGIN_NM) KEEPOUT_REACH_NM=$(CLOSE_KEEPOUT_REACH_NM) \
 	  CELL_LEFS="$(ECO_CELL_LEFS)" $(call timed,eco_route) $(OPENROAD_PYTHON) scripts/eco_scratch_route.py 2>&1 | tee $(REVB_DIR)/1_route.log
 	STAGE_IN=$(REVB_DIR)/1_patched.odb SCRATCH_IN=$(REVB_DIR)/scratch.odb ROUTE_NETS=$(REVB_DIR)/route_nets.txt \
 	  STAGE_OUT=$(REVB_DIR)/1_eco.odb $(call timed,eco_splice) $(OPENROAD_PYTHON) scripts/eco_splice_wires.py 2>&1 | tee $(REVB_DIR)/1_splice.log

@@ -139,3 +139,33 @@ The clock tree check was not run on it, since it reads extracted
 parasitics only for revision A's final database. B6 changes no cell and
 no clock net, which sign-off's frozen check confirms, so the clock tree
 is revision A's, and sign-off RB6 read the same clock slew.
+
+B7 and RB7 on revision A with the closing ECO
+---------------------------------------------
+
+B7 is ``make eco`` on the finished database of the closing ECO E18 at
+commit 36cfd45. Like B6 it added, resized and moved nothing, routed 26
+nets (the 23 error-return nets and the three of B3's markers) to 0
+violations in the router's count, and left these port slacks (ps, flow
+extraction)::
+
+    group                setup SS   setup FF    hold SS    hold FF
+    branch inputs           157.5      289.2       41.1       13.0
+    error inputs            205.0      332.6       89.7       42.7
+    combined outputs        247.3      344.3       77.6       35.7
+
+Sign-off run RB7 (``--record``) passed clocks (the split leaves included),
+frozen, equiv, lvs, slack and the other checks that it reached, and
+failed routing with three line-end markers at one place, between a
+rerouted error-return net and a held net::
+
+    FAIL  routing      5 of 6 items passed, 1888 s
+      fail rules/Lef58EolKeepOut/M4: 3 ... _023411_ and err_q[9] at 233.139 41.520 um, ...
+
+The router's rule check (``flow/close_markers.tcl``) on B7's database
+against revision A's, in the box 210 to 260 by 0 to 70 um, found the same
+three and no other new marker. ``eco/revb_keepouts.txt`` holds their
+place (``scripts/new_markers.py``), and revision B's scratch route now
+keeps out of it as the closing ECO does (``KEEPOUTS`` in ``eco/eco.mk``).
+RB7 was stopped before its last checks once B8 started, since ``make
+eco`` rebuilds the folder that it reads.
