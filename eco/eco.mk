@@ -4,13 +4,18 @@ REVB_DIR := $(BUILD)/revb
 REVB := $(REVB_DIR)/$(DESIGN)
 REVB_FUNC_SDC := constraints/revb/func.sdc
 ECO_TOUCH_PCT := 3
+# Keepouts over held shapes near B7's marker (scripts/eco_scratch_route.py). On M4 the line-end
+# keepout reaches 48 nm ahead of a line end against a spacing of 24, and B7's held line end stood
+# 23 nm from the marker's box, so reach and margin are wider than the closing ECO's.
+REVB_KEEPOUT_MARGIN_NM := 25
+REVB_KEEPOUT_REACH_NM := 50
 
 .PHONY: eco eco-macros-selftest
 
 ECO_INPUTS := eco/revb.tcl eco/revb_keepouts.txt flow/eco_route.tcl scripts/eco_scratch_route.py scripts/eco_splice_wires.py eco/port_slack.tcl eco/macros_fixed.py flow/load_corners.tcl flow/finish.tcl scripts/gds.py \
   $(REVB_FUNC_SDC) $(FUNC_SDC) $(SCAN_SDC)
 ECO_KEY := $(call digest,$(ECO_INPUTS),$(FINISH_STAMP) $(ECO_TOUCH_PCT) $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) \
-  $(MAX_ROUTING_LAYER) $(FILL_CELLS) $(GDS_BLACK_BOXES) $(CLOSE_KEEPOUT_MARGIN_NM) $(CLOSE_KEEPOUT_REACH_NM))
+  $(MAX_ROUTING_LAYER) $(FILL_CELLS) $(GDS_BLACK_BOXES) $(REVB_KEEPOUT_MARGIN_NM) $(REVB_KEEPOUT_REACH_NM))
 ECO_STAMP := $(REVB_DIR)/stamp-$(ECO_KEY)
 
 eco: $(ECO_STAMP)
@@ -26,7 +31,7 @@ $(ECO_STAMP): $(FINISH_STAMP)
 	  ROUTE_NETS=$(REVB_DIR)/route_nets.txt REPORT=$(REVB_DIR)/eco.rpt ECO_TOUCH_PCT=$(ECO_TOUCH_PCT) \
 	  $(call timed,eco) $(OPENROAD) eco/revb.tcl 2>&1 | tee $(REVB_DIR)/1_eco.log
 	PATCHED_DEF=$(REVB_DIR)/1_patched.def ROUTE_NETS=$(REVB_DIR)/route_nets.txt SCRATCH_OUT=$(REVB_DIR)/scratch.odb \
-	  KEEPOUTS=eco/revb_keepouts.txt KEEPOUT_MARGIN_NM=$(CLOSE_KEEPOUT_MARGIN_NM) KEEPOUT_REACH_NM=$(CLOSE_KEEPOUT_REACH_NM) \
+	  KEEPOUTS=eco/revb_keepouts.txt KEEPOUT_MARGIN_NM=$(REVB_KEEPOUT_MARGIN_NM) KEEPOUT_REACH_NM=$(REVB_KEEPOUT_REACH_NM) \
 	  CELL_LEFS="$(ECO_CELL_LEFS)" $(call timed,eco_route) $(OPENROAD_PYTHON) scripts/eco_scratch_route.py 2>&1 | tee $(REVB_DIR)/1_route.log
 	STAGE_IN=$(REVB_DIR)/1_patched.odb SCRATCH_IN=$(REVB_DIR)/scratch.odb ROUTE_NETS=$(REVB_DIR)/route_nets.txt \
 	  STAGE_OUT=$(REVB_DIR)/1_eco.odb $(call timed,eco_splice) $(OPENROAD_PYTHON) scripts/eco_splice_wires.py 2>&1 | tee $(REVB_DIR)/1_splice.log

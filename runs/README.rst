@@ -39,17 +39,29 @@ S5     sign-off of E9, extracted     11.1         0         3.0       0     37  
 B4     revision B on E9              11.1         0         3.0       0     37        118k   18,135    revision_b.rst
 E10    E9 with 93 more nets routed   11.1         0         3.1       n/a   0 (DRT)   118k   18,135    closing_eco.rst
 S6     sign-off of E10, extracted    11.1         0         3.1       0     42        118k   18,135    closing_eco.rst
-B6     revision B on A2, of record   11.1 (RB6)   0         2.1       n/a   0 (DRT)   118k   18,134    revision_b.rst
-S7     sign-off of A2, of record     11.1         0         2.1       0     0         118k   18,134    revA_run2.rst
+B6     revision B on A2              11.1 (RB6)   0         2.1       n/a   0 (DRT)   118k   18,134    revision_b.rst
+S7     sign-off of A2                11.1         0         2.1       0     0         118k   18,134    revA_run2.rst
 RB6    sign-off of B6, revision B    11.1         0         2.1       0     0         118k   18,134    revision_b.rst
+E11    closing ECO, own nets only    11.1         0         2.1       n/a   11 (rte)  118k   18,135    closing_eco.rst
+E12    E11 with its 16 nets again    11.1         0         2.1       n/a   15 (chk)  118k   18,135    closing_eco.rst
+E13    neighbours regular (stopped)  n/a          n/a       n/a       n/a   787 (DRT) 118k   n/a       closing_eco.rst
+E14    E13 on 2.43 um gcells (stop)  n/a          n/a       n/a       n/a   706 (DRT) 118k   n/a       closing_eco.rst
+E16    keepouts over places          n/a          n/a       n/a       n/a   4 (DRT)   118k   n/a       closing_eco.rst
+E17    keepouts over held shapes     11.1         0         2.1       n/a   3 (chk)   118k   18,135    closing_eco.rst
+E18    E17 and one place keepout     11.1         0         2.1       n/a   0 (chk)   118k   18,135    closing_eco.rst
+S8     sign-off of E18, of record    11.1         0         2.1       0     0         118k   18,135    closing_eco.rst
+B7     revision B on E18             11.1         0         2.1       n/a   0 (DRT)   118k   18,135    revision_b.rst
+RB7    sign-off of B7 (stopped)      11.1         0         2.1       0     3 (rte)   118k   18,135    revision_b.rst
 =====  ============================  ===========  ========  ========  ====  ========  =====  ========  =========================
 
 A2 is the flow of commit 06c5bdf on the unchanged RTL, and
-routed_revA2.png is its finished layout. It is the revision A of record:
-the closing ECO runs E6 to E10 met the clock slew only at the cost of
-routing and drc markers (``closing_eco.rst``), so the chain keeps A2's
-route. DRC counts marked (DRT) are the router's own, (rte) is signoff's
-routing check, and the others are signoff's drc deck. The power grid trials G0
+routed_revA2.png is its finished layout. Revision A of record is A2 with
+the closing ECO E18 (commit 36cfd45), whose finished layout is
+routed_revA_E18.png; the closing ECO runs E6 to E10 had met the clock
+slew only at the cost of routing and drc markers (``closing_eco.rst``).
+DRC counts marked (DRT) are the router's own, (rte) is signoff's
+routing check, (chk) the router's rule check around an ECO's route
+(``make close-markers``), and the others are signoff's drc deck. The power grid trials G0
 to G4 on C2's database are in ``power_grid.rst``, and the incremental
 route trials E3 and E4 on R1's database in ``closing_eco.rst``.
 
@@ -64,6 +76,6 @@ floorplan with power grid and scan swap 121 s, global placement and
 stitching 52 s, detailed placement with repair and report 126 s, clock
 tree and report 324 s, global route with repair and report 2,456 s,
 detailed route 17,846 s (4 h 57 min, 48.9 GB peak; R1 took 10,133 s), fill
-and GDS 28 s. The views took 5 min at commit 27b0945, revision B's
-``make eco`` (B6) 9 min, and each sign-off run (S7, RB6, side by side at
-``-j 7``) 27 min.
+and GDS 28 s. The closing ECO (E18) took 9 min, its fill and GDS 29 s, and
+the views 6 min at commit 36cfd45; revision B's ``make eco`` (B7) about
+10 min; sign-off S8 36 min at ``-j 4`` beside RB7 and our checks.
