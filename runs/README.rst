@@ -52,6 +52,8 @@ E18    E17 and one place keepout     11.1         0         2.1       n/a   0 (c
 S8     sign-off of E18, of record    11.1         0         2.1       0     0         118k   18,135    closing_eco.rst
 B7     revision B on E18             11.1         0         2.1       n/a   0 (DRT)   118k   18,135    revision_b.rst
 RB7    sign-off of B7 (stopped)      11.1         0         2.1       0     3 (rte)   118k   18,135    revision_b.rst
+B8     revision B on E18, of record  11.1 (RB8)   0         2.1       n/a   0 (DRT)   118k   18,135    revision_b.rst
+RB8    sign-off of B8, revision B    11.1         0         2.1       0     0         118k   18,135    revision_b.rst
 =====  ============================  ===========  ========  ========  ====  ========  =====  ========  =========================
 
 A2 is the flow of commit 06c5bdf on the unchanged RTL, and
@@ -77,5 +79,5 @@ stitching 52 s, detailed placement with repair and report 126 s, clock
 tree and report 324 s, global route with repair and report 2,456 s,
 detailed route 17,846 s (4 h 57 min, 48.9 GB peak; R1 took 10,133 s), fill
 and GDS 28 s. The closing ECO (E18) took 9 min, its fill and GDS 29 s, and
-the views 6 min at commit 36cfd45; revision B's ``make eco`` (B7) about
-10 min; sign-off S8 36 min at ``-j 4`` beside RB7 and our checks.
+the views 6 min at commit 36cfd45; revision B's ``make eco`` (B8) 9 min;
+sign-off S8 36 min at ``-j 4`` beside other runs, and RB8 28 min at ``-j 8``.

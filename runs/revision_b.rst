@@ -93,8 +93,8 @@ Its 109 routing markers were exactly those of revision A's sign-off S5
 on E9, so they came from the closing ECO, and none of B3's three was
 left. B5's sign-off was stopped when E10 was set aside.
 
-B6, the revision B of record
-----------------------------
+B6 on A2
+--------
 
 B6 is ``make eco`` on A2's finished database, at commit 27b0945, on 8
 threads: port slacks before 117 s, edits 114 s, scratch route 135 s
@@ -169,3 +169,37 @@ place (``scripts/new_markers.py``), and revision B's scratch route now
 keeps out of it as the closing ECO does (``KEEPOUTS`` in ``eco/eco.mk``).
 RB7 was stopped before its last checks once B8 started, since ``make
 eco`` rebuilds the folder that it reads.
+
+B8 and RB8, the revision B of record
+------------------------------------
+
+B8 is ``make eco`` at commit dfef2de on the finished database of E18.
+The scratch route put 12 keepouts over held shapes near B7's marker
+place (reach 50 nm, margin 25 nm: on M4 the line-end keepout reaches
+48 nm ahead of a line end against a spacing of 24 nm, and the held line
+end of ``_023411_`` stood 23 nm from the marker's box, out of the
+closing ECO's reach of 10 nm; the first attempt with that reach found no
+held shape and was stopped). It routed the same 26 nets to 0 violations,
+added, resized and moved nothing, and left the port slacks of B7. On 8
+threads: port slacks before 122 s, edits 127 s, scratch route 154 s,
+splice 4 s, fill 8 s, GDS 21 s, port slacks after 128 s. The router's
+rule check against revision A's database in the box 210 to 260 by 0 to
+70 um found no new marker.
+
+Sign-off run RB8 (``signoff run signoff/calpe_fdc_revb.toml -j 8
+--record``, 28 minutes) gave ``SIGNOFF PASS calpe_fdc_revb: 29 passed;
+not applicable: antenna, rebuilt, levels, faults, record``. routing
+found no violation, frozen no change to ports, logic, clock tree, pins
+or outline, goals 0% of instances touched, and the clock slew at TT is
+51.763 ps at most. At the revision B budgets the worst output path has
+248.6 ps of setup slack at SS (``u_out.out_flags[2]`` to ``out_flags[2]``),
+and the design's worst setup and hold paths are revision A's (+11.1 ps
+at SS, +2.1 ps at FF).
+
+Our own checks on B8's database (``make scan-shift vt-share clock-tree
+CHECK_ODB=build/revb/calpe_fdc.odb CHECK_SPEF=build/revb/after.spef``,
+the SPEF that ``eco/port_slack.tcl`` extracted from it)::
+
+    scan-shift: 16 of 16 chains passed, 19439 flops, PASS
+    vt-share: SLVT 0.24% of 118,742 cells, limit 32%, PASS
+    clock-tree: clock slew 56.0 ps at typical (limit 60), PASS

@@ -15,7 +15,7 @@ calpe_fdc,timed_endpoints,79870
 calpe_fdc,wire_length_um,604862
 calpe_fdc_revb,bench_latency_cycles,364
 calpe_fdc_revb,bench_output_msps,795.33
-calpe_fdc_revb,cell_area_um2,18134.2
+calpe_fdc_revb,cell_area_um2,18134.6
 calpe_fdc_revb,core_area_um2,51524
 calpe_fdc_revb,die_area_um2,53592
 calpe_fdc_revb,eco_touched_pct,0
@@ -27,4 +27,4 @@ calpe_fdc_revb,power_mw,180.407
 calpe_fdc_revb,setup_slack_ns,0.011076
 calpe_fdc_revb,synth_cells,105577
 calpe_fdc_revb,timed_endpoints,79870
-calpe_fdc_revb,wire_length_um,605981
+calpe_fdc_revb,wire_length_um,606013

@@ -6,71 +6,72 @@ into 128-point overlap-save blocks and transformed, every bin is weighted by
 a regularised 2x2 MMSE solution, and an inverse FFT returns 96 combined
 samples a block. Decision-directed errors from the demapper drive the
 per-bin statistics from which the weights are solved. The design is one
-flat block of 117,737 placed cells and 13 fakeregfile macros.
+flat block of 117,739 placed cells and 13 fakeregfile macros.
 
-![Routed revision A, run A2](runs/routed_revA2.png)
+![Routed revision A, run A2 with the closing ECO E18](runs/routed_revA_E18.png)
 
-Status: **not signed off.** Revision A is the routed database of run A2.
-Sign-off run S7 on it passes every check but one: the clock slew at the
-typical corner reaches 70.98 ps at 13 of 19,441 clock pins, against
-60 ps, on two leaves of the error receiver's gated entry clocks, where
-the wire and not the driver sets the edge. Three attempts at it missed
-(`runs/closing_eco.rst`): a stronger leaf driver gained 4 ps, and the
-leaves split in two met the slew (56.0 ps) but could not be routed
-without corner spacing and line-end markers around the new wires. The
-item is listed in `signoff/pending`, so the verdict is SIGNOFF OPEN.
-Setup and hold are met in both modes at SS, TT and FF, and IR drop, DRC,
-LVS, routing and the check of the final netlist against the RTL pass.
+Status: **revision A signed off (SIGNOFF PASS, run S8).** Revision A is
+the routed database of run A2 with the closing ECO E18 (`make close`),
+which splits the two clock leaves of the error receiver whose far pins
+missed the clock slew limit, and reroutes 21 nets. Sign-off run S8 on it
+passes all 28 checks that apply, and `signoff/pending` is empty. The
+clock slew at the typical corner is now 51.7 ps at most against 60 ps
+(70.98 ps in S7 on A2 alone). Setup and hold are met in both modes at SS,
+TT and FF, and IR drop, DRC, LVS, routing and the check of the final
+netlist against the RTL pass. The closing ECO's earlier trials and the
+causes of their routing markers are in `runs/closing_eco.rst`.
 
-Revision B is `make eco` on revision A's finished database (run B6). It
+Revision B is `make eco` on revision A's finished database (run B8). It
 moves the 23 error-return pins to the east end of the south edge and
 touches no instance, since no port path needs repair at the new budgets.
-Sign-off run RB6 of `signoff/calpe_fdc_revb.toml` gives SIGNOFF OPEN:
-it passes frozen (clock tree, logic, ports, pins and outline unchanged),
-equivalence with the RTL, routing, DRC, LVS and every timing check, and
-its one open item is the clock slew inherited from revision A's frozen
-tree.
+Sign-off run RB8 of `signoff/calpe_fdc_revb.toml` gives **SIGNOFF PASS**
+(29 checks): frozen (clock tree, logic, ports, pins and outline
+unchanged), equivalence with the RTL, routing, DRC, LVS, the clock slew
+(51.8 ps at TT) and every timing check pass. Its route keeps out of the
+place where the first attempt, B7, had left three line-end markers
+(`runs/revision_b.rst`).
 
 RTL freeze: the RTL of commit 379caec is frozen. It passed the rtl check
-in full in S7, and has not changed since that commit. From here on any
+in full in S7 and S8, and has not changed since that commit. From here on any
 RTL change needs a reason from a report, the review or a failing test,
 recorded with the change.
 
 ## Targets
 
-Figures are from sign-off run S7 on the routed database of run A2, built
-by the flow of commit 06c5bdf on the RTL of commit 379caec and finished
-again at commit 27b0945, and from run RB6 on revision B (run B6), unless
-the row names another run (see `runs/`). Any figure through a macro rests
+Figures are from sign-off run S8 on revision A: the routed database of
+run A2 (the flow of commit 06c5bdf on the RTL of commit 379caec) with
+the closing ECO E18 and its finish and views at commit 36cfd45; and from
+run RB8 on revision B (run B8, `make eco` at commit dfef2de), unless the
+row names another run (see `runs/`). Any figure through a macro rests
 on its typical-only timing view and is an estimate.
 
 | Target | Required | Measured | State |
 |---|---|---|---|
-| Core clock at SS, setup | 943 ps, slack >= 0 | +11.1 ps (S7, RB6) | met |
-| Hold at FF | slack >= 0 | +2.1 ps (S7, RB6) | met |
-| Hold at SS and TT | slack >= 0 | +12.9 ps, +8.7 ps (S7) | met |
-| Scan shift at 100 MHz | slack >= 0 | setup +5.70 ns, hold +2.1 ps (S7) | met |
-| Throughput | >= 795 MS/s | 795.33 MS/s (bench workload, S7) | met |
-| Latency, sample in to out | <= 560 cycles | 364 cycles (bench workload, S7) | met |
-| Port registers against the mean arrival | 47.15 ps (5% of the period) | 25.6 ps at SS (S7) | met |
-| Clock pin slew at TT | 60 ps | 70.98 ps at 13 pins (S7); own check 71.0 ps; 56.0 ps with the split leaves of E10, which broke routing rules | open |
-| Clock insertion and skew at SS | figures only | 294.7 to 352.7 ps, skew 58.0 ps (own check on A2) | no limit |
-| SLVT share | <= 32% of cells | 0.24% of 118,740 (own check on A2's final database) | met |
+| Core clock at SS, setup | 943 ps, slack >= 0 | +11.1 ps (S8, RB8) | met |
+| Hold at FF | slack >= 0 | +2.1 ps (S8, RB8) | met |
+| Hold at SS and TT | slack >= 0 | +13.0 ps, +8.7 ps (S8) | met |
+| Scan shift at 100 MHz | slack >= 0 | setup +5.70 ns, hold +2.1 ps (S8) | met |
+| Throughput | >= 795 MS/s | 795.33 MS/s (bench workload, S8) | met |
+| Latency, sample in to out | <= 560 cycles | 364 cycles (bench workload, S8) | met |
+| Port registers against the mean arrival | 47.15 ps (5% of the period) | 25.6 ps at SS (S8) | met |
+| Clock pin slew at TT | 60 ps | 51.7 ps at register clock pins (S8); own check 56.0 ps at any tree pin, 57.4 ps at register pins at SS, 64.6 ps at one macro clock buffer output at SS | met |
+| Clock insertion and skew at SS | figures only | 294.7 to 352.7 ps, skew 58.0 ps (own check on the final database) | no limit |
+| SLVT share | <= 32% of cells | 0.24% of 118,742 (own check on the final database) | met |
 | Utilisation of the L | 52% | 51.6% placed (P2) | met |
-| Static IR drop | <= 3% per rail | 2.08% VDD, 1.50% VSS at 180 mW (S7) | met |
-| DRC | no rule beyond a stock block's | 0 markers, 258 rules (S7, RB6) | met |
-| LVS | clean | passes (S7, RB6) | met |
-| Routing, M1 to M7 | no violation | 0 markers, nothing above M7 (S7, RB6) | met |
+| Static IR drop | <= 3% per rail | 2.08% VDD, 1.50% VSS at 180 mW (S8) | met |
+| DRC | no rule beyond a stock block's | 0 markers, 258 rules (S8, RB8) | met |
+| LVS | clean | passes (S8, RB8) | met |
+| Routing, M1 to M7 | no violation | 0 markers, nothing above M7 (S8, RB8) | met |
 | Revision B port margins in revision A | 113 ps on `br_`, 95 ps on `out_` | 270.5 ps and 342.4 ps at SS (A2, flow extraction) | met |
-| Revision B budgets | slack >= 0 at 490, 472 and 424 ps | `br_` 157.5 ps, `err_` 210.9 ps (B6, flow extraction), `out_` 250.1 ps (RB6) at SS | met |
-| Revision B ECO size | <= 3% of instances | 0 added, resized or moved, 25 nets rerouted (RB6) | met |
-| Revision B frozen tree, macros, outline, pins | unchanged | frozen check passes (RB6) | met |
-| Scan | 16 chains of equal length | 16 chains shift through, 19,439 flops (own check on A2) | 19,439 flops do not divide by 16 |
-| Cells | about 50,000 planned | 105,577 synthesised, 118,251 nets routed (A2) | over plan, see specification, Size |
+| Revision B budgets | slack >= 0 at 490, 472 and 424 ps | `br_` 157.5 ps, `err_` 205.0 ps (B8, flow extraction), `out_` 248.6 ps (RB8) at SS | met |
+| Revision B ECO size | <= 3% of instances | 0 added, resized or moved, 26 nets rerouted (B8) | met |
+| Revision B frozen tree, macros, outline, pins | unchanged | frozen check passes (RB8) | met |
+| Scan | 16 chains of equal length | 16 chains shift through, 19,439 flops (own check on the final database) | 19,439 flops do not divide by 16 |
+| Cells | about 50,000 planned | 105,577 synthesised, 118,253 nets routed (S8) | over plan, see specification, Size |
 
-The pending list (`signoff/pending`) holds two rows: sign-off's clock
-slew item for both revisions, with the three attempts that missed it,
-and our clock tree check's figure for the same pins.
+The pending list (`signoff/pending`) is empty: the clock slew item and
+our clock tree check's row, which S7 and RB6 left open, were removed
+when S8 and our checks on the closed database passed them.
 
 ## Checks
 
@@ -78,8 +79,8 @@ and our clock tree check's figure for the same pins.
   signoff's lock, design, bench, coverage and mutants, the flow through
   global placement with its constraint and floorplan checks, and
   `signoff run --early` on the placed database.
-- `make signoff`: every stage from a clean checkout to GDS, the hand-off
-  views, the revision B ECO, `signoff` on both revisions and our own
+- `make signoff`: every stage from a clean checkout to GDS, the closing
+  ECO, the hand-off views, the revision B ECO, `signoff` on both revisions and our own
   checks. It takes about seven hours, five of them in detailed routing
   (run A2), and needs 48 GB of memory and swap for detailed routing, so it
   runs outside CI.
@@ -93,25 +94,58 @@ and our clock tree check's figure for the same pins.
 
 ## Flow
 
-`make synth floorplan place cts groute route finish views` builds the
+`make synth floorplan place cts groute route close finish views` builds the
 stages one after another, each into its own folder under `build/` and each
 rerun only when its inputs' content changes. `make eco` builds revision B
 from revision A's finished database.
 
+`make close` is the closing ECO on the detailed route's database, and the
+finishing stage takes its result. It splits each clock leaf with a
+register clock pin over 60 ps at SS, and a copy of the leaf buffer drives
+the half of the flops away from it.
+
 Both ECOs route in a scratch database. The edits end with the patched
 database, its DEF and the list of nets without wires;
 `scripts/eco_scratch_route.py` reads the DEF, holds every other net as
-special wiring and routes the listed nets, and
-`scripts/eco_splice_wires.py` copies their wires back. The router's
-in-place incremental route could not route a few nets on this database
-(runs E6 and B2). The scratch router does not flag corner spacing and
-line-end rules against the held wiring, so sign-off's routing check is
-what judges an ECO route. That is why revision B routes three held nets
-again with its own, named from trial B3's markers, so a revision A
-database other than A2's needs a new revision B sign-off to confirm that
-list. It is also why `make close`, the closing ECO that splits the
-two long clock leaves, is not part of the chain (runs E9 and E10 in
-`runs/closing_eco.rst`).
+special wiring, releases the nets whose wires cross a new cell on M1, V1
+or M2, and routes the listed nets; `scripts/eco_splice_wires.py` copies
+their wires back. The router's in-place incremental route could not
+route a few nets on this database (runs E6 and B2): it reads the held
+wiring on the global route's gcells of 0.57 um and finds markers at its
+tile edges that are not there. The scratch router in turn does not flag
+corner spacing and line-end rules against held wiring. The closing ECO
+therefore puts routing keepouts over the held shapes at the places where
+an earlier trial left a marker (`flow/close_keepouts.txt`, written by
+`make close-markers` with `scripts/new_markers.py` from the router's own
+rule check on 2.43 um gcells, which found exactly sign-off's markers on
+trial E11). Revision B routes three held nets again with its own, named
+from trial B3's markers, and keeps out of the place of trial B7's
+markers (`eco/revb_keepouts.txt`). These lists belong to the databases they were
+made on: a change to the route before them needs a new trial and a new
+sign-off run to confirm them. Sign-off's routing check is what judges an
+ECO route.
+
+## Known weaknesses
+
+- The scan chains are not of equal length: 19,439 scan flops do not
+  divide by 16.
+- The design has about 118,000 cells against the plan's 50,000 (see the
+  specification, Size).
+- Hold at FF has 2.1 ps of slack, on a scan path between the input
+  buffers.
+- At the slow corner our clock tree check reads 64.6 ps at the output of
+  one macro clock buffer (57.4 ps at the register clock pins); sign-off
+  judges the clock slew at the typical corner, where the highest tree pin
+  is 56.0 ps.
+- The scratch router does not check corner spacing and line-end rules
+  against held wiring, and the keepout and reroute lists that answer it
+  hold only for the databases they were made on. After any change to the
+  detailed route, `make close-markers` and a sign-off run must confirm
+  them again.
+- `make signoff` has not been run from a clean checkout since the
+  closing ECO joined the chain: S8 and RB8 judged databases built stage
+  by stage at the commits named above, on A2's detailed route, whose
+  inputs have not changed.
 
 ## Documents
 
