@@ -103,8 +103,8 @@ that degrades it.
        95 ps on ``out_`` outputs.
      - port slacks of the routed revision A at SS (run A2: 270.5 ps on
        ``br_``, 342.4 ps on ``out_``, from ``eco/port_slack.tcl``); the
-       revision B ECO (run B6) needed no port repair, and its sign-off
-       RB6 passed slack at the revision B budgets
+       revision B ECO (runs B6 and B8) needed no port repair, and its
+       sign-off runs RB6 and RB8 passed slack at the revision B budgets
    * - 13
      - Registers behind a closed clock gate never see a synchronous reset
        and stay X.
@@ -116,8 +116,9 @@ that degrades it.
      - M
      - 1 um halo and a 4 um partial placement blockage beside each pin
        edge, and a clock buffer of its own for each macro.
-     - ``make check-floorplan``; sign-off runs S3 and S7 on run A2: hold
-       met at every corner, +2.1 ps at FF
+     - ``make check-floorplan``; sign-off runs S3 and S7 on run A2 and S8
+       on A2 with the closing ECO E18: hold met at every corner, +2.1 ps
+       at FF
    * - 15
      - Per-bin branch selection with equal branches in antiphase picks
        X1 in some bins and -X1 in others, which scrambles the block the
