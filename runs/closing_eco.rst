@@ -254,8 +254,8 @@ E11 and E12: fewer released nets
 
 E10 released the nets of every cell within a micron of a new cell (364
 nets for 8 cells), and every rerouted net can meet held wiring at a
-corner or line end. E11 (``make close``, edits of ``flow/close.tcl`` at
-this session's first commit) releases only the new cells' own nets, and
+corner or line end. E11 (``make close`` with the ``flow/close.tcl`` of commit 8ec94c4 and
+no keepouts) releases only the new cells' own nets, and
 the scratch route releases the nets whose wires cross a new cell's
 footprint on M1, V1 or M2, so that no held wire covers a new pin
 (``TOUCHED_INSTS`` in ``scripts/eco_scratch_route.py``). Hold repair
