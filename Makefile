@@ -145,10 +145,21 @@ ci:
 ci-function:
 	signoff run signoff/calpe_fdc.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff-function
 
-.PHONY: ci-layout
+.PHONY: ci-layout route-report-selftest
 ci-layout:
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan check-floorplan-selftest
+	$(MAKE) route-report-selftest
+
+# The ECO routes stop on a router report with violations (scripts/route_report.py): trial E16's
+# report with four must fail, a report cut short must fail, and an empty one must pass
+route-report-selftest:
+	! python3 scripts/route_report.py tests/cases/route_report_e16.rpt > $(BUILD)/route_report_selftest.log 2>&1
+	grep -q '^4 violations' $(BUILD)/route_report_selftest.log
+	! python3 scripts/route_report.py tests/cases/route_report_cut.rpt >> $(BUILD)/route_report_selftest.log 2>&1
+	grep -q '^ERROR: unparsed marker' $(BUILD)/route_report_selftest.log
+	python3 scripts/route_report.py tests/cases/route_report_clean.rpt >> $(BUILD)/route_report_selftest.log 2>&1
+	@echo "route_report.py fails on violations and on a cut report, and passes a clean one"
 
 ci-early:
 	signoff run signoff/calpe_fdc.toml --early $(BUILD)/place/2_stitched.odb -j 4
@@ -206,7 +217,7 @@ $(ROUTE_STAMP): $(GROUTE_STAMP)
 # spacing of 20 nm and the line-end keepout of 25 nm
 CLOSE_KEEPOUT_MARGIN_NM := 10
 CLOSE_KEEPOUT_REACH_NM := 10
-CLOSE_INPUTS := flow/extract.tcl flow/close.tcl flow/close_reroute.txt flow/close_keepouts.txt flow/eco_route.tcl scripts/eco_scratch_route.py scripts/eco_splice_wires.py flow/close_report.tcl
+CLOSE_INPUTS := flow/extract.tcl flow/close.tcl flow/close_reroute.txt flow/close_keepouts.txt flow/eco_route.tcl scripts/eco_scratch_route.py scripts/route_report.py scripts/eco_splice_wires.py flow/close_report.tcl
 CLOSE_KEY := $(call digest,$(CLOSE_INPUTS),$(ROUTE_KEY) $(CLOSE_KEEPOUT_MARGIN_NM) $(CLOSE_KEEPOUT_REACH_NM))
 CLOSE_STAMP := $(BUILD)/close/stamp-$(CLOSE_KEY)
 ECO_CELL_LEFS := $(SC_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)

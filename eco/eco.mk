@@ -12,7 +12,7 @@ REVB_KEEPOUT_REACH_NM := 50
 
 .PHONY: eco eco-macros-selftest
 
-ECO_INPUTS := eco/revb.tcl eco/revb_keepouts.txt flow/eco_route.tcl scripts/eco_scratch_route.py scripts/eco_splice_wires.py eco/port_slack.tcl eco/macros_fixed.py flow/load_corners.tcl flow/finish.tcl scripts/gds.py \
+ECO_INPUTS := eco/revb.tcl eco/revb_keepouts.txt flow/eco_route.tcl scripts/eco_scratch_route.py scripts/route_report.py scripts/eco_splice_wires.py eco/port_slack.tcl eco/macros_fixed.py flow/load_corners.tcl flow/finish.tcl scripts/gds.py \
   $(REVB_FUNC_SDC) $(FUNC_SDC) $(SCAN_SDC)
 ECO_KEY := $(call digest,$(ECO_INPUTS),$(FINISH_STAMP) $(ECO_TOUCH_PCT) $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) \
   $(MAX_ROUTING_LAYER) $(FILL_CELLS) $(GDS_BLACK_BOXES) $(REVB_KEEPOUT_MARGIN_NM) $(REVB_KEEPOUT_REACH_NM))

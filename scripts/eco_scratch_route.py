@@ -9,6 +9,9 @@ import sys
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from route_report import violations  # noqa: E402
+
 tech = Tech()
 tech.readLef(os.environ["TECH_LEF"])
 for lef in os.environ["CELL_LEFS"].split():
@@ -189,8 +192,7 @@ if os.environ.get("RELEASED_OUT"):
         out.write("".join(name + "\n" for name in sorted(released)))
 
 # The route must end clean in the router's own count
-with open(f"{stage_dir}/scratch_drc.rpt") as report:
-    left = sum(1 for line in report if line.startswith("violation type:"))
+left = violations(f"{stage_dir}/scratch_drc.rpt")
 if left:
     sys.exit(f"ERROR: the scratch route ended with {left} violations ({stage_dir}/scratch_drc.rpt)")
 
