@@ -407,3 +407,25 @@ pins; at slow 57.4 ps at those pins and 64.6 ps at the output of the
 macro clock buffer ``clkbuf_macro_u_ifft_u_line64_u_macro``, which
 sign-off, judging at typical, does not count. The pending list is now
 empty.
+
+Release bars
+------------
+
+``signoff run ... --release`` on the same two databases (S8's and RB8's,
+own output folders, not recorded) gave ``SIGNOFF PASS calpe_fdc: 29
+passed`` and ``SIGNOFF PASS calpe_fdc_revb: 30 passed``, the record check
+now comparing the figures with ``runs/signoff.csv``. Its drc check, like
+every sign-off run's, ran the deck on 114 of the die's 567 windows
+(``--seed`` draws others); no other draw has been run.
+
+Rebuild at commit 18e7224
+-------------------------
+
+That commit moved the scratch route's check of the router report into
+``scripts/route_report.py``, which changed the closing ECO's and revision
+B's input keys. ``make close views eco`` then rebuilt both (38 min): the
+scratch route's log matched E18's line for line but for times, and the
+final DEFs of revision A and revision B are byte for byte those that S8
+and RB8 judged (``cmp``). The netlist is identical; the GDS and SPEF
+checksums differ, as both files carry their write time, and were not
+compared further.

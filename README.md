@@ -14,7 +14,8 @@ Status: **revision A signed off (SIGNOFF PASS, run S8).** Revision A is
 the routed database of run A2 with the closing ECO E18 (`make close`),
 which splits the two clock leaves of the error receiver whose far pins
 missed the clock slew limit, and reroutes 21 nets. Sign-off run S8 on it
-passes all 28 checks that apply, and `signoff/pending` is empty. The
+passes all 28 checks that apply, and `signoff/pending` is empty; with
+`--release` it passes 29, the record among them. The
 clock slew at the typical corner is now 51.7 ps at most against 60 ps
 (70.98 ps in S7 on A2 alone). Setup and hold are met in both modes at SS,
 TT and FF, and IR drop, DRC, LVS, routing and the check of the final
@@ -25,7 +26,7 @@ Revision B is `make eco` on revision A's finished database (run B8). It
 moves the 23 error-return pins to the east end of the south edge and
 touches no instance, since no port path needs repair at the new budgets.
 Sign-off run RB8 of `signoff/calpe_fdc_revb.toml` gives **SIGNOFF PASS**
-(29 checks): frozen (clock tree, logic, ports, pins and outline
+(29 checks, 30 with `--release`): frozen (clock tree, logic, ports, pins and outline
 unchanged), equivalence with the RTL, routing, DRC, LVS, the clock slew
 (51.8 ps at TT) and every timing check pass. Its route keeps out of the
 place where the first attempt, B7, had left three line-end markers
@@ -42,7 +43,8 @@ Figures are from sign-off run S8 on revision A: the routed database of
 run A2 (the flow of commit 06c5bdf on the RTL of commit 379caec) with
 the closing ECO E18 and its finish and views at commit 36cfd45; and from
 run RB8 on revision B (run B8, `make eco` at commit dfef2de), unless the
-row names another run (see `runs/`). Any figure through a macro rests
+row names another run (see `runs/`). `make close views eco` at commit
+18e7224 rebuilt both revisions' DEF byte for byte. Any figure through a macro rests
 on its typical-only timing view and is an estimate.
 
 | Target | Required | Measured | State |
@@ -142,6 +144,8 @@ ECO route.
   hold only for the databases they were made on. After any change to the
   detailed route, `make close-markers` and a sign-off run must confirm
   them again.
+- Sign-off's drc check runs the deck on 114 of the die's 567 windows, a
+  draw that `--seed` changes; no other draw has been run.
 - `make signoff` has not been run from a clean checkout since the
   closing ECO joined the chain: S8 and RB8 judged databases built stage
   by stage at the commits named above, on A2's detailed route, whose
