@@ -513,8 +513,8 @@ A synchronous reset of a gated register is ORed into its gate's enable.
 
 ``reset_sync`` holds the only two flops with an asynchronous reset. They
 stay out of the scan chains. Every other flop is replaced by a scan flop
-after synthesis and joins one of 16 chains of equal length, stitched in
-placement order. ``scan_in[15:0]`` and ``scan_out[15:0]`` exist only in the
+after synthesis and joins one of 16 chains, stitched in placement order,
+whose lengths differ by one flop at most. ``scan_in[15:0]`` and ``scan_out[15:0]`` exist only in the
 netlist. Shifting scrambles the state, so ``shift`` is left through a reset.
 
 Size

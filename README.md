@@ -68,7 +68,7 @@ on its typical-only timing view and is an estimate.
 | Revision B budgets | slack >= 0 at 490, 472 and 424 ps | `br_` 157.5 ps, `err_` 205.0 ps (B8, flow extraction), `out_` 248.6 ps (RB8) at SS | met |
 | Revision B ECO size | <= 3% of instances | 0 added, resized or moved, 26 nets rerouted (B8) | met |
 | Revision B frozen tree, macros, outline, pins | unchanged | frozen check passes (RB8) | met |
-| Scan | 16 chains of equal length | 16 chains shift through, 19,439 flops (own check on the final database) | 19,439 flops do not divide by 16 |
+| Scan | 16 chains of equal length | 16 chains of 1,214 to 1,215 flops shift through, 19,439 flops in all (own check on the final database) | met to one flop, since 19,439 does not divide by 16 |
 | Cells | about 50,000 planned | 105,577 synthesised, 118,253 nets routed (S8) | over plan, see specification, Size |
 
 The pending list (`signoff/pending`) is empty: the clock slew item and
@@ -129,8 +129,8 @@ ECO route.
 
 ## Known weaknesses
 
-- The scan chains are not of equal length: 19,439 scan flops do not
-  divide by 16.
+- The scan chains differ by one flop (15 of 1,215 and one of 1,214),
+  because 19,439 scan flops do not divide by 16.
 - The design has about 118,000 cells against the plan's 50,000 (see the
   specification, Size).
 - Hold at FF has 2.1 ps of slack, on a scan path between the input
