@@ -81,3 +81,6 @@ detailed route 17,846 s (4 h 57 min, 48.9 GB peak; R1 took 10,133 s), fill
 and GDS 28 s. The closing ECO (E18) took 9 min, its fill and GDS 29 s, and
 the views 6 min at commit 36cfd45; revision B's ``make eco`` (B8) 9 min;
 sign-off S8 36 min at ``-j 4`` beside other runs, and RB8 28 min at ``-j 8``.
+
+Runs of sign-off's drc check alone on other window draws of both final
+databases are in ``drc_draws.rst``.

@@ -416,7 +416,8 @@ own output folders, not recorded) gave ``SIGNOFF PASS calpe_fdc: 29
 passed`` and ``SIGNOFF PASS calpe_fdc_revb: 30 passed``, the record check
 now comparing the figures with ``runs/signoff.csv``. Its drc check, like
 every sign-off run's, ran the deck on 114 of the die's 567 windows
-(``--seed`` draws others); no other draw has been run.
+(``--seed`` draws others). Later draws on other seeds are in
+``drc_draws.rst``.
 
 Rebuild at commit 18e7224
 -------------------------

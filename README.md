@@ -61,7 +61,7 @@ on its typical-only timing view and is an estimate.
 | SLVT share | <= 32% of cells | 0.24% of 118,742 (own check on the final database) | met |
 | Utilisation of the L | 52% | 51.6% placed (P2) | met |
 | Static IR drop | <= 3% per rail | 2.08% VDD, 1.50% VSS at 180 mW (S8) | met |
-| DRC | no rule beyond a stock block's | 0 markers, 258 rules (S8, RB8) | met |
+| DRC | no rule beyond a stock block's | 0 markers, 258 rules (S8, RB8); 0 on seven other window draws of revision A and five of revision B (`runs/drc_draws.rst`) | met on the windows drawn |
 | LVS | clean | passes (S8, RB8) | met |
 | Routing, M1 to M7 | no violation | 0 markers, nothing above M7 (S8, RB8) | met |
 | Revision B port margins in revision A | 113 ps on `br_`, 95 ps on `out_` | 270.5 ps and 342.4 ps at SS (A2, flow extraction) | met |
@@ -144,8 +144,10 @@ ECO route.
   hold only for the databases they were made on. After any change to the
   detailed route, `make close-markers` and a sign-off run must confirm
   them again.
-- Sign-off's drc check runs the deck on 114 of the die's 567 windows, a
-  draw that `--seed` changes; no other draw has been run.
+- Sign-off's drc check runs the deck on 114 of the die's 567 windows,
+  drawn by a seed. Seven more draws on revision A and five on revision B
+  found no marker, but the draws overlap and part of the die has not
+  been checked by the deck.
 - `make signoff` has not been run from a clean checkout since the
   closing ECO joined the chain: S8 and RB8 judged databases built stage
   by stage at the commits named above, on A2's detailed route, whose
