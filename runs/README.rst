@@ -8,53 +8,55 @@ is not timed before the clock tree, and is at FF after it. DRC is the
 count of markers that signoff judges. Cell counts exclude taps and macros.
 Figures resting on the fakeregfile macros' typical-only view are estimates.
 
-=====  ============================  ===========  ========  ========  ====  ========  =====  ========  =========================
-Run    Stage reached                 WNS (ps)     TNS (ns)  Hold      Ovfl  DRC       Cells  Area um2  Record
-=====  ============================  ===========  ========  ========  ====  ========  =====  ========  =========================
-S0     synthesis (Kogge-Stone)       n/a          n/a       n/a       n/a   n/a       165k   20,395    synthesis.rst
-S1     synthesis (plain adders)      -523 (pre)   n/a       n/a       n/a   n/a       102k   14,456    synthesis.rst
-P1     detailed placement            -137.3       -7.78     n/a       n/a   n/a       106k   n/a       placement.rst
-P2     placement with setup repair   -0.2         -0.0002   n/a       n/a   n/a       107k   16,719    placement.rst
-C1     clock tree, macros on leaves  1.0          0         -37.2     n/a   n/a       122k   18,161    clock_tree.rst
-C2     clock tree, macro buffers     8.6          0         1.7       n/a   n/a       114k   17,706    clock_tree.rst
-R1     global route and repair       5.5          0         5.0       0     n/a       114k   17,728    routing.rst
-R1     detailed route                n/a          n/a       n/a       0     0         114k   17,728    routing.rst
-S1     sign-off of R1, extracted     22.5         0         -4.6      0     49        114k   17,729    signoff_revA.rst
-A2     synthesis (arrays, -nordff)   n/a          n/a       n/a       n/a   n/a       106k   14,979    revA_run2.rst
-A2     placement with setup repair   3.0          0         n/a       n/a   n/a       n/a    n/a       revA_run2.rst
-A2     clock tree, macro buffers     9.9          0         3.5       n/a   n/a       114k   17,738    revA_run2.rst
-A2     global route and repair       2.9          0         3.3       0     n/a       118k   18,090    revA_run2.rst
-A2     detailed route                n/a          n/a       n/a       0     0 (DRT)   118k   18,090    revA_run2.rst
-S2     sign-off of A2, extracted     11.1         0         2.1       0     0         118k   18,134    revA_run2.rst
-S3     S2 with the hold row removed  11.1         0         2.1       0     0         118k   18,134    revA_run2.rst
-E5     closing ECO on A2 (stopped)   11.1         0         2.1       n/a   n/a       118k   n/a       revA_run2.rst
-E6     closing ECO, in place (stop)  11.1         0         2.1       n/a   1.26M     118k   n/a       closing_eco.rst
-B2     revision B, in place (stop)   n/a          n/a       n/a       n/a   835       118k   n/a       revision_b.rst
-E7     closing ECO, scratch route    n/a          n/a       n/a       n/a   2 (DRT)   118k   n/a       closing_eco.rst
-B3     revision B, scratch route     11.1         0         2.1       0     3 (rte)   118k   18,134    revision_b.rst
-E8     closing ECO, scratch route    11.1         0         3.0       n/a   0 (DRT)   118k   18,135    closing_eco.rst
-S4     sign-off of E8, extracted     11.1         0         3.0       0     37,437    118k   18,135    closing_eco.rst
-E9     E8, extraction apart          11.1         0         3.0       n/a   0 (DRT)   118k   18,135    closing_eco.rst
-S5     sign-off of E9, extracted     11.1         0         3.0       0     37        118k   18,135    closing_eco.rst
-B4     revision B on E9              11.1         0         3.0       0     37        118k   18,135    revision_b.rst
-E10    E9 with 93 more nets routed   11.1         0         3.1       n/a   0 (DRT)   118k   18,135    closing_eco.rst
-S6     sign-off of E10, extracted    11.1         0         3.1       0     42        118k   18,135    closing_eco.rst
-B6     revision B on A2              11.1 (RB6)   0         2.1       n/a   0 (DRT)   118k   18,134    revision_b.rst
-S7     sign-off of A2                11.1         0         2.1       0     0         118k   18,134    revA_run2.rst
-RB6    sign-off of B6, revision B    11.1         0         2.1       0     0         118k   18,134    revision_b.rst
-E11    closing ECO, own nets only    11.1         0         2.1       n/a   11 (rte)  118k   18,135    closing_eco.rst
-E12    E11 with its 16 nets again    11.1         0         2.1       n/a   15 (chk)  118k   18,135    closing_eco.rst
-E13    neighbours regular (stopped)  n/a          n/a       n/a       n/a   787 (DRT) 118k   n/a       closing_eco.rst
-E14    E13 on 2.43 um gcells (stop)  n/a          n/a       n/a       n/a   706 (DRT) 118k   n/a       closing_eco.rst
-E16    keepouts over places          n/a          n/a       n/a       n/a   4 (DRT)   118k   n/a       closing_eco.rst
-E17    keepouts over held shapes     11.1         0         2.1       n/a   3 (chk)   118k   18,135    closing_eco.rst
-E18    E17 and one place keepout     11.1         0         2.1       n/a   0 (chk)   118k   18,135    closing_eco.rst
-S8     sign-off of E18, of record    11.1         0         2.1       0     0         118k   18,135    closing_eco.rst
-B7     revision B on E18             11.1         0         2.1       n/a   0 (DRT)   118k   18,135    revision_b.rst
-RB7    sign-off of B7 (stopped)      11.1         0         2.1       0     3 (rte)   118k   18,135    revision_b.rst
-B8     revision B on E18, of record  11.1 (RB8)   0         2.1       n/a   0 (DRT)   118k   18,135    revision_b.rst
-RB8    sign-off of B8, revision B    11.1         0         2.1       0     0         118k   18,135    revision_b.rst
-=====  ============================  ===========  ========  ========  ====  ========  =====  ========  =========================
+=====  ============================  ===========  ========  ========  ====  ==========  =====  ========  =========================
+Run    Stage reached                 WNS (ps)     TNS (ns)  Hold      Ovfl  DRC         Cells  Area um2  Record
+=====  ============================  ===========  ========  ========  ====  ==========  =====  ========  =========================
+S0     synthesis (Kogge-Stone)       n/a          n/a       n/a       n/a   n/a         165k   20,395    synthesis.rst
+S1     synthesis (plain adders)      -523 (pre)   n/a       n/a       n/a   n/a         102k   14,456    synthesis.rst
+P1     detailed placement            -137.3       -7.78     n/a       n/a   n/a         106k   n/a       placement.rst
+P2     placement with setup repair   -0.2         -0.0002   n/a       n/a   n/a         107k   16,719    placement.rst
+C1     clock tree, macros on leaves  1.0          0         -37.2     n/a   n/a         122k   18,161    clock_tree.rst
+C2     clock tree, macro buffers     8.6          0         1.7       n/a   n/a         114k   17,706    clock_tree.rst
+R1     global route and repair       5.5          0         5.0       0     n/a         114k   17,728    routing.rst
+R1     detailed route                n/a          n/a       n/a       0     0           114k   17,728    routing.rst
+S1     sign-off of R1, extracted     22.5         0         -4.6      0     49          114k   17,729    signoff_revA.rst
+A2     synthesis (arrays, -nordff)   n/a          n/a       n/a       n/a   n/a         106k   14,979    revA_run2.rst
+A2     placement with setup repair   3.0          0         n/a       n/a   n/a         n/a    n/a       revA_run2.rst
+A2     clock tree, macro buffers     9.9          0         3.5       n/a   n/a         114k   17,738    revA_run2.rst
+A2     global route and repair       2.9          0         3.3       0     n/a         118k   18,090    revA_run2.rst
+A2     detailed route                n/a          n/a       n/a       0     0 (DRT)     118k   18,090    revA_run2.rst
+S2     sign-off of A2, extracted     11.1         0         2.1       0     0           118k   18,134    revA_run2.rst
+S3     S2 with the hold row removed  11.1         0         2.1       0     0           118k   18,134    revA_run2.rst
+E5     closing ECO on A2 (stopped)   11.1         0         2.1       n/a   n/a         118k   n/a       revA_run2.rst
+E6     closing ECO, in place (stop)  11.1         0         2.1       n/a   1.26M       118k   n/a       closing_eco.rst
+B2     revision B, in place (stop)   n/a          n/a       n/a       n/a   835         118k   n/a       revision_b.rst
+E7     closing ECO, scratch route    n/a          n/a       n/a       n/a   2 (DRT)     118k   n/a       closing_eco.rst
+B3     revision B, scratch route     11.1         0         2.1       0     3 (rte)     118k   18,134    revision_b.rst
+E8     closing ECO, scratch route    11.1         0         3.0       n/a   0 (DRT)     118k   18,135    closing_eco.rst
+S4     sign-off of E8, extracted     11.1         0         3.0       0     37,437      118k   18,135    closing_eco.rst
+E9     E8, extraction apart          11.1         0         3.0       n/a   0 (DRT)     118k   18,135    closing_eco.rst
+S5     sign-off of E9, extracted     11.1         0         3.0       0     37          118k   18,135    closing_eco.rst
+B4     revision B on E9              11.1         0         3.0       0     37          118k   18,135    revision_b.rst
+E10    E9 with 93 more nets routed   11.1         0         3.1       n/a   0 (DRT)     118k   18,135    closing_eco.rst
+S6     sign-off of E10, extracted    11.1         0         3.1       0     42          118k   18,135    closing_eco.rst
+B6     revision B on A2              11.1 (RB6)   0         2.1       n/a   0 (DRT)     118k   18,134    revision_b.rst
+S7     sign-off of A2                11.1         0         2.1       0     0           118k   18,134    revA_run2.rst
+RB6    sign-off of B6, revision B    11.1         0         2.1       0     0           118k   18,134    revision_b.rst
+E11    closing ECO, own nets only    11.1         0         2.1       n/a   11 (rte)    118k   18,135    closing_eco.rst
+E12    E11 with its 16 nets again    11.1         0         2.1       n/a   15 (chk)    118k   18,135    closing_eco.rst
+E13    neighbours regular (stopped)  n/a          n/a       n/a       n/a   787 (DRT)   118k   n/a       closing_eco.rst
+E14    E13 on 2.43 um gcells (stop)  n/a          n/a       n/a       n/a   706 (DRT)   118k   n/a       closing_eco.rst
+E16    keepouts over places          n/a          n/a       n/a       n/a   4 (DRT)     118k   n/a       closing_eco.rst
+E17    keepouts over held shapes     11.1         0         2.1       n/a   3 (chk)     118k   18,135    closing_eco.rst
+E18    E17 and one place keepout     11.1         0         2.1       n/a   0 (chk)     118k   18,135    closing_eco.rst
+S8     sign-off of E18, of record    11.1         0         2.1       0     0           118k   18,135    closing_eco.rst
+B7     revision B on E18             11.1         0         2.1       n/a   0 (DRT)     118k   18,135    revision_b.rst
+RB7    sign-off of B7 (stopped)      11.1         0         2.1       0     3 (rte)     118k   18,135    revision_b.rst
+B8     revision B on E18, of record  11.1 (RB8)   0         2.1       n/a   0 (DRT)     118k   18,135    revision_b.rst
+RB8    sign-off of B8, revision B    11.1         0         2.1       0     0           118k   18,135    revision_b.rst
+X1     clean clone to global route   2.9          0         3.3       0     n/a         118k   18,090    rebuild.rst
+X2     detailed route of A2 again    n/a          n/a       n/a       0     0 (DRT)     118k   18,090    rebuild.rst
+=====  ============================  ===========  ========  ========  ====  ==========  =====  ========  =========================
 
 A2 is the flow of commit 06c5bdf on the unchanged RTL, and
 routed_revA2.png is its finished layout. Revision A of record is A2 with
@@ -82,5 +84,6 @@ and GDS 28 s. The closing ECO (E18) took 9 min, its fill and GDS 29 s, and
 the views 6 min at commit 36cfd45; revision B's ``make eco`` (B8) 9 min;
 sign-off S8 36 min at ``-j 4`` beside other runs, and RB8 28 min at ``-j 8``.
 
-Runs of sign-off's drc check alone on other window draws of both final
+X1 and X2 repeat A2's stages on the same inputs and give the same
+databases (``rebuild.rst``). Runs of sign-off's drc check alone on other window draws of both final
 databases are in ``drc_draws.rst``.

@@ -148,10 +148,13 @@ ECO route.
   drawn by a seed. Seven more draws on revision A and five on revision B
   found no marker, but the draws overlap and part of the die has not
   been checked by the deck.
-- `make signoff` has not been run from a clean checkout since the
-  closing ECO joined the chain: S8 and RB8 judged databases built stage
-  by stage at the commits named above, on A2's detailed route, whose
-  inputs have not changed.
+- `make signoff` has not been run in one piece from a clean checkout
+  (about seven and a half hours). S8 and RB8 judged databases that make
+  built stage by stage, and each stage has been run a second time on the
+  same inputs with the same result: synthesis to global route from a
+  fresh clone (X1), the detailed route (X2), and the closing ECO, views
+  and revision B at commit 18e7224 (`runs/rebuild.rst`). No rebuilt
+  database was given to `signoff` again.
 
 ## Documents
 
