@@ -526,20 +526,20 @@ LVT at SS) gave these counts. The solver is the only unit whose size
 planned 50,000 cells. The other units are at the width the formats above
 need, so the planned size is corrected to about 100,000 synthesised cells.
 
-============  =======  ========  ==========================================
-Unit          Cells    um2       Main content
-============  =======  ========  ==========================================
-u_stats       14,710   1,933     16 products, ten averages
-u_ifft        14,508   1,974     two 16 x 11 twiddle products, 32 words in flops
-u_fft_a, _b   13,343   1,869     two 13 x 11 twiddle products, 63 words in flops
-u_solver      12,257   1,699     one lane (16 bins), three multipliers
-u_efft        11,827   1,620     as the forward FFT, 31 words in flops
-u_comb         8,712   1,101     eight 16 x 10 products
-u_erx          5,161     982     96-entry error buffer
-u_inbuf_a, _b  2,861     495     64 entries each
-others         2,845     424     store, weights, control
-total        102,378  14,456     18,923 flops, 224 clock gates
-============  =======  ========  ==========================================
+==============  =======  ======  ===============================================
+Unit            Cells    um2     Main content
+==============  =======  ======  ===============================================
+u_stats          14,710   1,933  16 products, ten averages
+u_ifft           14,508   1,974  two 16 x 11 twiddle products, 32 words in flops
+u_fft_a, _b      13,343   1,869  two 13 x 11 twiddle products, 63 words in flops
+u_solver         12,257   1,699  one lane (16 bins), three multipliers
+u_efft           11,827   1,620  as the forward FFT, 31 words in flops
+u_comb            8,712   1,101  eight 16 x 10 products
+u_erx             5,161     982  96-entry error buffer
+u_inbuf_a, _b     2,861     495  64 entries each
+others            2,845     424  store, weights, control
+total           102,378  14,456  18,923 flops, 224 clock gates
+==============  =======  ======  ===============================================
 
 At SOLVER_BINS = 32 the solver is 22,200 cells and the total 108,500.
 

@@ -15,26 +15,26 @@ placement, macros, grid, routing (no router marker, no open or short),
 power, lvs (metal traced to the cell pins, no device extraction on this
 kit), corners, parasitics, clocks, sdc, constrained, exceptions and goals.
 
-=================================  ===========  =================================
-Figure                             S1           Limit
-=================================  ===========  =================================
-setup slack, func, SS              +22.5 ps     >= 0
-setup slack, func, TT / FF         +273 / +358  >= 0
-hold slack, func, SS / TT          +7.4 / +3.1  >= 0
-hold slack, func and shift, FF     -4.6 ps      >= 0
+=================================  =============  =================================
+Figure                             S1             Limit
+=================================  =============  =================================
+setup slack, func, SS              +22.5 ps       >= 0
+setup slack, func, TT / FF         +273 / +358    >= 0
+hold slack, func, SS / TT          +7.4 / +3.1    >= 0
+hold slack, func and shift, FF     -4.6 ps        >= 0
 clock latency at SS                318 ps
 clock skew                         48 ps
-port registers from the mean       21.5 ps      30 ps
-clock pin slew at TT               57.8 ps      60 ps
+port registers from the mean       21.5 ps        30 ps
+clock pin slew at TT               57.8 ps        60 ps
 power at the workload              180 mW
-macro share of that power          95.5 mW      (estimate, typical view)
-IR drop, VSS / VDD                 24.3 / 21.2% 3%
-DRC markers judged                 49           0
-router violations                  0            0
+macro share of that power          95.5 mW        (estimate, typical view)
+IR drop, VSS / VDD                 24.3 / 21.2%   3%
+DRC markers judged                 49             0
+router violations                  0              0
 placed cells                       114,150
 wire length                        595,472 um
-output rate / latency              795.33 MS/s, 364 cycles
-=================================  ===========  =================================
+output rate / latency              795.33 MS/s,   364 cycles
+=================================  =============  =================================
 
 Each miss stands in ``signoff/pending``. What we found:
 
