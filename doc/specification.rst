@@ -547,11 +547,26 @@ Floorplan
 ---------
 
 The outline is an L: a box of 1.3:1 with its north-east quarter left to the
-carrier-recovery block. Its size follows from the 52% utilisation of the L.
-Scan flops add 1,400 um2 to the synthesised 14,460, and the clock tree and
-repair about 15% more, so we plan for 18,200 um2 of cells and 3,107 um2 of
-macros. That needs an L of 41,000 um2, a box of 54,650 um2, so the core box
-is 268 x 206 um and each arm is 103 um wide.
+carrier-recovery block. Its size follows from the 52% utilisation of the L,
+which we measure on the placed design, after global placement and scan
+stitching and before repair and the clock tree, as ``scripts/check_floorplan.py``
+does. At that stage the design of run A2 holds 16,398 um2 of logic cells,
+184 um2 of tap cells and 3,107 um2 of macros, 19,689 um2 in all, so the
+core L must be about 37,860 um2.
+
+With a box of W x H, W = 1.3 H, and a core margin m of 2.16 um, the core L
+is (W - 2m)(H - 2m) - WH/4, since the notch is a quarter of the box. That
+gives H = 202.2 um, which we round up to a die of 264 x 203 um (53,592 um2),
+a core box of 259.7 x 198.7 um and a core L of 38,161 um2 after rounding to
+rows and sites. The south arm is the die's full width and 101.5 um high,
+the west arm its full height and 132 um wide.
+
+The placed design of run A2 fills 51.6% of that L (``make checks``, the
+floorplan check's utilisation line, which also gives the areas above). Repair, the clock tree and the closing ECO grow the
+logic cells to 18,135 um2 (sign-off run S8, placement figures), so the
+finished L holds 21,425 um2 with taps and macros, 56.1%, or 55.7% without
+the taps. The 10.6% of growth after placement stays under the 15% that
+we first allowed for, and fill takes the rest of the rows.
 
 Data flow west to east. Branch A enters on the west edge in the north half,
 branch B in the south half, and each forward FFT with its 64x64 line sits

@@ -56,10 +56,16 @@ check(abs(core_area - l_area) < 0.02 * l_area and not in_notch,
 # Utilisation of the L
 insts = list(block.getInsts())
 macros = [inst for inst in insts if inst.getMaster().isBlock()]
-cell_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in insts)
+areas = {"macros": 0.0, "taps": 0.0, "cells": 0.0}
+for inst in insts:
+    master = inst.getMaster()
+    kind = "macros" if master.isBlock() else "taps" if master.getName().startswith("TAPCELL") else "cells"
+    areas[kind] += um(master.getWidth()) * um(master.getHeight())
+cell_area = sum(areas.values())
 utilisation = 100 * cell_area / core_area
 check(abs(utilisation - target) <= tolerance,
-      f"utilisation {utilisation:.1f}% of the L's {core_area:.0f} um2 core, target {target}% +-{tolerance}")
+      f"utilisation {utilisation:.1f}% of the L's {core_area:.0f} um2 core, target {target}% +-{tolerance}; "
+      + ", ".join(f"{kind} {area:.0f}" for kind, area in areas.items()) + " um2")
 
 # Macros
 for inst in macros:
