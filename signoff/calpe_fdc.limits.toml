@@ -79,3 +79,10 @@ min = 795.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 560
+
+# Outline at 52% utilisation of the L (statement of work, targets revision A): the frozen
+# design places about 19,800 um2 of cells and macros, which need a core L of 38,100 um2 and
+# a 1.3:1 die box of about 53,500 um2; 2% is allowed for row and track rounding
+[[goal]]
+figure = "die_area_um2"
+max = 54600
