@@ -275,6 +275,7 @@ SIGNOFF_DIR := $(BUILD)/signoff
 signoff:
 	$(MAKE) views
 	$(MAKE) eco
+	$(MAKE) views-revb
 	mkdir -p $(SIGNOFF_DIR)
 	status=0; \
 	signoff run signoff/calpe_fdc.toml -j 4 --out $(SIGNOFF_DIR)/calpe_fdc > $(SIGNOFF_DIR)/calpe_fdc.log 2>&1 || status=1; \

@@ -51,3 +51,28 @@ eco-macros-selftest: $(FINISH_STAMP) $(FLOOR_STAMP)
 	! $(OPENROAD_PYTHON) eco/macros_fixed.py $(FINAL).odb $(BUILD)/floorplan/2_pins.odb > $(REVB_DIR)/macros_selftest.log 2>&1
 	grep -q '^FAIL  u_weights.u_ram.u_macro was ' $(REVB_DIR)/macros_selftest.log
 	@echo "macros_fixed.py rejects unplaced macros"
+
+# Hand-off views of revision B at its own budgets
+VIEWS_REVB_DIR := $(BUILD)/views_revb
+VIEWS_REVB_KEY := $(call digest,$(VIEWS_INPUTS),$(ECO_KEY))
+VIEWS_REVB_STAMP := $(VIEWS_REVB_DIR)/stamp-$(VIEWS_REVB_KEY)
+REVB_FUNC_SDC_FILES := $(REVB_FUNC_SDC) $(SCAN_SDC)
+
+.PHONY: views-revb
+
+views-revb: $(VIEWS_REVB_STAMP)
+
+$(VIEWS_REVB_STAMP): $(ECO_STAMP)
+	rm -rf $(VIEWS_REVB_DIR) && mkdir -p $(VIEWS_REVB_DIR)
+	cp $(REVB).gds $(REVB).v $(VIEWS_REVB_DIR)/
+	STAGE_IN=$(REVB).odb VIEWS_DIR=$(VIEWS_REVB_DIR) \
+	  $(call timed,lef_spef) $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_REVB_DIR)/lef_spef.log
+	STAGE_IN=$(REVB).odb SPEF=$(VIEWS_REVB_DIR)/$(DESIGN).spef SDC_FILES="$(REVB_FUNC_SDC_FILES)" SDC_OUT=$(VIEWS_REVB_DIR)/$(DESIGN)_func.sdc \
+	  $(call timed,sdc_func) $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(VIEWS_REVB_DIR)/sdc_func.log
+	STAGE_IN=$(REVB).odb SPEF=$(VIEWS_REVB_DIR)/$(DESIGN).spef SDC_FILES="constraints/shift.sdc $(SCAN_SDC)" SDC_OUT=$(VIEWS_REVB_DIR)/$(DESIGN)_shift.sdc \
+	  $(call timed,sdc_shift) $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(VIEWS_REVB_DIR)/sdc_shift.log
+	CORNER=slow STAGE_IN=$(REVB).odb SPEF=$(VIEWS_REVB_DIR)/$(DESIGN).spef SDC_FILES="$(REVB_FUNC_SDC_FILES)" MODEL_OUT=$(VIEWS_REVB_DIR)/$(DESIGN)_slow.lib \
+	  $(call timed,model_slow) $(OPENROAD) flow/views_model.tcl 2>&1 | tee $(VIEWS_REVB_DIR)/model_slow.log
+	CORNER=fast STAGE_IN=$(REVB).odb SPEF=$(VIEWS_REVB_DIR)/$(DESIGN).spef SDC_FILES="$(REVB_FUNC_SDC_FILES)" MODEL_OUT=$(VIEWS_REVB_DIR)/$(DESIGN)_fast.lib \
+	  $(call timed,model_fast) $(OPENROAD) flow/views_model.tcl 2>&1 | tee $(VIEWS_REVB_DIR)/model_fast.log
+	touch $@

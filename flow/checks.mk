@@ -1,4 +1,4 @@
-# Our own checks of a database: scan shift, Vt share, clock tree
+# Our own checks of a database and of the hand-off views: scan shift, Vt share, clock tree, view load
 
 # The final database is timed with the hand-off SPEF, and any other with estimates unless one is given.
 CHECK_ODB ?= $(BUILD)/final/$(DESIGN).odb
@@ -6,7 +6,8 @@ CHECK_SPEF ?= $(if $(filter $(BUILD)/final/$(DESIGN).odb,$(CHECK_ODB)),$(BUILD)/
 CHECKS_DIR := $(BUILD)/checks
 need_database = test -f $(CHECK_ODB) || { echo "no database $(CHECK_ODB)"; exit 1; }
 
-.PHONY: checks checks-selftest scan-shift scan-shift-selftest vt-share vt-share-selftest clock-tree clock-tree-selftest
+.PHONY: checks checks-selftest scan-shift scan-shift-selftest vt-share vt-share-selftest clock-tree clock-tree-selftest \
+  check-views check-views-selftest
 
 # Scan shift through every chain
 SCAN_DIR := $(CHECKS_DIR)/scan_shift
@@ -77,8 +78,76 @@ clock-tree-selftest:
 	grep '^failed: clock slew at typical' $(CHECKS_DIR)/clock_tree_selftest.log
 	grep -E '^clock-tree: .*\(limit 1\), FAIL$$' $(CHECKS_DIR)/clock_tree_selftest.log
 
+# Hand-off views of both revisions, loaded in OpenROAD
+# Each revision is REVISION:VIEWS_DIR:DEF, the DEF giving the die outline that the abstract must match.
+# Each Liberty model is read in its own session. OpenROAD reads no GDS, so the GDS copies are not loaded here.
+VIEW_SETS := A:$(BUILD)/views:$(BUILD)/final/$(DESIGN).def B:$(BUILD)/views_revb:$(BUILD)/revb/$(DESIGN).def
+VIEW_FILES := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).v $(DESIGN).spef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
+VIEWS_CHECK_DIR := $(CHECKS_DIR)/views
+VIEWS_SELFTEST_DIR := $(BUILD)/check_views_selftest
+
+check-views:
+	rm -rf $(VIEWS_CHECK_DIR) && mkdir -p $(VIEWS_CHECK_DIR)
+	sessions_failed=0; \
+	for set in $(VIEW_SETS); do \
+	  IFS=: read -r revision directory def <<< "$$set"; \
+	  for session in lef slow fast netlist; do \
+	    log=$(VIEWS_CHECK_DIR)/$${revision}_$$session.log; \
+	    REVISION=$$revision VIEWS_DIR=$$directory DIE_DEF=$$def SESSION=$$session \
+	      openroad -no_init -exit -threads 2 flow/check_views.tcl > $$log 2>&1 \
+	      || { echo "$$revision $$session session: exit status $$?, see $$log"; sessions_failed=1; }; \
+	  done; \
+	done; \
+	loaded=0; total=0; \
+	for set in $(VIEW_SETS); do \
+	  revision=$${set%%:*}; \
+	  for view in $(VIEW_FILES); do \
+	    line=$$(cat $(VIEWS_CHECK_DIR)/$${revision}_*.log | grep -E "^$$revision $$view: .*, (PASS|FAIL)$$" | tail -n 1 || true); \
+	    [ -n "$$line" ] || line="$$revision $$view: no result, FAIL"; \
+	    echo "$$line"; \
+	    total=$$((total + 1)); \
+	    [[ "$$line" != *", PASS" ]] || loaded=$$((loaded + 1)); \
+	  done; \
+	done; \
+	verdict=PASS; \
+	[ $$loaded -eq $$total ] && [ $$sessions_failed -eq 0 ] || verdict=FAIL; \
+	echo "check-views: $$loaded of $$total views loaded, $$verdict"; \
+	[ $$verdict = PASS ]
+
+# Revision A's views with five of them broken, and revision B's with the abstract's blockages left over
+# the whole bounding box and a SPEF that ends after 100 nets. Every broken view must fail and be named,
+# and every intact one must pass.
+check-views-selftest:
+	rm -rf $(VIEWS_SELFTEST_DIR) && mkdir -p $(VIEWS_SELFTEST_DIR)/A $(VIEWS_SELFTEST_DIR)/B
+	for view in $(VIEW_FILES); do \
+	  ln -s $(abspath $(BUILD)/views/$$view) $(VIEWS_SELFTEST_DIR)/A/$$view; \
+	  ln -s $(abspath $(BUILD)/views_revb/$$view) $(VIEWS_SELFTEST_DIR)/B/$$view; \
+	done
+	cd $(VIEWS_SELFTEST_DIR)/A && rm $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN).spef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
+	head -n 1000 $(BUILD)/views/$(DESIGN).lef > $(VIEWS_SELFTEST_DIR)/A/$(DESIGN).lef
+	sed '/^  cell (/,$$d' $(BUILD)/views/$(DESIGN)_slow.lib > $(VIEWS_SELFTEST_DIR)/A/$(DESIGN)_slow.lib
+	echo '}' >> $(VIEWS_SELFTEST_DIR)/A/$(DESIGN)_slow.lib
+	touch $(VIEWS_SELFTEST_DIR)/A/$(DESIGN).spef
+	{ cat $(BUILD)/views/$(DESIGN)_func.sdc; echo 'set_load 5 [get_ports no_such_port]'; } > $(VIEWS_SELFTEST_DIR)/A/$(DESIGN)_func.sdc
+	grep -v '^create_clock' $(BUILD)/views/$(DESIGN)_shift.sdc > $(VIEWS_SELFTEST_DIR)/A/$(DESIGN)_shift.sdc
+	rm $(VIEWS_SELFTEST_DIR)/B/$(DESIGN).lef $(VIEWS_SELFTEST_DIR)/B/$(DESIGN).spef
+	awk '$$1 == "SIZE" { box = "0 0 " $$2 " " $$4 } $$1 == "OBS" { obs = 1 } obs && $$1 == "RECT" { $$0 = "    RECT " box " ;" } 1' \
+	  $(BUILD)/views_revb/$(DESIGN).lef > $(VIEWS_SELFTEST_DIR)/B/$(DESIGN).lef
+	awk '/^\*D_NET/ { nets++ } nets <= 100' $(BUILD)/views_revb/$(DESIGN).spef > $(VIEWS_SELFTEST_DIR)/B/$(DESIGN).spef
+	! $(MAKE) --no-print-directory check-views CHECKS_DIR=$(VIEWS_SELFTEST_DIR) \
+	  VIEW_SETS="A:$(VIEWS_SELFTEST_DIR)/A:$(BUILD)/final/$(DESIGN).def B:$(VIEWS_SELFTEST_DIR)/B:$(BUILD)/revb/$(DESIGN).def" \
+	  > $(VIEWS_SELFTEST_DIR)/check_views.log 2>&1
+	for view in $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN).spef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc; do \
+	  grep -E "^A $$view: .*, FAIL$$" $(VIEWS_SELFTEST_DIR)/check_views.log; \
+	done
+	grep -E '^B $(DESIGN).lef: .* 20 not the 6-corner outline, FAIL$$' $(VIEWS_SELFTEST_DIR)/check_views.log
+	grep -E '^B $(DESIGN).spef: .*, FAIL$$' $(VIEWS_SELFTEST_DIR)/check_views.log
+	test $$(grep -c -E '^[AB] .*, PASS$$' $(VIEWS_SELFTEST_DIR)/check_views.log) -eq 7
+	grep -x 'check-views: 7 of 14 views loaded, FAIL' $(VIEWS_SELFTEST_DIR)/check_views.log
+	@echo "check-views names each broken view and fails"
+
 # All checks, each run to its end, with one summary line per check
-CHECK_TARGETS := scan-shift vt-share clock-tree fourstate check-floorplan
+CHECK_TARGETS := scan-shift vt-share clock-tree fourstate check-floorplan check-views
 
 checks:
 	mkdir -p $(CHECKS_DIR)
@@ -104,4 +173,4 @@ checks:
 	cat $(CHECKS_DIR)/summary.txt
 	! grep -q ' FAIL$$' $(CHECKS_DIR)/summary.txt
 
-checks-selftest: scan-shift-selftest vt-share-selftest clock-tree-selftest fourstate-selftest
+checks-selftest: scan-shift-selftest vt-share-selftest clock-tree-selftest fourstate-selftest check-views-selftest

@@ -203,3 +203,39 @@ the SPEF that ``eco/port_slack.tcl`` extracted from it)::
     scan-shift: 16 of 16 chains passed, 19439 flops, PASS
     vt-share: SLVT 0.24% of 118,742 cells, limit 32%, PASS
     clock-tree: clock slew 56.0 ps at typical (limit 60), PASS
+
+VB1, revision B's hand-off views
+--------------------------------
+
+``make views-revb`` writes revision B's views into ``build/views_revb/``
+with revision A's view scripts, from B8's database and the revision B
+functional SDC. Run VB1 took 6.4 minutes on 4 threads (lef_spef 60 s,
+SDC 89 s and 93 s, models 77 s and 64 s, at most 2.9 GB) and wrote
+118,073 nets into the SPEF. ``make check-views`` loads all 14 views of
+both revisions (``check-views: 14 of 14 views loaded, PASS``).
+
+The two abstracts differ only in the error-return pins::
+
+    diff build/views/calpe_fdc.lef build/views_revb/calpe_fdc.lef
+
+gives 23 hunks and 92 differing lines, each in the PIN block of one of
+``err_i[9:0]``, ``err_q[9:0]``, ``err_tag[1:0]`` and ``err_valid``. Each
+pin shape moves from M4 on the east edge (y = 8.112 to 46.656 um) to M5
+on the south edge (x = 217.344 to 255.888 um). SIZE, the other 100 pins
+and the blockages, cut to the L on 20 layers, are the same.
+
+In the Liberty models only the ``err_*`` setup and hold constraints move
+by more than 0.5 ps. The largest change is 26.3 ps at SS on
+``err_valid`` (25.4 ps at FF), close to the 26.7 ps of setup slack that
+the error inputs lose in ``eco.rpt``. The ``br_*``, ``out_*`` and clock
+arcs are the same in both revisions, since the ECO touched no instance
+and a timing model holds no port budget. The ports of four scan chains
+(``scan_in[15:12]``, ``scan_out[15:12]``) move by 0.4 ps at most. The
+``err_*`` pins' capacitance rises from 0.9 to 1.1 fF in revision A to 1.8
+to 13.5 fF (``err_valid``), since the port flops stay where revision A
+placed them and the new wires run from the south edge up to them.
+
+``make clock-tree`` on B8's database with its hand-off SPEF gives revision
+A's figures (insertion 294.7 to 352.7 ps and skew 58.0 ps at SS, 179.9 to
+217.5 ps and 37.5 ps at FF), and 51.8 ps at the register clock pins at TT
+against A's 51.7 ps.
