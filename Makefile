@@ -263,6 +263,7 @@ ROUTED_STAMP := $(CLOSE_STAMP)
 -include flow/finish.mk
 -include flow/checks.mk
 -include eco/eco.mk
+-include flow/integration.mk
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/close $(LIB_DIR)
