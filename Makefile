@@ -203,10 +203,19 @@ ROUTE_STAMP := $(BUILD)/route/stamp-detail-$(ROUTE_KEY)
 route: $(ROUTE_STAMP)
 
 $(ROUTE_STAMP): $(GROUTE_STAMP)
+	$(PYTHON) scripts/route_memory.py $(ROUTE_MEMORY_GB) '$(ROUTE_SWAP_FILE)'
 	rm -f $(BUILD)/route/stamp-detail-*
 	STAGE_IN=$(BUILD)/route/5_global.odb STAGE_OUT=$(BUILD)/route/6_detail.odb THREADS=$(ROUTE_THREADS) \
 	  $(call timed,detail_route) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl 2>&1 | tee $(BUILD)/route/6_detail.log
 	touch $@
+
+# The memory check must stop a route that would run short when it may not add swap
+.PHONY: route-memory-selftest
+route-memory-selftest:
+	! $(PYTHON) scripts/route_memory.py 10000 '' > $(BUILD)/route_memory_selftest.log 2>&1
+	grep -q '^route-memory: FAIL need 10000 GB of memory and swap for the detailed route, .* no swap is added' \
+	  $(BUILD)/route_memory_selftest.log
+	@echo "route_memory.py stops a route that needs 10000 GB"
 
 # Closing ECO on the routed database
 # The edits, a route of the released nets in a scratch database that holds every other net as
@@ -273,17 +282,21 @@ clean:
 # own checks. Each step runs to its end so that one report shows every miss.
 .PHONY: signoff
 SIGNOFF_DIR := $(BUILD)/signoff
+signoff_timed = /usr/bin/time -f '$(1) %e s %M kB' -a -o $(SIGNOFF_DIR)/runtimes.txt
 signoff:
 	$(MAKE) views
 	$(MAKE) eco
 	$(MAKE) views-revb
 	mkdir -p $(SIGNOFF_DIR)
+	rm -f $(SIGNOFF_DIR)/runtimes.txt
 	status=0; \
-	signoff run signoff/calpe_fdc.toml -j 4 --out $(SIGNOFF_DIR)/calpe_fdc > $(SIGNOFF_DIR)/calpe_fdc.log 2>&1 || status=1; \
+	$(call signoff_timed,signoff_calpe_fdc) signoff run signoff/calpe_fdc.toml -j 4 --out $(SIGNOFF_DIR)/calpe_fdc \
+	  > $(SIGNOFF_DIR)/calpe_fdc.log 2>&1 || status=1; \
 	tail -n 1 $(SIGNOFF_DIR)/calpe_fdc.log; \
-	signoff run signoff/calpe_fdc_revb.toml -j 4 --out $(SIGNOFF_DIR)/calpe_fdc_revb > $(SIGNOFF_DIR)/calpe_fdc_revb.log 2>&1 || status=1; \
+	$(call signoff_timed,signoff_calpe_fdc_revb) signoff run signoff/calpe_fdc_revb.toml -j 4 --out $(SIGNOFF_DIR)/calpe_fdc_revb \
+	  > $(SIGNOFF_DIR)/calpe_fdc_revb.log 2>&1 || status=1; \
 	tail -n 1 $(SIGNOFF_DIR)/calpe_fdc_revb.log; \
-	$(MAKE) checks || status=1; \
+	$(call signoff_timed,checks) $(MAKE) checks || status=1; \
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_DIR)/calpe_fdc.log || status=1; \
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_DIR)/calpe_fdc_revb.log || status=1; \
 	exit $$status

@@ -5,6 +5,12 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS := 8
 # Detailed routing takes most of the run, and gets the cores that the other stages leave to side jobs
 ROUTE_THREADS := 10
+# At 10 threads the detailed route peaked at 47.8 GB (R1), 48.9 GB (A2) and 45.5 GB (X2), so it asks
+# for 52 GB of free memory and swap together, the highest peak plus 3 GB for the system and make.
+# When less is free, scripts/route_memory.py adds the missing swap as the file below (root only),
+# or stops the flow. An empty ROUTE_SWAP_FILE leaves the swap alone.
+ROUTE_MEMORY_GB := 52
+ROUTE_SWAP_FILE := /var/cache/calpe-route.swap
 
 # Synthesis
 ABC_DELAY_PS := 943

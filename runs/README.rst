@@ -82,7 +82,9 @@ tree and report 324 s, global route with repair and report 2,456 s,
 detailed route 17,846 s (4 h 57 min, 48.9 GB peak; R1 took 10,133 s), fill
 and GDS 28 s. The closing ECO (E18) took 9 min, its fill and GDS 29 s, and
 the views 6 min at commit 36cfd45; revision B's ``make eco`` (B8) 9 min;
-sign-off S8 36 min at ``-j 4`` beside other runs, and RB8 28 min at ``-j 8``.
+sign-off S8 36 min at ``-j 4`` beside other runs, and RB8 28 min at ``-j 8``. The
+peak memory of each step and an estimate of ``make signoff`` alone are in
+``resources.rst``.
 
 X1 and X2 repeat A2's stages on the same inputs and give the same
 databases (``rebuild.rst``). Runs of sign-off's drc check alone on other window draws of both final
