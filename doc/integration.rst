@@ -1,0 +1,224 @@
+Calpe-FDC integration notes
+===========================
+
+Calpe-FDC is delivered as one flat hard block, ``calpe_fdc``, in two
+revisions. Revision B is an ECO of revision A's routed database. It moves
+the 23 error-return pins (``err_*``) from the east edge to the east end of
+the south edge and is timed at wider input and output budgets. Outline,
+supply pins, clock tree, the other pins and the logic are the same in both.
+The port behaviour is in ``interface.rst``.
+
+Outline
+-------
+
+The die is an L, a 264 x 203 um box less its north-east quarter, which is
+left to the carrier-recovery block. Coordinates are in um from the block's
+origin, its south-west corner.
+
+==============  ==========  ==========
+Corner          x           y
+==============  ==========  ==========
+south-west      0           0
+south-east      264         0
+notch, east     264         101.5
+notch, inner    132         101.5
+notch, north    132         203
+north-west      0           203
+==============  ==========  ==========
+
+The die area is 53,592 um2 against the specification's 54,600 um2 at
+most (sign-off goal ``die_area_um2``, runs G1 and GB1, ``runs/handoff.rst``).
+The notch is 132 x 101.5 um. The block has no pins on its north edge or on
+the two notch edges.
+
+The block's rows, cells and routing stay inside the core, 2.16 um from
+every die edge, notch edges included, so the carrier-recovery block may
+abut the notch edges. The abstract LEF obstructs every layer from the wells
+to ``Pad`` over the whole L, so the top routes no signal across the block.
+No top-level DRC has been run with a neighbour in place.
+
+Around the block
+----------------
+
+The top reaches the signal pins from outside on M4 (west and east edges)
+and M5 (south edge). Pins stand as close as 1.3 um on the east edge and
+1.8 um on the south edge in revision B, so we suggest keeping top-level
+cells 5 um clear of the west, south and east edges to leave the top's
+router room to reach them. The notch edges need no clearance.
+
+Pins
+----
+
+Each revision's full pin table, with every bit's position, is generated
+from its final database by ``scripts/pin_table.py`` (``make pin-tables``)
+into ``pins_rev_a.rst`` and ``pins_rev_b.rst``. By edge, with the span of
+pin centres:
+
+=====  =====  ==============  ====================  ====================
+Edge   Layer  Ports           Revision A            Revision B
+=====  =====  ==============  ====================  ====================
+west   M4     ``br_b_*``      y 16.2 to 85.3        same
+west   M4     ``br_valid``    y 101.5               same
+west   M4     ``br_a_*``      y 117.8 to 186.8      same
+south  M5     ``scan_en``     x 26.4                same
+south  M5     ``scan_in*``    x 34.3 to 76.6        same
+south  M5     ``scan_out*``   x 81.9 to 124.1       same
+south  M5     ``clk``         x 129.4               same
+south  M5     ``rst_n``       x 134.7               same
+south  M5     ``err_*``       \-                    x 217.4 to 255.9
+east   M4     ``err_*``       y 8.1 to 46.7         \-
+east   M4     ``out_*``       y 54.8 to 93.4        same
+=====  =====  ==============  ====================  ====================
+
+In revision B ``err_i[0]`` is the easternmost pin, 8.1 um from the
+south-east corner, and ``err_valid`` the westernmost.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are block pins on M9, 22 vertical straps each, 1.6 um
+wide at a 12 um pitch, with the ``VSS`` centres at x = 5.16 + 12k and the
+``VDD`` centres at x = 8.36 + 12k um. They run over the full height of each
+arm of the L. Under them the block's grid runs M8 straps east to west at
+the same width and pitch, then a mesh on M7 to M5 and the rails on M1 and
+M2. The top connects its grid to the M9 straps. M9 is the block's top
+layer, and the pins are the only shapes a top-level supply may touch.
+
+The static IR drop inside the block is 2.08% on ``VDD`` and 1.50% on
+``VSS`` at 180.4 mW (sign-off run S8), counted from the M9 pins, against
+3% per rail. The top's own drop adds to it, so the chip must keep its drop
+to the M9 pins within whatever share of the chip's budget remains.
+
+Clock
+-----
+
+``clk`` enters on M5 at x = 129.4 um on the south edge. A BUFx16f beside
+the pin drives the trunk to the tree's root, and one tree of BUFx12 cells
+serves 19,441 register and 26 macro clock pins in both modes. Revision B
+keeps revision A's tree unchanged (sign-off frozen check, run RB8).
+Figures are from ``make clock-tree`` on each final database with its
+hand-off SPEF.
+
+=========================  =======================  =======================
+Figure                     Revision A               Revision B
+=========================  =======================  =======================
+clk pin capacitance, SS    11.8 fF (Liberty model)  11.8 fF
+insertion at SS            294.7 to 352.7 ps        294.7 to 352.7 ps
+mean insertion at SS       317.9 ps                 317.9 ps
+skew at SS                 58.0 ps                  58.0 ps
+insertion at FF            179.9 to 217.5 ps        179.9 to 217.5 ps
+mean insertion at FF       196.0 ps                 196.0 ps
+skew at FF                 37.5 ps                  37.5 ps
+slew at SS, any tree pin   64.6 ps                  64.6 ps
+slew at SS, clock pins     57.4 ps                  57.4 ps
+slew at TT, any tree pin   56.0 ps                  56.0 ps
+slew at TT, clock pins     51.7 ps                  51.8 ps
+slew at FF, any tree pin   55.3 ps                  55.3 ps
+slew at FF, clock pins     49.7 ps                  49.7 ps
+=========================  =======================  =======================
+
+The highest slew at SS, 64.6 ps, is at the output of the clock buffer of
+the inverse FFT's 64x64 macro. The specification's limit of 60 ps is
+judged at TT, where sign-off's clocks check passes.
+
+The port budgets count from the mean clock arrival at the block's
+registers, not from the ``clk`` pin. An input delay of 377 ps, for
+example, leaves the top 377 ps after the mean register arrival, 317.9 ps
+after the edge at the pin at SS. The Liberty models carry the tree in their
+arcs, and their ``min_clock_tree_path`` and ``max_clock_tree_path`` give
+the insertion for the top's own balancing.
+
+Port budgets and margins
+------------------------
+
+Budgets are the specification's, as input and output delays in the
+functional mode at 943 ps. Slacks are in ps from ``make port-slacks``
+(``eco/port_slack.tcl`` on each final database with its own SDC, flow
+extraction), worst of each group.
+
+=================  ======  ======  ===============  ===============  ===========  ===========
+Group              Budget  Budget  Setup SS         Setup FF         Hold SS      Hold FF
+                   A       B       A / B            A / B            A / B        A / B
+=================  ======  ======  ===============  ===============  ===========  ===========
+``br_*`` inputs    377     490     270.5 / 157.5    402.2 / 289.2    41.1 / 41.1  13.0 / 13.0
+``err_*`` inputs   424     424     231.7 / 205.0    358.3 / 332.6    76.4 / 89.7  35.0 / 42.7
+``out_*`` outputs  377     472     342.3 / 247.3    439.3 / 344.3    77.6 / 77.6  35.7 / 35.7
+=================  ======  ======  ===============  ===============  ===========  ===========
+
+Sign-off judges the same paths with its own extraction and 5% OCV.
+Revision A passes at its budgets in run S8 and revision B at its budgets
+in run RB8, with a worst setup slack of 11.1 ps and a worst hold slack of
+2.1 ps at FF over the whole block in each. The port registers stand within
+25.6 ps of the mean register arrival at SS (S8), against 47.15 ps, 5% of
+the period.
+
+Every input drives one port flop with no logic in front of it, and every
+output comes from a flop. The SDC views drive each input with a BUFx4 and
+load each output with 5 fF. The Liberty models leave the driver out, so
+that the top's own driver is counted once. In revision B the ``err_*``
+inputs present 1.8 to 13.5 fF at SS (``err_valid`` the most), against 0.9
+to 1.1 fF in revision A, because their port flops stayed near the east
+edge and the new wires run up to them from the south edge.
+
+Reset and scan
+--------------
+
+``rst_n`` is asserted asynchronously and released through the block's
+two-flop synchroniser. It must stay low for at least two rising edges of
+``clk``. The first transfer is accepted 130 cycles after ``rst_n`` rises
+(``interface.rst``).
+
+The netlist has 16 scan chains that the RTL does not have. Chain i runs
+from ``scan_in[i]`` to ``scan_out[i]`` and holds 1,214 or 1,215 flops,
+19,439 in all; ``scan_en`` selects shift. The two reset synchroniser flops
+are not on a chain.
+
+============  ========================================================
+Mode          Setting
+============  ========================================================
+``func``      ``scan_en`` = 0, ``clk`` at 943 ps
+``shift``     ``scan_en`` = 1, ``clk`` at 10 ns (100 MHz), every
+              clock gate open
+============  ========================================================
+
+The scan ports are budgeted at 4 ns of the 10 ns period in shift and at
+377 ps in the functional mode (``constraints/scan_ports.sdc``). Shifting scrambles the state, so the
+block must be reset after a scan test. ``make scan-shift`` shifts a
+pattern through every chain of the final netlist in simulation.
+
+Hand-off views
+--------------
+
+``make views`` builds revision A's views into ``build/views/`` and
+``make views-revb`` builds revision B's into ``build/views_revb/``. Both
+run as part of ``make signoff``, and ``make check-views`` loads each of
+them in OpenROAD and fails on a view that does not load or is empty.
+
+=====================  ============================  ====================================
+View                   File                          Made by
+=====================  ============================  ====================================
+layout                 ``calpe_fdc.gds``             ``flow/finish.tcl``, ``scripts/gds.py``
+abstract               ``calpe_fdc.lef``             ``flow/views.tcl``
+netlist                ``calpe_fdc.v``               ``flow/finish.tcl``
+parasitics             ``calpe_fdc.spef``            ``flow/views.tcl``
+timing model, SS       ``calpe_fdc_slow.lib``        ``flow/views_model.tcl``
+timing model, FF       ``calpe_fdc_fast.lib``        ``flow/views_model.tcl``
+constraints            ``calpe_fdc_func.sdc``,       ``flow/views_sdc.tcl``
+                       ``calpe_fdc_shift.sdc``
+=====================  ============================  ====================================
+
+The SDC views are written from the block's constraints with the tree
+built, so they hold propagated clocks and the port budgets in absolute
+terms. The GDS holds the fakeregfile macros as black boxes, since the
+platform has no layout for them, and the chip's GDS must supply them.
+
+Estimates
+---------
+
+The fakeregfile macros have one timing view, at the typical corner, which
+every corner here uses. Every figure that passes through a macro therefore
+rests on that view and is an estimate: setup and hold of paths into and
+out of the macros, the macros' share of the clock load and the insertion
+figures above, and the power and IR drop, which take 1.5 mW per macro. The
+Liberty models' port arcs end and start at port flops and pass through no
+macro.

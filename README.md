@@ -6,7 +6,8 @@ into 128-point overlap-save blocks and transformed, every bin is weighted by
 a regularised 2x2 MMSE solution, and an inverse FFT returns 96 combined
 samples a block. Decision-directed errors from the demapper drive the
 per-bin statistics from which the weights are solved. The design is one
-flat block of 117,739 placed cells and 13 fakeregfile macros.
+flat block of 118,742 placed cells (taps and fill aside) and 13
+fakeregfile macros in an L-shaped outline of 264 x 203 um.
 
 ![Routed revision A, run A2 with the closing ECO E18](runs/routed_revA_E18.png)
 
@@ -21,6 +22,11 @@ clock slew at the typical corner is now 51.7 ps at most against 60 ps
 TT and FF, and IR drop, DRC, LVS, routing and the check of the final
 netlist against the RTL pass. The closing ECO's earlier trials and the
 causes of their routing markers are in `runs/closing_eco.rst`.
+
+Both revisions have their hand-off views (`make views`, `make views-revb`),
+which `make check-views` loads in OpenROAD, and `doc/integration.rst`
+gives the outline, pins, supply, clock, port margins, scan hook-up and
+views of each for chip integration.
 
 Revision B is `make eco` on revision A's finished database (run B8). It
 moves the 23 error-return pins to the east end of the south edge and
@@ -43,7 +49,10 @@ Figures are from sign-off run S8 on revision A: the routed database of
 run A2 (the flow of commit 06c5bdf on the RTL of commit 379caec) with
 the closing ECO E18 and its finish and views at commit 36cfd45; and from
 run RB8 on revision B (run B8, `make eco` at commit dfef2de), unless the
-row names another run (see `runs/`). `make close views eco` at commit
+row names another run (see `runs/`). The outline goal's runs G1 and GB1,
+revision B's views (VB1) and the port slacks and pin tables of
+`doc/integration.rst` read those same databases at commit e77c137
+(`runs/handoff.rst`). `make close views eco` at commit
 18e7224 rebuilt both revisions' DEF byte for byte. Any figure through a macro rests
 on its typical-only timing view and is an estimate.
 
@@ -59,7 +68,8 @@ on its typical-only timing view and is an estimate.
 | Clock pin slew at TT | 60 ps | 51.7 ps at register clock pins (S8); own check 56.0 ps at any tree pin, 57.4 ps at register pins at SS, 64.6 ps at one macro clock buffer output at SS | met |
 | Clock insertion and skew at SS | figures only | 294.7 to 352.7 ps, skew 58.0 ps (own check on the final database) | no limit |
 | SLVT share | <= 32% of cells | 0.24% of 118,742 (own check on the final database) | met |
-| Utilisation of the L | 52% | 51.6% placed (P2) | met |
+| Utilisation of the L | 52% | 51.6% placed (A2, floorplan check), 55.7% finished (S8) | met at placement |
+| Outline | die area <= 54,600 um2 | 264 x 203 um, 53,592 um2 (G1, GB1) | met |
 | Static IR drop | <= 3% per rail | 2.08% VDD, 1.50% VSS at 180 mW (S8) | met |
 | DRC | no rule beyond a stock block's | 0 markers, 258 rules (S8, RB8); 0 on seven other window draws of revision A and five of revision B (`runs/drc_draws.rst`) | met on the windows drawn |
 | LVS | clean | passes (S8, RB8) | met |
@@ -83,14 +93,19 @@ when S8 and our checks on the closed database passed them.
   `signoff run --early` on the placed database.
 - `make signoff`: every stage from a clean checkout to GDS, the closing
   ECO, the hand-off views, the revision B ECO, `signoff` on both revisions and our own
-  checks. It takes about seven hours, five of them in detailed routing
-  (run A2), and needs 48 GB of memory and swap for detailed routing, so it
-  runs outside CI.
+  checks. It is estimated at about seven hours alone, five of them in
+  detailed routing, and the detailed route needs 52 GB of memory and swap
+  together. Before the route starts, `scripts/route_memory.py` adds the
+  missing swap as a file under /var/cache when run as root, or stops with
+  the need (`runs/resources.rst`). It runs outside CI.
 - `make checks`: our own checks of the final database, for the targets
   that `signoff` does not measure: scan shift through all 16 chains, SLVT
   share, clock insertion, skew and slew at every tree pin, the four-state
-  reset simulation and the floorplan check. `make checks-selftest` shows
-  each of them failing on a bad input.
+  reset simulation, the floorplan check and the load of every hand-off
+  view of both revisions. `make checks-selftest` shows each of them
+  failing on a bad input, as `make route-memory-selftest` and
+  `make pin-tables-selftest` do for the route's memory check and the pin
+  table script.
 - `make unit-vectors unit-tests`: unit testbenches against the model's
   arithmetic.
 
@@ -99,7 +114,9 @@ when S8 and our checks on the closed database passed them.
 `make synth floorplan place cts groute route close finish views` builds the
 stages one after another, each into its own folder under `build/` and each
 rerun only when its inputs' content changes. `make eco` builds revision B
-from revision A's finished database.
+from revision A's finished database and `make views-revb` its views.
+`make pin-tables` writes the generated pin tables in `doc/`, and
+`make port-slacks` the port slacks of each revision at its own budgets.
 
 `make close` is the closing ECO on the detailed route's database, and the
 finishing stage takes its result. It splits each clock leaf with a
@@ -149,12 +166,21 @@ ECO route.
   found no marker, but the draws overlap and part of the die has not
   been checked by the deck.
 - `make signoff` has not been run in one piece from a clean checkout
-  (about seven and a half hours). S8 and RB8 judged databases that make
+  (estimated at about seven hours alone, `runs/resources.rst`). S8 and RB8 judged databases that make
   built stage by stage, and each stage has been run a second time on the
   same inputs with the same result: synthesis to global route from a
   fresh clone (X1), the detailed route (X2), and the closing ECO, views
   and revision B at commit 18e7224 (`runs/rebuild.rst`). No rebuilt
   database was given to `signoff` again.
+- The route's memory check does not reserve the memory, so a job started
+  after it can still push the route into swap. Its path that adds swap
+  has been run by hand with a small test file, not inside a route on a
+  machine short of memory, and the route's speed in swap is not known.
+- The view load check reads no GDS, links the netlist at SS only, reads
+  both modes' SDC in one session and does not compare the views' pin
+  lists with the netlist (`runs/handoff.rst`).
+- No top-level check has been run with the carrier-recovery block placed
+  against the notch edges.
 
 ## Documents
 
@@ -163,7 +189,10 @@ ECO route.
 - `doc/units.rst`: signals between units
 - `doc/verification.rst`: model, vectors and tests
 - `doc/design_review.rst`: review findings and their cover
-- `runs/`: the run table and a record of each run that decided something
+- `doc/integration.rst`: integration notes for both revisions, with the
+  generated pin tables `doc/pins_rev_a.rst` and `doc/pins_rev_b.rst`
+- `runs/`: the run table and a record of each run that decided something;
+  `runs/resources.rst` gives each stage's wall time and peak memory
 
 ## Tools
 
