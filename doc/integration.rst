@@ -132,9 +132,10 @@ Port budgets and margins
 ------------------------
 
 Budgets are the specification's, as input and output delays in the
-functional mode at 943 ps. Slacks are in ps from ``make port-slacks``
-(``eco/port_slack.tcl`` on each final database with its own SDC, flow
-extraction), worst of each group.
+functional mode at 943 ps. Slacks are the worst of each group in ps, from
+``make port-slacks`` (run PS1, ``runs/handoff.rst``), which runs
+``eco/port_slack.tcl`` on each final database with its own SDC and the
+flow's extraction.
 
 =================  ======  ======  ===============  ===============  ===========  ===========
 Group              Budget  Budget  Setup SS         Setup FF         Hold SS      Hold FF

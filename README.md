@@ -68,8 +68,7 @@ on its typical-only timing view and is an estimate.
 | Clock pin slew at TT | 60 ps | 51.7 ps at register clock pins (S8); own check 56.0 ps at any tree pin, 57.4 ps at register pins at SS, 64.6 ps at one macro clock buffer output at SS | met |
 | Clock insertion and skew at SS | figures only | 294.7 to 352.7 ps, skew 58.0 ps (own check on the final database) | no limit |
 | SLVT share | <= 32% of cells | 0.24% of 118,742 (own check on the final database) | met |
-| Utilisation of the L | 52% | 51.6% placed (A2, floorplan check), 55.7% finished (S8) | met at placement |
-| Outline | die area <= 54,600 um2 | 264 x 203 um, 53,592 um2 (G1, GB1) | met |
+| Utilisation of the L, outline | 52%; die area <= 54,600 um2 | 51.6% placed (A2, floorplan check), 55.7% finished (S8); die 264 x 203 um, 53,592 um2 (goal `die_area_um2`, G1 and GB1) | met |
 | Static IR drop | <= 3% per rail | 2.08% VDD, 1.50% VSS at 180 mW (S8) | met |
 | DRC | no rule beyond a stock block's | 0 markers, 258 rules (S8, RB8); 0 on seven other window draws of revision A and five of revision B (`runs/drc_draws.rst`) | met on the windows drawn |
 | LVS | clean | passes (S8, RB8) | met |
