@@ -280,6 +280,8 @@ clean:
 # Full build and sign-off, outside CI
 # Every stage from a clean checkout to both revisions' GDS, then signoff on each revision and our
 # own checks. Each step runs to its end so that one report shows every miss.
+# The two sign-off runs and our checks only read the finished databases and views, so they run side
+# by side, each sign-off run on 4 jobs.
 .PHONY: signoff
 SIGNOFF_DIR := $(BUILD)/signoff
 signoff_timed = /usr/bin/time -f '$(1) %e s %M kB' -a -o $(SIGNOFF_DIR)/runtimes.txt
@@ -291,12 +293,14 @@ signoff:
 	rm -f $(SIGNOFF_DIR)/runtimes.txt
 	status=0; \
 	$(call signoff_timed,signoff_calpe_fdc) signoff run signoff/calpe_fdc.toml -j 4 --out $(SIGNOFF_DIR)/calpe_fdc \
-	  > $(SIGNOFF_DIR)/calpe_fdc.log 2>&1 || status=1; \
-	tail -n 1 $(SIGNOFF_DIR)/calpe_fdc.log; \
+	  > $(SIGNOFF_DIR)/calpe_fdc.log 2>&1 & revision_a=$$!; \
 	$(call signoff_timed,signoff_calpe_fdc_revb) signoff run signoff/calpe_fdc_revb.toml -j 4 --out $(SIGNOFF_DIR)/calpe_fdc_revb \
-	  > $(SIGNOFF_DIR)/calpe_fdc_revb.log 2>&1 || status=1; \
-	tail -n 1 $(SIGNOFF_DIR)/calpe_fdc_revb.log; \
+	  > $(SIGNOFF_DIR)/calpe_fdc_revb.log 2>&1 & revision_b=$$!; \
 	$(call signoff_timed,checks) $(MAKE) checks || status=1; \
+	wait $$revision_a || status=1; \
+	wait $$revision_b || status=1; \
+	tail -n 1 $(SIGNOFF_DIR)/calpe_fdc.log; \
+	tail -n 1 $(SIGNOFF_DIR)/calpe_fdc_revb.log; \
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_DIR)/calpe_fdc.log || status=1; \
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_DIR)/calpe_fdc_revb.log || status=1; \
 	exit $$status

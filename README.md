@@ -92,7 +92,7 @@ when S8 and our checks on the closed database passed them.
   `signoff run --early` on the placed database.
 - `make signoff`: every stage from a clean checkout to GDS, the closing
   ECO, the hand-off views, the revision B ECO, `signoff` on both revisions and our own
-  checks. It is estimated at about seven hours alone, five of them in
+  checks. It is estimated at about six and a half hours alone, five of them in
   detailed routing, and the detailed route needs 52 GB of memory and swap
   together. Before the route starts, `scripts/route_memory.py` adds the
   missing swap as a file under /var/cache when run as root, or stops with
@@ -165,7 +165,7 @@ ECO route.
   found no marker, but the draws overlap and part of the die has not
   been checked by the deck.
 - `make signoff` has not been run in one piece from a clean checkout
-  (estimated at about seven hours alone, `runs/resources.rst`). S8 and RB8 judged databases that make
+  (estimated at about six and a half hours alone, `runs/resources.rst`). S8 and RB8 judged databases that make
   built stage by stage, and each stage has been run a second time on the
   same inputs with the same result: synthesis to global route from a
   fresh clone (X1), the detailed route (X2), and the closing ECO, views
