@@ -193,7 +193,9 @@ Hand-off views
 ``make views`` builds revision A's views into ``build/views/`` and
 ``make views-revb`` builds revision B's into ``build/views_revb/``. Both
 run as part of ``make signoff``, and ``make check-views`` loads each of
-them in OpenROAD and fails on a view that does not load or is empty.
+them in OpenROAD, fails on a view that does not load or is empty, and
+holds the abstract's, the models' and the netlist's signal pins to one
+list.
 
 =====================  ============================  ====================================
 View                   File                          Made by

@@ -13,6 +13,30 @@ proc check_view {view body} {
   puts "$::env(REVISION) $view: $figure, [expr {$passed ? {PASS} : {FAIL}}]"
 }
 
+# Signal pin names of one view, for the comparison of the views' pin lists after the sessions
+proc write_pins {source names} {
+  set file [open $::env(PINS_DIR)/$::env(REVISION)_$source.pins w]
+  puts $file [join [lsort -unique $names] \n]
+  close $file
+}
+
+# Cell libraries, cell LEFs and the netlist, linked
+proc link_netlist {} {
+  set platform $::env(PLATFORM_DIR)
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach vt {LVT SLVT} {
+      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+    }
+  }
+  foreach lib $::env(MACRO_LIBS) { read_liberty $lib }
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+  read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  foreach lef $::env(MACRO_LEFS) { read_lef $lef }
+  read_verilog $::env(VIEWS_DIR)/$::env(DESIGN).v
+  link_design $::env(DESIGN)
+}
+
 # Point inside a rectilinear outline, by the crossings to its right
 proc inside {x y polygon} {
   set crossings 0
@@ -53,11 +77,14 @@ switch $::env(SESSION) {
       # Pins, each with a shape
       set pins [llength [$master getMTerms]]
       set bare 0
+      set signals {}
       foreach mterm [$master getMTerms] {
         set shapes 0
         foreach mpin [$mterm getMPins] { incr shapes [llength [$mpin getGeometry]] }
         if {!$shapes} { incr bare }
+        if {[$mterm getSigType] ni {POWER GROUND}} { lappend signals [$mterm getName] }
       }
+      write_pins lef $signals
 
       # Every OBS layer must cover exactly the outline. The grid of all edges splits the die into
       # cells, and each cell's centre must be blocked exactly where it lies inside the outline.
@@ -102,26 +129,23 @@ switch $::env(SESSION) {
       if {$cell eq ""} { error "no cell $design" }
       set pins [llength [get_lib_pins -quiet -of_objects $cell]]
       set arcs [llength [concat {*}[get_timing_edges -of_objects $cell]]]
+
+      # A bus is listed beside its bits, and the supply pins are left out of the comparison
+      set names [lmap pin [get_lib_pins -quiet -of_objects $cell] { get_full_name $pin }]
+      set signals {}
+      foreach name $names {
+        if {$name ni {VDD VSS} && [lsearch -glob $names "$name\\\[*"] < 0} { lappend signals $name }
+      }
+      write_pins $::env(SESSION) $signals
       list "cell $design, $pins pins, $arcs timing arcs" [expr {$pins > 0 && $arcs > 0}]
     }
   }
 
   netlist {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      foreach vt {LVT SLVT} {
-        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
-      }
-    }
-    foreach lib $::env(MACRO_LIBS) { read_liberty $lib }
-    read_lef $platform/lef/asap7_tech_1x_201209.lef
-    read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-    read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-    foreach lef $::env(MACRO_LEFS) { read_lef $lef }
-
     check_view $design.v {
-      read_verilog $directory/$design.v
-      link_design $design
+      link_netlist
       set instances [llength [[ord::get_db_block] getInsts]]
+      write_pins netlist [lmap port [get_ports *] { get_full_name $port }]
       list "$instances instances, [llength [get_ports *]] ports" [expr {$instances > 0}]
     }
 
@@ -157,18 +181,17 @@ switch $::env(SESSION) {
       list "$annotated of $drivers drivers annotated, [dict get $counts partially] partially,\
         $loaded with loads unannotated" [expr {$annotated > 0 && $loaded == 0 && [dict get $counts partially] == 0}]
     }
+  }
 
-    # Constraints of each mode
-    # The previous mode's clocks are deleted first, so that each mode counts only its own.
-    foreach mode {func shift} {
-      check_view $design\_$mode.sdc {
-        delete_clock -all
-        tee -variable messages [list read_sdc $directory/$design\_$mode.sdc]
-        set clocks [llength [all_clocks]]
-        set warnings [regexp -all -line {^\[(WARNING|ERROR) } $messages]
-        set unmatched [regexp -all -line {^\[(WARNING|ERROR) .*(not found|matches nothing)} $messages]
-        list "clock count $clocks, $warnings warnings, $unmatched unmatched" [expr {$clocks > 0 && !$unmatched}]
-      }
+  func -
+  shift {
+    link_netlist
+    check_view $design\_$::env(SESSION).sdc {
+      tee -variable messages [list read_sdc $directory/$design\_$::env(SESSION).sdc]
+      set clocks [llength [all_clocks]]
+      set warnings [regexp -all -line {^\[(WARNING|ERROR) } $messages]
+      set unmatched [regexp -all -line {^\[(WARNING|ERROR) .*(not found|matches nothing)} $messages]
+      list "clock count $clocks, $warnings warnings, $unmatched unmatched" [expr {$clocks > 0 && !$unmatched}]
     }
   }
 }

@@ -80,7 +80,8 @@ clock-tree-selftest:
 
 # Hand-off views of both revisions, loaded in OpenROAD
 # Each revision is REVISION:VIEWS_DIR:DEF, the DEF giving the die outline that the abstract must match.
-# Each Liberty model is read in its own session. OpenROAD reads no GDS, so the GDS copies are not loaded here.
+# Each Liberty model and each mode's SDC is read in its own session. OpenROAD reads no GDS, so the GDS
+# copies are not loaded here. The signal pins of the abstract, both models and the netlist must be the same.
 VIEW_SETS := A:$(BUILD)/views:$(BUILD)/final/$(DESIGN).def B:$(BUILD)/views_revb:$(BUILD)/revb/$(DESIGN).def
 VIEW_FILES := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).v $(DESIGN).spef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
 VIEWS_CHECK_DIR := $(CHECKS_DIR)/views
@@ -91,17 +92,24 @@ check-views:
 	sessions_failed=0; \
 	for set in $(VIEW_SETS); do \
 	  IFS=: read -r revision directory def <<< "$$set"; \
-	  for session in lef slow fast netlist; do \
+	  for session in lef slow fast netlist func shift; do \
 	    log=$(VIEWS_CHECK_DIR)/$${revision}_$$session.log; \
-	    REVISION=$$revision VIEWS_DIR=$$directory DIE_DEF=$$def SESSION=$$session \
+	    REVISION=$$revision VIEWS_DIR=$$directory DIE_DEF=$$def SESSION=$$session PINS_DIR=$(VIEWS_CHECK_DIR) \
 	      openroad -no_init -exit -threads 2 flow/check_views.tcl > $$log 2>&1 \
 	      || { echo "$$revision $$session session: exit status $$?, see $$log"; sessions_failed=1; }; \
 	  done; \
+	  lists=$(VIEWS_CHECK_DIR)/$$revision; \
+	  if [ -s $${lists}_netlist.pins ] && cmp -s $${lists}_netlist.pins $${lists}_lef.pins \
+	    && cmp -s $${lists}_netlist.pins $${lists}_slow.pins && cmp -s $${lists}_netlist.pins $${lists}_fast.pins; then \
+	    echo "$$revision pins: $$(wc -l < $${lists}_netlist.pins) signal pins, the same in LEF, both models and netlist, PASS"; \
+	  else \
+	    echo "$$revision pins: the LEF, models and netlist do not list the same signal pins, FAIL"; \
+	  fi > $(VIEWS_CHECK_DIR)/$${revision}_pins.log 2>&1; \
 	done; \
 	loaded=0; total=0; \
 	for set in $(VIEW_SETS); do \
 	  revision=$${set%%:*}; \
-	  for view in $(VIEW_FILES); do \
+	  for view in $(VIEW_FILES) pins; do \
 	    line=$$(cat $(VIEWS_CHECK_DIR)/$${revision}_*.log | grep -E "^$$revision $$view: .*, (PASS|FAIL)$$" | tail -n 1 || true); \
 	    [ -n "$$line" ] || line="$$revision $$view: no result, FAIL"; \
 	    echo "$$line"; \
@@ -111,12 +119,12 @@ check-views:
 	done; \
 	verdict=PASS; \
 	[ $$loaded -eq $$total ] && [ $$sessions_failed -eq 0 ] || verdict=FAIL; \
-	echo "check-views: $$loaded of $$total views loaded, $$verdict"; \
+	echo "check-views: $$loaded of $$total views and pin lists passed, $$verdict"; \
 	[ $$verdict = PASS ]
 
 # Revision A's views with five of them broken, and revision B's with the abstract's blockages left over
-# the whole bounding box and a SPEF that ends after 100 nets. Every broken view must fail and be named,
-# and every intact one must pass.
+# the whole bounding box, a SPEF that ends after 100 nets and a fast model whose err_valid pin is renamed.
+# Every broken view and both pin lists must fail and be named, and every intact view must pass.
 check-views-selftest:
 	rm -rf $(VIEWS_SELFTEST_DIR) && mkdir -p $(VIEWS_SELFTEST_DIR)/A $(VIEWS_SELFTEST_DIR)/B
 	for view in $(VIEW_FILES); do \
@@ -130,20 +138,23 @@ check-views-selftest:
 	touch $(VIEWS_SELFTEST_DIR)/A/$(DESIGN).spef
 	{ cat $(BUILD)/views/$(DESIGN)_func.sdc; echo 'set_load 5 [get_ports no_such_port]'; } > $(VIEWS_SELFTEST_DIR)/A/$(DESIGN)_func.sdc
 	grep -v '^create_clock' $(BUILD)/views/$(DESIGN)_shift.sdc > $(VIEWS_SELFTEST_DIR)/A/$(DESIGN)_shift.sdc
-	rm $(VIEWS_SELFTEST_DIR)/B/$(DESIGN).lef $(VIEWS_SELFTEST_DIR)/B/$(DESIGN).spef
+	rm $(VIEWS_SELFTEST_DIR)/B/$(DESIGN).lef $(VIEWS_SELFTEST_DIR)/B/$(DESIGN).spef $(VIEWS_SELFTEST_DIR)/B/$(DESIGN)_fast.lib
+	sed 's/pin("err_valid")/pin("err_ready")/' $(BUILD)/views_revb/$(DESIGN)_fast.lib > $(VIEWS_SELFTEST_DIR)/B/$(DESIGN)_fast.lib
 	awk '$$1 == "SIZE" { box = "0 0 " $$2 " " $$4 } $$1 == "OBS" { obs = 1 } obs && $$1 == "RECT" { $$0 = "    RECT " box " ;" } 1' \
 	  $(BUILD)/views_revb/$(DESIGN).lef > $(VIEWS_SELFTEST_DIR)/B/$(DESIGN).lef
 	awk '/^\*D_NET/ { nets++ } nets <= 100' $(BUILD)/views_revb/$(DESIGN).spef > $(VIEWS_SELFTEST_DIR)/B/$(DESIGN).spef
 	! $(MAKE) --no-print-directory check-views CHECKS_DIR=$(VIEWS_SELFTEST_DIR) \
 	  VIEW_SETS="A:$(VIEWS_SELFTEST_DIR)/A:$(BUILD)/final/$(DESIGN).def B:$(VIEWS_SELFTEST_DIR)/B:$(BUILD)/revb/$(DESIGN).def" \
 	  > $(VIEWS_SELFTEST_DIR)/check_views.log 2>&1
-	for view in $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN).spef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc; do \
+	for view in $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN).spef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc pins; do \
 	  grep -E "^A $$view: .*, FAIL$$" $(VIEWS_SELFTEST_DIR)/check_views.log; \
 	done
 	grep -E '^B $(DESIGN).lef: .* 20 not the 6-corner outline, FAIL$$' $(VIEWS_SELFTEST_DIR)/check_views.log
 	grep -E '^B $(DESIGN).spef: .*, FAIL$$' $(VIEWS_SELFTEST_DIR)/check_views.log
+	grep -E '^B $(DESIGN)_fast.lib: .*, PASS$$' $(VIEWS_SELFTEST_DIR)/check_views.log
+	grep -E '^B pins: .*, FAIL$$' $(VIEWS_SELFTEST_DIR)/check_views.log
 	test $$(grep -c -E '^[AB] .*, PASS$$' $(VIEWS_SELFTEST_DIR)/check_views.log) -eq 7
-	grep -x 'check-views: 7 of 14 views loaded, FAIL' $(VIEWS_SELFTEST_DIR)/check_views.log
+	grep -x 'check-views: 7 of 16 views and pin lists passed, FAIL' $(VIEWS_SELFTEST_DIR)/check_views.log
 	@echo "check-views names each broken view and fails"
 
 # All checks, each run to its end, with one summary line per check

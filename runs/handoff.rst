@@ -76,27 +76,32 @@ table in edge, position, layer and direction. The tables are checked by
 docutils as reStructuredText.
 
 Revision B's views (VB1) and the LEF comparison are in ``revision_b.rst``.
-``make check-views`` loads the 14 views of both revisions in OpenROAD::
+``make check-views`` loads the 14 views of both revisions in OpenROAD,
+each Liberty model and each mode's SDC in a session of its own, and
+compares the signal pins that the abstract, both models and the netlist
+list::
 
     A calpe_fdc.lef: macro calpe_fdc 264.0 x 203.0 um, 123 pins, 0 without shapes, OBS on 20 layers, 0 not the 6-corner outline, PASS
     B calpe_fdc.spef: 118073 of 119613 drivers annotated, 0 partially, 0 with loads unannotated, PASS
-    check-views: 14 of 14 views loaded, PASS
+    B pins: 121 signal pins, the same in LEF, both models and netlist, PASS
+    check-views: 16 of 16 views and pin lists passed, PASS
 
 The 1,540 drivers without parasitics drive no load, which the check
 requires of an unannotated driver.
 ``make check-views-selftest`` breaks five of revision A's views (a LEF cut
 short, a Liberty without its cell, an empty SPEF, an SDC constraint on a
-missing port, a shift SDC without its clock) and two of revision B's (the
-abstract's blockages over the whole bounding box, a SPEF cut after 100
-nets), and the check names each one::
+missing port, a shift SDC without its clock) and three of revision B's
+(the abstract's blockages over the whole bounding box, a SPEF cut after
+100 nets, a fast model whose ``err_valid`` pin is renamed), and the check
+names each one::
 
     A calpe_fdc.spef: load error STA-1670, FAIL
     B calpe_fdc.lef: ... OBS on 20 layers, 20 not the 6-corner outline, FAIL
-    check-views: 7 of 14 views loaded, FAIL
+    B calpe_fdc_fast.lib: cell calpe_fdc, 135 pins, 194 timing arcs, PASS
+    B pins: the LEF, models and netlist do not list the same signal pins, FAIL
+    check-views: 7 of 16 views and pin lists passed, FAIL
 
 What the load check leaves out: it reads no GDS, since OpenROAD cannot;
-it links the netlist against the SS cell libraries only; both modes' SDC
-files are read into one session, with the clocks deleted between them, so
-it finds read errors, missing clocks and constraints that match nothing,
-not a difference between the modes; and it does not hold the Liberty
-models' or the LEF's pin lists against the netlist.
+it links the netlist against the SS cell libraries only; and it finds
+read errors, missing clocks and constraints that match nothing in an SDC,
+not a wrong value in one.
