@@ -56,6 +56,10 @@ B8     revision B on E18, of record  11.1 (RB8)   0         2.1       n/a   0 (D
 RB8    sign-off of B8, revision B    11.1         0         2.1       0     0           118k   18,135    revision_b.rst
 X1     clean clone to global route   2.9          0         3.3       0     n/a         118k   18,090    rebuild.rst
 X2     detailed route of A2 again    n/a          n/a       n/a       0     0 (DRT)     118k   18,090    rebuild.rst
+G1     outline goal, revision A      n/a          n/a       n/a       n/a   n/a         118k   18,135    handoff.rst
+GB1    outline goal, revision B      n/a          n/a       n/a       n/a   n/a         118k   18,135    handoff.rst
+VB1    revision B's hand-off views   n/a          n/a       n/a       n/a   n/a         118k   n/a       revision_b.rst
+PS1    port slacks of both           n/a          n/a       n/a       n/a   n/a         118k   n/a       handoff.rst
 =====  ============================  ===========  ========  ========  ====  ==========  =====  ========  =========================
 
 A2 is the flow of commit 06c5bdf on the unchanged RTL, and
