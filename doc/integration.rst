@@ -153,8 +153,8 @@ in run RB8, with a worst setup slack of 11.1 ps and a worst hold slack of
 25.6 ps of the mean register arrival at SS (S8), against 47.15 ps, 5% of
 the period.
 
-Every input drives one port flop with no logic in front of it, and every
-output comes from a flop. The SDC views drive each input with a BUFx4 and
+Every input is taken by port flops with no logic in front of them, hold
+buffers aside, and every output comes from a flop. The SDC views drive each input with a BUFx4 and
 load each output with 5 fF. The Liberty models leave the driver out, so
 that the top's own driver is counted once. In revision B the ``err_*``
 inputs present 1.8 to 13.5 fF at SS (``err_valid`` the most), against 0.9
@@ -183,9 +183,10 @@ Mode          Setting
 ============  ========================================================
 
 The scan ports are budgeted at 4 ns of the 10 ns period in shift and at
-377 ps in the functional mode (``constraints/scan_ports.sdc``). Shifting scrambles the state, so the
-block must be reset after a scan test. ``make scan-shift`` shifts a
-pattern through every chain of the final netlist in simulation.
+377 ps in the functional mode (``constraints/scan_ports.sdc``). Shifting
+scrambles the state, so the block must be reset after a scan test.
+``make scan-shift`` shifts a pattern through every chain of the final
+netlist in simulation.
 
 Hand-off views
 --------------
@@ -211,8 +212,9 @@ constraints            ``calpe_fdc_func.sdc``,       ``flow/views_sdc.tcl``
 =====================  ============================  ====================================
 
 The SDC views are written from the block's constraints with the tree
-built, so they hold propagated clocks and the port budgets in absolute
-terms. The GDS holds the fakeregfile macros as black boxes, since the
+built, so they hold propagated clocks, and each port delay refers to the
+clock pin of one register at the mean arrival
+(``-reference_pin``, ``u_erx.entry_word[262]``). The GDS holds the fakeregfile macros as black boxes, since the
 platform has no layout for them, and the chip's GDS must supply them.
 
 Estimates
