@@ -31,11 +31,33 @@ most (sign-off goal ``die_area_um2``, runs G1 and GB1, ``runs/handoff.rst``).
 The notch is 132 x 101.5 um. The block has no pins on its north edge or on
 the two notch edges.
 
-The block's rows, cells and routing stay inside the core, 2.16 um from
-every die edge, notch edges included, so the carrier-recovery block may
-abut the notch edges. The abstract LEF obstructs every layer from the wells
-to ``Pad`` over the whole L, so the top routes no signal across the block.
-No top-level DRC has been run with a neighbour in place.
+The rows and cells stay inside the core, 2.16 um from every die edge, but
+signal wires and the grid's straps reach closer to the notch edges. The
+table gives the smallest gap of each metal layer's shapes to each notch
+edge in both revisions' GDS (``make edge-clearance``, which runs
+``scripts/edge_clearance.py``).
+
+=====  ======================  =======================
+Layer  Notch west edge (um)    Notch south edge (um)
+=====  ======================  =======================
+M1     2.184                   2.131
+M2     0.037                   0.160
+M3     0.042                   0.095
+M4     0.103                   0.100
+M5     0.168                   0.849
+M6     0.157                   0.860
+M7     0.768                   1.099
+M8     1.000                   1.104
+M9     2.840                   1.000
+=====  ======================  =======================
+
+Each gap is wider than its layer's minimum spacing in the technology LEF
+(18 nm on M2 and M3, 24 nm on M4 and M5), so the carrier-recovery block
+may abut the notch edges if its own shapes stay inside its boundary. The
+wide-wire spacing rules were not checked against a neighbour, and no
+top-level DRC has been run with one in place. The abstract LEF obstructs
+every layer from the wells to ``Pad`` over the whole L, so the top routes
+no signal across the block.
 
 Around the block
 ----------------

@@ -40,3 +40,24 @@ port-slacks:
 	sed -i 's/^Port slacks \(revision_[ab]\) the ECO, /Port slacks of \1 at its own budgets, /' $(PORT_SLACKS_DIR)/port_slacks.rpt
 	test $$(grep -c '^Port slacks of revision_[ab] at its own budgets' $(PORT_SLACKS_DIR)/port_slacks.rpt) -eq 2
 	cat $(PORT_SLACKS_DIR)/port_slacks.rpt
+
+# Clearance of every layer's shapes to the notch edges, for the block that abuts them
+EDGE_DIR := $(BUILD)/edge_clearance
+LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+.PHONY: edge-clearance edge-clearance-selftest
+
+edge-clearance:
+	rm -rf $(EDGE_DIR) && mkdir -p $(EDGE_DIR)
+	$(PYTHON_EXE) scripts/edge_clearance.py $(FINAL).gds $(LAYER_MAP) | tee $(EDGE_DIR)/revision_a.txt
+	$(PYTHON_EXE) scripts/edge_clearance.py $(REVB).gds $(LAYER_MAP) | tee $(EDGE_DIR)/revision_b.txt
+
+# A rectangular die has no notch, so the script must stop
+edge-clearance-selftest:
+	mkdir -p $(EDGE_DIR)
+	$(PYTHON_EXE) -c 'import klayout.db as kdb; layout = kdb.Layout(); top = layout.create_cell("box"); \
+	  top.shapes(layout.layer(235, 0)).insert(kdb.Box(0, 0, 10000, 10000)); \
+	  top.shapes(layout.layer(20, 0)).insert(kdb.Box(100, 100, 200, 9900)); layout.write("$(EDGE_DIR)/box.gds")'
+	! $(PYTHON_EXE) scripts/edge_clearance.py $(EDGE_DIR)/box.gds $(LAYER_MAP) > $(EDGE_DIR)/selftest.log 2>&1
+	grep -q '^ERROR: the die area has 4 corners, expected the 6 of an L$$' $(EDGE_DIR)/selftest.log
+	@echo "edge_clearance.py rejects a die without a notch"

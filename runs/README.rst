@@ -60,6 +60,7 @@ G1     outline goal, revision A      n/a          n/a       n/a       n/a   n/a 
 GB1    outline goal, revision B      n/a          n/a       n/a       n/a   n/a         118k   18,135    handoff.rst
 VB1    revision B's hand-off views   n/a          n/a       n/a       n/a   n/a         118k   n/a       revision_b.rst
 PS1    port slacks of both           n/a          n/a       n/a       n/a   n/a         118k   n/a       handoff.rst
+EC1    clearance to the notch edges  n/a          n/a       n/a       n/a   n/a         118k   n/a       handoff.rst
 =====  ============================  ===========  ========  ========  ====  ==========  =====  ========  =========================
 
 A2 is the flow of commit 06c5bdf on the unchanged RTL, and
