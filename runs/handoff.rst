@@ -75,33 +75,6 @@ A separate read of each database with OpenDB matched all 121 pins of each
 table in edge, position, layer and direction. The tables are checked by
 docutils as reStructuredText.
 
-EC1, clearance to the notch edges
----------------------------------
-
-The first draft of the integration notes said that routing stays inside
-the core, 2.16 um from the notch edges. ``make edge-clearance`` measures
-each metal and via layer's shapes against the two notch edges in both
-revisions' GDS (``scripts/edge_clearance.py``, KLayout), and shows that
-only the cells and rails do::
-
-    layer     edge 1 (um)    edge 2 (um)
-    M1              2.184          2.131
-    M2              0.037          0.160
-    M3              0.042          0.095
-    M4              0.103          0.100
-
-Edge 1 is the notch's west edge (x = 132 um), edge 2 its south edge
-(y = 101.5 um). Both revisions give the same figures. The notes now give
-the table, and say that a neighbour may abut if its own shapes stay inside
-its boundary, since every gap exceeds its layer's minimum spacing.
-``make edge-clearance-selftest`` draws a square die, which has no notch,
-and sees the script stop::
-
-    ERROR: the die area has 4 corners, expected the 6 of an L
-
-Pin tables and views, continued
--------------------------------
-
 Revision B's views (VB1) and the LEF comparison are in ``revision_b.rst``.
 ``make check-views`` loads the 14 views of both revisions in OpenROAD,
 each Liberty model and each mode's SDC in a session of its own, and
@@ -132,3 +105,27 @@ What the load check leaves out: it reads no GDS, since OpenROAD cannot;
 it links the netlist against the SS cell libraries only; and it finds
 read errors, missing clocks and constraints that match nothing in an SDC,
 not a wrong value in one.
+
+EC1, clearance to the notch edges
+---------------------------------
+
+The first draft of the integration notes said that routing stays inside
+the core, 2.16 um from the notch edges. ``make edge-clearance`` measures
+each metal and via layer's shapes against the two notch edges in both
+revisions' GDS (``scripts/edge_clearance.py``, KLayout), and shows that
+only the cells and rails do::
+
+    layer     edge 1 (um)    edge 2 (um)
+    M1              2.184          2.131
+    M2              0.037          0.160
+    M3              0.042          0.095
+    M4              0.103          0.100
+
+Edge 1 is the notch's west edge (x = 132 um), edge 2 its south edge
+(y = 101.5 um). Both revisions give the same figures. The notes now give
+the table, and say that a neighbour may abut if its own shapes stay inside
+its boundary, since every gap exceeds its layer's minimum spacing.
+``make edge-clearance-selftest`` draws a square die, which has no notch,
+and sees the script stop::
+
+    ERROR: the die area has 4 corners, expected the 6 of an L
