@@ -102,9 +102,9 @@ when S8 and our checks on the closed database passed them.
   share, clock insertion, skew and slew at every tree pin, the four-state
   reset simulation, the floorplan check and the load of every hand-off
   view of both revisions. `make checks-selftest` shows each of them
-  failing on a bad input, as `make route-memory-selftest` and
-  `make pin-tables-selftest` do for the route's memory check and the pin
-  table script.
+  failing on a bad input, as `make route-memory-selftest`,
+  `make pin-tables-selftest` and `make edge-clearance-selftest` do for the
+  route's memory check and the integration scripts.
 - `make unit-vectors unit-tests`: unit testbenches against the model's
   arithmetic.
 
@@ -114,8 +114,9 @@ when S8 and our checks on the closed database passed them.
 stages one after another, each into its own folder under `build/` and each
 rerun only when its inputs' content changes. `make eco` builds revision B
 from revision A's finished database and `make views-revb` its views.
-`make pin-tables` writes the generated pin tables in `doc/`, and
-`make port-slacks` the port slacks of each revision at its own budgets.
+`make pin-tables` writes the generated pin tables in `doc/`,
+`make port-slacks` the port slacks of each revision at its own budgets,
+and `make edge-clearance` each layer's clearance to the notch edges.
 
 `make close` is the closing ECO on the detailed route's database, and the
 finishing stage takes its result. It splits each clock leaf with a
