@@ -165,8 +165,12 @@ ECO route.
   drawn by a seed. Seven more draws on revision A and five on revision B
   found no marker, but the draws overlap and part of the die has not
   been checked by the deck.
-- `make signoff` has not been run in one piece from a clean checkout
-  (estimated at about six and a half hours alone, `runs/resources.rst`). S8 and RB8 judged databases that make
+- `make signoff` has not been run to its end from a clean checkout
+  (estimated at about six and a half hours alone, `runs/resources.rst`).
+  The release run from a clone of bd08aa0 rebuilt every stage to the
+  global route byte for byte as A2 and was stopped in the detailed
+  route's last pass, with A2's violation counts at every checkpoint; it
+  resumes from the route (`runs/release.rst`). S8 and RB8 judged databases that make
   built stage by stage, and each stage has been run a second time on the
   same inputs with the same result: synthesis to global route from a
   fresh clone (X1), the detailed route (X2), and the closing ECO, views
