@@ -61,3 +61,64 @@ edge-clearance-selftest:
 	! $(PYTHON_EXE) scripts/edge_clearance.py $(EDGE_DIR)/box.gds $(LAYER_MAP) > $(EDGE_DIR)/selftest.log 2>&1
 	grep -q '^ERROR: the die area has 4 corners, expected the 6 of an L$$' $(EDGE_DIR)/selftest.log
 	@echo "edge_clearance.py rejects a die without a notch"
+
+# Final layout pictures of both revisions for the record, with each signal pin marked by group.
+# They are drawn from the finished DEFs as they stand; nothing is rebuilt for them.
+FINAL_IMAGES_DIR := $(BUILD)/final_images
+
+.PHONY: final-images final-images-selftest
+
+final-images:
+	test -f $(FINAL).def || { echo "no DEF $(FINAL).def"; exit 1; }
+	test -f $(REVB).def || { echo "no DEF $(REVB).def"; exit 1; }
+	MACRO_LEFS="$(MACRO_LEFS) $(SLVT_LEF)" $(PYTHON_EXE) scripts/final_image.py $(FINAL).def runs/final_revA.png
+	MACRO_LEFS="$(MACRO_LEFS) $(SLVT_LEF)" $(PYTHON_EXE) scripts/final_image.py $(REVB).def runs/final_revB.png
+
+# Revision A's DEF with one more signal pin that has no placement must be refused, with no picture drawn
+final-images-selftest:
+	test -f $(FINAL).def || { echo "no DEF $(FINAL).def"; exit 1; }
+	rm -rf $(FINAL_IMAGES_DIR) && mkdir -p $(FINAL_IMAGES_DIR)
+	awk '/^PINS/{p = 1} p && /^ *- /{print "    - stray_pin + NET stray_pin + DIRECTION INPUT + USE SIGNAL ;"; p = 0} {print}' \
+	  $(FINAL).def > $(FINAL_IMAGES_DIR)/unplaced.def
+	! MACRO_LEFS="$(MACRO_LEFS) $(SLVT_LEF)" $(PYTHON_EXE) scripts/final_image.py $(FINAL_IMAGES_DIR)/unplaced.def \
+	  $(FINAL_IMAGES_DIR)/unplaced.png > $(FINAL_IMAGES_DIR)/unplaced.log 2>&1
+	grep -q '^ERROR: signal pin stray_pin is not placed in ' $(FINAL_IMAGES_DIR)/unplaced.log
+	test ! -e $(FINAL_IMAGES_DIR)/unplaced.png
+	@echo "final_image.py rejects a DEF with a signal pin that is not placed"
+
+# Comparison of a rebuild of record with the build it repeats: make compare-builds REFERENCE=folder
+COMPARE_SELFTEST_DIR := $(BUILD)/compare_builds_selftest
+
+.PHONY: compare-builds compare-builds-selftest
+
+compare-builds:
+	test -n "$(REFERENCE)" || { echo "give REFERENCE=build folder to compare with"; exit 1; }
+	$(PYTHON_EXE) scripts/compare_builds.py $(REFERENCE) $(BUILD)
+
+# A changed netlist, a missing netlist and a changed sign-off figure must each be named, and the
+# same folders with the change undone must compare the same
+compare-builds-selftest:
+	test -f $(SIGNOFF_DIR)/calpe_fdc/report.json || { echo "no report $(SIGNOFF_DIR)/calpe_fdc/report.json"; exit 1; }
+	test -f $(SIGNOFF_DIR)/calpe_fdc_revb/report.json || { echo "no report $(SIGNOFF_DIR)/calpe_fdc_revb/report.json"; exit 1; }
+	rm -rf $(COMPARE_SELFTEST_DIR)
+	for side in reference new; do for run in calpe_fdc calpe_fdc_revb; do \
+	  mkdir -p $(COMPARE_SELFTEST_DIR)/$$side/signoff/$$run $(COMPARE_SELFTEST_DIR)/$$side/synth; \
+	  cp $(SIGNOFF_DIR)/$$run/report.json $(COMPARE_SELFTEST_DIR)/$$side/signoff/$$run/; done; done
+	echo 'module a; endmodule' > $(COMPARE_SELFTEST_DIR)/reference/synth/a.v
+	echo 'module b; endmodule' > $(COMPARE_SELFTEST_DIR)/reference/synth/b.v
+	echo 'module a; wire w; endmodule' > $(COMPARE_SELFTEST_DIR)/new/synth/a.v
+	$(PYTHON_EXE) -c 'import json, sys; path = sys.argv[1]; report = json.load(open(path)); \
+	  report["figures"]["die_area_um2"] += 1; json.dump(report, open(path, "w"))' \
+	  $(COMPARE_SELFTEST_DIR)/new/signoff/calpe_fdc/report.json
+	! $(PYTHON_EXE) scripts/compare_builds.py $(COMPARE_SELFTEST_DIR)/reference $(COMPARE_SELFTEST_DIR)/new synth signoff \
+	  > $(COMPARE_SELFTEST_DIR)/changed.log
+	grep -q '^differs: synth/a.v: bytes differ' $(COMPARE_SELFTEST_DIR)/changed.log
+	grep -q '^ERROR: missing or unreadable: synth/b.v$$' $(COMPARE_SELFTEST_DIR)/changed.log
+	grep -q '^differs: signoff/calpe_fdc figure die_area_um2: ' $(COMPARE_SELFTEST_DIR)/changed.log
+	grep -q '^compare-builds: INCOMPLETE$$' $(COMPARE_SELFTEST_DIR)/changed.log
+	cp $(COMPARE_SELFTEST_DIR)/reference/synth/*.v $(COMPARE_SELFTEST_DIR)/new/synth/
+	cp $(SIGNOFF_DIR)/calpe_fdc/report.json $(COMPARE_SELFTEST_DIR)/new/signoff/calpe_fdc/
+	$(PYTHON_EXE) scripts/compare_builds.py $(COMPARE_SELFTEST_DIR)/reference $(COMPARE_SELFTEST_DIR)/new synth signoff \
+	  > $(COMPARE_SELFTEST_DIR)/same.log
+	grep -q '^compare-builds: SAME$$' $(COMPARE_SELFTEST_DIR)/same.log
+	@echo "compare_builds.py names a changed file, a missing file and a changed sign-off figure"
