@@ -31,8 +31,9 @@ most (sign-off goal ``die_area_um2``, runs G1 and GB1, ``runs/handoff.rst``).
 The notch is 132 x 101.5 um. The block has no pins on its north edge or on
 the two notch edges.
 
-The rows and cells stay inside the core, 2.16 um from every die edge, but
-signal wires and the grid's straps reach closer to the notch edges. The
+The rows and cells stay inside the core, at least 2.13 um from every die
+edge, but signal wires and the grid's straps reach closer to the notch
+edges. The
 table gives the smallest gap of each metal layer's shapes to each notch
 edge in both revisions' GDS (``make edge-clearance``, which runs
 ``scripts/edge_clearance.py``).
@@ -114,8 +115,9 @@ to the M9 pins within whatever share of the chip's budget remains.
 Clock
 -----
 
-``clk`` enters on M5 at x = 129.4 um on the south edge. A BUFx16f beside
-the pin drives the trunk to the tree's root, and one tree of BUFx12 cells
+``clk`` enters on M5 at x = 129.4 um on the south edge. The pin drives two
+BUFx12 cells, the tree's root about 98 um north of it and a delay buffer
+beside it that starts a smaller branch, and one tree of BUFx12 cells
 serves 19,441 register and 26 macro clock pins in both modes. Revision B
 keeps revision A's tree unchanged (sign-off frozen check, run RB8).
 Figures are from ``make clock-tree`` on each final database with its
@@ -147,8 +149,12 @@ The port budgets count from the mean clock arrival at the block's
 registers, not from the ``clk`` pin. An input delay of 377 ps, for
 example, leaves the top 377 ps after the mean register arrival, 317.9 ps
 after the edge at the pin at SS. The Liberty models carry the tree in their
-arcs, and their ``min_clock_tree_path`` and ``max_clock_tree_path`` give
-the insertion for the top's own balancing.
+arcs, and their ``min_clock_tree_path`` and ``max_clock_tree_path`` are
+the insertion that the top's timing will use: 267.2 to 335.8 ps at SS and
+168.0 to 213.1 ps at FF. These are 4 to 28 ps below our check's figures
+above, which time the flat database with its SPEF and the SDC's driver on
+``clk``. The models are written without that driver, since the top adds
+its own, but we have not traced the whole difference.
 
 Port budgets and margins
 ------------------------
@@ -246,6 +252,8 @@ The fakeregfile macros have one timing view, at the typical corner, which
 every corner here uses. Every figure that passes through a macro therefore
 rests on that view and is an estimate: setup and hold of paths into and
 out of the macros, the macros' share of the clock load and the insertion
-figures above, and the power and IR drop, which take 1.5 mW per macro. The
+figures above, and the power and IR drop. Sign-off's power figure adds
+each macro's Liberty power to the specification's 1.5 mW per macro, which
+comes to 95.5 mW of the 180.4 mW for the 13 macros (S8). The
 Liberty models' port arcs end and start at port flops and pass through no
 macro.

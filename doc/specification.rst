@@ -501,8 +501,9 @@ estimated on M5, the layer its trunk uses. Each macro clock pin loads
 the tree is built. Each then gets a BUFx12 of its own beside its clock pins,
 fed from the net that feeds the nearest leaf buffer, which puts it at the
 depth of a register leaf. The ``clk`` pin is in the middle of the south
-edge, about 98 um from the root buffer, so a BUFx16f at the pin drives that
-wire. Timing repair after the tree reads the SDC again with the tree built,
+edge, about 98 um from the root buffer, and the pin drives that wire with
+no buffer of its own. A delay buffer beside the pin starts a second,
+smaller branch that the tree balances against the first. Timing repair after the tree reads the SDC again with the tree built,
 so the port budgets count from the mean register arrival, and repairs setup
 at SS and hold at FF in one session with both corners loaded.
 
@@ -520,28 +521,34 @@ netlist. Shifting scrambles the state, so ``shift`` is left through a reset.
 Size
 ----
 
-The first synthesis of the full design (plain adders, ABC at 943 ps, ASAP7
-LVT at SS) gave these counts. The solver is the only unit whose size
-``SOLVER_BINS`` sets, and 16 bins, the smallest accepted, come nearest the
-planned 50,000 cells. The other units are at the width the formats above
-need, so the planned size is corrected to about 100,000 synthesised cells.
+The solver is the only unit whose size ``SOLVER_BINS`` sets, and 16 bins,
+the smallest accepted, come nearest the planned 50,000 cells. The other
+units are at the width the formats above need, so the planned size is
+corrected to about 100,000 synthesised cells. The first synthesis with
+plain adders gave 102,378 cells at 16 bins and 108,500 at 32 bins
+(``runs/synthesis.rst``). Pipelining the wide adds for the clock then added
+3%.
+
+The synthesis of record (run A2, ABC at 943 ps, ASAP7 LVT at SS) gives
+these counts per unit, from ``build/synth/cells_by_unit.txt``, which
+``scripts/cells_by_unit.py`` writes at synthesis. The 13 macros come on
+top, so sign-off counts 105,577 synthesised cells.
 
 ==============  =======  ======  ===============================================
 Unit            Cells    um2     Main content
 ==============  =======  ======  ===============================================
-u_stats          14,710   1,933  16 products, ten averages
-u_ifft           14,508   1,974  two 16 x 11 twiddle products, 32 words in flops
-u_fft_a, _b      13,343   1,869  two 13 x 11 twiddle products, 63 words in flops
-u_solver         12,257   1,699  one lane (16 bins), three multipliers
-u_efft           11,827   1,620  as the forward FFT, 31 words in flops
-u_comb            8,712   1,101  eight 16 x 10 products
-u_erx             5,161     982  96-entry error buffer
-u_inbuf_a, _b     2,861     495  64 entries each
-others            2,845     424  store, weights, control
-total           102,378  14,456  18,923 flops, 224 clock gates
+u_stats          16,426   2,295  16 products, ten averages
+u_ifft           14,391   1,960  two 16 x 11 twiddle products, 32 words in flops
+u_fft_b          13,562   1,902  two 13 x 11 twiddle products, 63 words in flops
+u_fft_a          13,492   1,893  as u_fft_b
+u_solver         12,711   1,787  one lane (16 bins), three multipliers
+u_efft           12,095   1,652  as the forward FFT, 31 words in flops
+u_comb            9,203   1,095  eight 16 x 10 products
+u_erx             5,157     982  96-entry error buffer
+u_inbuf_a, _b     5,722     991  64 entries each
+others            2,805     423  store, adaptation, configuration, weights, output
+total           105,564  14,979  19,441 flops, 224 clock gates
 ==============  =======  ======  ===============================================
-
-At SOLVER_BINS = 32 the solver is 22,200 cells and the total 108,500.
 
 Floorplan
 ---------
@@ -557,8 +564,8 @@ core L must be about 37,860 um2.
 With a box of W x H, W = 1.3 H, and a core margin m of 2.16 um, the core L
 is (W - 2m)(H - 2m) - WH/4, since the notch is a quarter of the box. That
 gives H = 202.2 um, which we round up to a die of 264 x 203 um (53,592 um2),
-a core box of 259.7 x 198.7 um and a core L of 38,161 um2 after rounding to
-rows and sites. The south arm is the die's full width and 101.5 um high,
+a core box of 259.6 x 198.5 um and a core L of 38,161 um2 after rounding to
+rows and sites (sign-off run S8 reads 259.632 x 198.45 um). The south arm is the die's full width and 101.5 um high,
 the west arm its full height and 132 um wide.
 
 The placed design of run A2 fills 51.6% of that L (``make checks``, the

@@ -54,6 +54,10 @@ B7     revision B on E18             11.1         0         2.1       n/a   0 (D
 RB7    sign-off of B7 (stopped)      11.1         0         2.1       0     3 (rte)     118k   18,135    revision_b.rst
 B8     revision B on E18, of record  11.1 (RB8)   0         2.1       n/a   0 (DRT)     118k   18,135    revision_b.rst
 RB8    sign-off of B8, revision B    11.1         0         2.1       0     0           118k   18,135    revision_b.rst
+S8R    S8 again with --release       11.1         0         2.1       0     0           118k   18,135    closing_eco.rst
+RB8R   RB8 again with --release      11.1         0         2.1       0     0           118k   18,135    closing_eco.rst
+D2-8   drc on seeds 2 to 8, rev A    n/a          n/a       n/a       n/a   0           118k   n/a       drc_draws.rst
+DB2-6  drc on seeds 2 to 6, rev B    n/a          n/a       n/a       n/a   0           118k   n/a       drc_draws.rst
 X1     clean clone to global route   2.9          0         3.3       0     n/a         118k   18,090    rebuild.rst
 X2     detailed route of A2 again    n/a          n/a       n/a       0     0 (DRT)     118k   18,090    rebuild.rst
 G1     outline goal, revision A      n/a          n/a       n/a       n/a   n/a         118k   18,135    handoff.rst
@@ -67,9 +71,16 @@ R1.0a  release, to detailed route    2.9          0         3.3       0     n/a 
 A2 is the flow of commit 06c5bdf on the unchanged RTL, and
 routed_revA2.png is its finished layout. Revision A of record is A2 with
 the closing ECO E18 (commit 36cfd45), whose finished layout is
-routed_revA_E18.png; the closing ECO runs E6 to E10 had met the clock
-slew only at the cost of routing and drc markers (``closing_eco.rst``).
-DRC counts marked (DRT) are the router's own, (rte) is signoff's
+routed_revA_E18.png. The closing ECO runs E8 to E10 had met the clock
+slew only at the cost of routing and drc markers, and E6 and E7 had not
+finished their route (``closing_eco.rst``). final_revA.png and
+final_revB.png show both revisions' finished layouts with every signal
+pin marked by group (``make final-images``).
+Two names stand for two runs each: S1 is the plain-adder synthesis
+(``synthesis.rst``) and the first sign-off run (``signoff_revA.rst``), and
+G1 is a power grid candidate (``power_grid.rst``) and the outline goal's
+run (``handoff.rst``). S8R and RB8R are the ``--release`` runs on S8's and
+RB8's databases, made before the outline joined the limits. DRC counts marked (DRT) are the router's own, (rte) is signoff's
 routing check, (chk) the router's rule check around an ECO's route
 (``make close-markers``), and the others are signoff's drc deck. The power grid trials G0
 to G4 on C2's database are in ``power_grid.rst``, and the incremental
@@ -82,13 +93,13 @@ R1.
 
 Wall time per stage of ``make signoff`` on 8 threads (10 for detailed
 routing), from the runtimes files of each stage of A2: synthesis 150 s,
-floorplan with power grid and scan swap 121 s, global placement and
+floorplan with power grid and scan swap 120 s, global placement and
 stitching 52 s, detailed placement with repair and report 126 s, clock
 tree and report 324 s, global route with repair and report 2,456 s,
 detailed route 17,846 s (4 h 57 min, 48.9 GB peak; R1 took 10,133 s), fill
 and GDS 28 s. The closing ECO (E18) took 9 min, its fill and GDS 29 s, and
 the views 6 min at commit 36cfd45; revision B's ``make eco`` (B8) 9 min;
-sign-off S8 36 min at ``-j 4`` beside other runs, and RB8 28 min at ``-j 8``. The
+sign-off S8 36 min at ``-j 4`` beside other runs, and RB8 22 min at ``-j 8``. The
 peak memory of each step and an estimate of ``make signoff`` alone are in
 ``resources.rst``.
 

@@ -1,6 +1,12 @@
 Closing ECO
 ===========
 
+The closing ECO is the last change to revision A's routed database. In
+its final form (E18) it splits the two clock leaves whose far register
+pins missed the 60 ps clock slew limit at TT, and routes the changed nets
+again in a scratch database. The trials below led to that form, and S8 is
+the sign-off run on its result.
+
 E1 and E2 on R1
 ---------------
 
@@ -31,8 +37,8 @@ its first iteration, where a clean incremental route would report tens::
 Neither global-route call printed anything in E2, so the removed nets most
 likely reached the router without guides. Both runs were stopped in the
 first iteration, about 15 minutes in, since another full routing pass
-(nearly three hours) did not fit. The cause is not found yet, and
-``make close`` stays out of the chain: ``flow/finish.mk`` takes the
+(nearly three hours) did not fit. The cause was not found then, and
+``make close`` stayed out of the chain until E18: ``flow/finish.mk`` takes the
 database of R1. The tie cell count also shows that repair_tie_fanout
 splits every tie net, about a thousand loads, where the misses came from
 one; a tie split at synthesis would serve as well.
@@ -70,8 +76,8 @@ The flop stands beside the place where the new buffer was legalised, so its
 old wire ran where the buffer now stands. ``eco/revb.tcl`` now clears the
 guides of every net that keeps its wires, and removes the wires of the
 nets of every cell within a micron of a touched cell as well as those of
-the touched cells, clock nets of untouched cells aside. This has not been
-run yet. At about 50 minutes for one pass on 4 threads, and with the
+the touched cells, clock nets of untouched cells aside. This had not been
+run at that point. At about 50 minutes for one pass on 4 threads, and with the
 router's memory near 30 GB at a fifth of it, an ECO route cannot run beside
 a full detailed route on this machine.
 
@@ -247,7 +253,8 @@ routing markers and 37 and 42 drc markers). The chain therefore keeps A2's
 detailed route (``ROUTED_ODB`` in the Makefile), whose only open item is
 the clock slew at 13 pins, and revision B is built on it. ``make close``
 stays in the repository with ``flow/close_reroute.txt`` as the record of
-these runs and is not part of the chain.
+these runs and is not part of the chain. E18 below later met the slew
+without markers and took the chain's place after A2's route.
 
 E11 and E12: fewer released nets
 --------------------------------

@@ -1,9 +1,10 @@
 Hand-off runs
 =============
 
-These runs read the signed-off databases of both revisions (revision A of
-S8, revision B of RB8) and build or measure what chip integration takes
-from them. None of them changes a database.
+The hand-off runs read the signed-off databases of both revisions,
+revision A of S8 and revision B of RB8. They check the outline goal, build
+revision B's views and measure the pins, ports and edges that chip
+integration needs. None of them changes a database.
 
 G1 and GB1, the outline goal
 ----------------------------

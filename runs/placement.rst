@@ -38,9 +38,11 @@ Figure               P1         P2
 WNS (ps)             -137.3     -0.2
 TNS (ps)             -7,780     -0.2
 failing endpoints    174        1
-placed cells         106,8xx    106,878
+placed cells         n/a        106,878
 SLVT cells           0          0
 ===================  =========  =========
+
+P1's placed cell count was not recorded.
 
 The port paths keep the margins that revision B needs (113 ps on ``br_``,
 95 ps on ``out_``) several times over. Hold, the fast corner, the shift

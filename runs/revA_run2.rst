@@ -68,8 +68,8 @@ Tie cells added             0            1,003
 Clock tree setup WNS        +8.6 ps      +9.9 ps
 Clock tree hold WNS at FF   +1.7 ps      +3.5 ps
 Hold buffers at the tree    3,376        3,785
-Port registers from mean    21.4 ps      25.6 ps
-Clock pin slew              54.6 ps      49.3 ps
+Port registers from mean    20.2 ps      25.6 ps
+Clock pin slew              49.5 ps      49.3 ps
 ==========================  ===========  ===========
 
 Global route
@@ -103,8 +103,8 @@ BUFx12 driving 13 flops, at up to 69.2 ps. Port registers lie within
 Detailed route
 --------------
 
-The first attempt at the detailed route was stopped by the end of a
-session in its seventh pass. The second, on the same global-route
+The first attempt at the detailed route was stopped in its seventh pass
+before it could end. The second, on the same global-route
 database and 10 threads, repeated the first pass for pass, as it
 should::
 
@@ -123,7 +123,7 @@ should::
     11 (guides tiles)           6     2 min      4 min
     12 (stubborn tiles)         0    40 min    382 min
 
-The route ended clean after 4 h 53 min (R1: 2 h 49 min) and peaked at
+The route ended clean after 4 h 57 min (17,846 s, of which 4 h 53 min in its passes; R1: 2 h 49 min) and peaked at
 48.9 GB. From the fourth pass on the router keeps only two
 of its ten threads busy, since a few tiles with violations take the
 longest, so each late pass costs 8 to 25 minutes for a handful of
@@ -242,4 +242,6 @@ so E5 gives no routed database and no figure after the route.
 
 A2 stays the revision A of record. Its finish and views were rebuilt at
 commit 27b0945 from the same routed database, and sign-off run S7 on them
-is the verdict that the README quotes.
+left only the clock slew at TT open (70.98 ps at 13 pins, as in S2). The
+closing ECO E18 then closed it, and sign-off run S8 on E18
+(``closing_eco.rst``) is the verdict of record.

@@ -25,8 +25,8 @@ error-return pins to the east end of the south edge (x = 222.6 to
 255.9 um, on the south edge's pin layer), found no setup miss and 54 hold
 misses, which it could not all repair within its budget (RSZ-0064), and
 started the incremental detailed route on 2 threads. That route had
-reached 10% of its first iteration after 10 minutes when the session
-ended its work, so B1 has no routed database, no GDS and no sign-off run.
+reached 10% of its first iteration after 10 minutes when it was
+stopped, so B1 has no routed database, no GDS and no sign-off run.
 The closing ECO attempts on R1 (``closing_eco.rst``) stopped in the same
 step with a million violations, so the incremental route is the first
 thing to settle before revision B is run again.
@@ -187,7 +187,7 @@ rule check against revision A's database in the box 210 to 260 by 0 to
 70 um found no new marker.
 
 Sign-off run RB8 (``signoff run signoff/calpe_fdc_revb.toml -j 8
---record``, 28 minutes) gave ``SIGNOFF PASS calpe_fdc_revb: 29 passed;
+--record``, 22 minutes) gave ``SIGNOFF PASS calpe_fdc_revb: 29 passed;
 not applicable: antenna, rebuilt, levels, faults, record``. routing
 found no violation, frozen no change to ports, logic, clock tree, pins
 or outline, goals 0% of instances touched, and the clock slew at TT is

@@ -55,4 +55,6 @@ and 1,133,511 vias, 41% of it on M3, and nothing above M7.
 The router's memory grows with its thread count: the revision B run B1,
 on the same design with 2 threads, left the machine with about 7 GB in
 use during its first iteration. A later full run should route on fewer threads
-or with swap in place.
+or with swap in place. The later routes A2, X2 and the release run kept
+10 threads with swap in place, and ``resources.rst`` gives the memory the
+route needs.

@@ -24,7 +24,7 @@ hold slack, func, SS / TT          +7.4 / +3.1    >= 0
 hold slack, func and shift, FF     -4.6 ps        >= 0
 clock latency at SS                318 ps
 clock skew                         48 ps
-port registers from the mean       21.5 ps        30 ps
+port registers from the mean       21.5 ps        47.15 ps
 clock pin slew at TT               57.8 ps        60 ps
 power at the workload              180 mW
 macro share of that power          95.5 mW        (estimate, typical view)
