@@ -134,11 +134,13 @@ check-floorplan-selftest: $(GLOBAL_STAMP)
 
 include model/model.mk
 include tests/tests.mk
+include tests/proofs/proofs.mk
 
 # CI: the function checks beside the flow to global placement, then the early sign-off
 .PHONY: ci ci-function ci-early
 ci:
 	$(MAKE) check-vectors
+	$(MAKE) mutant-proofs mutant-proofs-selftest
 	$(MAKE) -j 2 ci-function ci-layout
 	$(MAKE) ci-early
 

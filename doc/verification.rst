@@ -113,7 +113,14 @@ the statistics, the clamp of Y in the combiner and the output stage's
 saturation need a weight gain above one or crafted errors. The count limit
 of 1,024 update frames needs about 131,000 cycles and is not reached either.
 The FFT unit vectors seldom hit an exact rounding tie in the inverse
-twiddle step. Two mutants survive that we believe no input can reveal: a
-bit of the forward FFT's clamp compare that cannot change its result, and a
-phase compare in the solver's reciprocal whose operands do not change
-between the phases it selects.
+twiddle step.
+
+Sign-off's mutant check leaves two mutants alive, because its own
+equivalence proof runs out of time on the full design: a bit of the
+forward FFT's clamp compare, and the phase select of the solver
+reciprocal's bound test. ``make mutant-proofs`` proves both equivalent with
+Yosys, and ``make mutant-proofs-selftest`` sees the same proofs fail on
+nearby mutants that a test can reveal (``tests/proofs/README.rst``). For
+the second mutant the proof covers lane 0's clamp register in the
+sequencer, statistics and solver, and the step from there to the block's
+outputs rests on reading the RTL.
