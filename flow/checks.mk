@@ -80,10 +80,13 @@ clock-tree-selftest:
 
 # Hand-off views of both revisions, loaded in OpenROAD
 # Each revision is REVISION:VIEWS_DIR:DEF, the DEF giving the die outline that the abstract must match.
-# Each Liberty model and each mode's SDC is read in its own session. OpenROAD reads no GDS, so the GDS
-# copies are not loaded here. The signal pins of the abstract, both models and the netlist must be the same.
+# Each Liberty model and each mode's SDC is read in its own session. OpenROAD reads no GDS, so KLayout
+# reads it and holds its top cell, extent, black boxes and pin labels to the abstract. The signal pins of
+# the abstract, both models and the netlist must be the same.
 VIEW_SETS := A:$(BUILD)/views:$(BUILD)/final/$(DESIGN).def B:$(BUILD)/views_revb:$(BUILD)/revb/$(DESIGN).def
-VIEW_FILES := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).v $(DESIGN).spef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
+VIEW_FILES := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).v $(DESIGN).spef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc \
+  $(DESIGN).gds
+VIEWS_LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 VIEWS_CHECK_DIR := $(CHECKS_DIR)/views
 VIEWS_SELFTEST_DIR := $(BUILD)/check_views_selftest
 
@@ -98,6 +101,8 @@ check-views:
 	      openroad -no_init -exit -threads 2 flow/check_views.tcl > $$log 2>&1 \
 	      || { echo "$$revision $$session session: exit status $$?, see $$log"; sessions_failed=1; }; \
 	  done; \
+	  $(PYTHON_EXE) scripts/check_gds_view.py $$revision $$directory/$(DESIGN).gds $$directory/$(DESIGN).lef \
+	    $(VIEWS_LAYER_MAP) '$(GDS_BLACK_BOXES)' > $(VIEWS_CHECK_DIR)/$${revision}_gds.log 2>&1 || true; \
 	  lists=$(VIEWS_CHECK_DIR)/$$revision; \
 	  if [ -s $${lists}_netlist.pins ] && cmp -s $${lists}_netlist.pins $${lists}_lef.pins \
 	    && cmp -s $${lists}_netlist.pins $${lists}_slow.pins && cmp -s $${lists}_netlist.pins $${lists}_fast.pins; then \
@@ -122,8 +127,9 @@ check-views:
 	echo "check-views: $$loaded of $$total views and pin lists passed, $$verdict"; \
 	[ $$verdict = PASS ]
 
-# Revision A's views with five of them broken, and revision B's with the abstract's blockages left over
-# the whole bounding box, a SPEF that ends after 100 nets and a fast model whose err_valid pin is renamed.
+# Revision A's views with six of them broken, its GDS being revision B's, and revision B's with the
+# abstract's blockages left over the whole bounding box, a SPEF that ends after 100 nets and a fast model
+# whose err_valid pin is renamed.
 # Every broken view and both pin lists must fail and be named, and every intact view must pass.
 check-views-selftest:
 	rm -rf $(VIEWS_SELFTEST_DIR) && mkdir -p $(VIEWS_SELFTEST_DIR)/A $(VIEWS_SELFTEST_DIR)/B
@@ -131,7 +137,8 @@ check-views-selftest:
 	  ln -s $(abspath $(BUILD)/views/$$view) $(VIEWS_SELFTEST_DIR)/A/$$view; \
 	  ln -s $(abspath $(BUILD)/views_revb/$$view) $(VIEWS_SELFTEST_DIR)/B/$$view; \
 	done
-	cd $(VIEWS_SELFTEST_DIR)/A && rm $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN).spef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
+	cd $(VIEWS_SELFTEST_DIR)/A && rm $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN).spef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc $(DESIGN).gds
+	ln -s $(abspath $(BUILD)/views_revb/$(DESIGN).gds) $(VIEWS_SELFTEST_DIR)/A/$(DESIGN).gds
 	head -n 1000 $(BUILD)/views/$(DESIGN).lef > $(VIEWS_SELFTEST_DIR)/A/$(DESIGN).lef
 	sed '/^  cell (/,$$d' $(BUILD)/views/$(DESIGN)_slow.lib > $(VIEWS_SELFTEST_DIR)/A/$(DESIGN)_slow.lib
 	echo '}' >> $(VIEWS_SELFTEST_DIR)/A/$(DESIGN)_slow.lib
@@ -146,15 +153,17 @@ check-views-selftest:
 	! $(MAKE) --no-print-directory check-views CHECKS_DIR=$(VIEWS_SELFTEST_DIR) \
 	  VIEW_SETS="A:$(VIEWS_SELFTEST_DIR)/A:$(BUILD)/final/$(DESIGN).def B:$(VIEWS_SELFTEST_DIR)/B:$(BUILD)/revb/$(DESIGN).def" \
 	  > $(VIEWS_SELFTEST_DIR)/check_views.log 2>&1
-	for view in $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN).spef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc pins; do \
+	for view in $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN).spef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc $(DESIGN).gds pins; do \
 	  grep -E "^A $$view: .*, FAIL$$" $(VIEWS_SELFTEST_DIR)/check_views.log; \
 	done
 	grep -E '^B $(DESIGN).lef: .* 20 not the 6-corner outline, FAIL$$' $(VIEWS_SELFTEST_DIR)/check_views.log
 	grep -E '^B $(DESIGN).spef: .*, FAIL$$' $(VIEWS_SELFTEST_DIR)/check_views.log
 	grep -E '^B $(DESIGN)_fast.lib: .*, PASS$$' $(VIEWS_SELFTEST_DIR)/check_views.log
+	grep -E '^B $(DESIGN).gds: .*, PASS$$' $(VIEWS_SELFTEST_DIR)/check_views.log
 	grep -E '^B pins: .*, FAIL$$' $(VIEWS_SELFTEST_DIR)/check_views.log
-	test $$(grep -c -E '^[AB] .*, PASS$$' $(VIEWS_SELFTEST_DIR)/check_views.log) -eq 7
-	grep -x 'check-views: 7 of 16 views and pin lists passed, FAIL' $(VIEWS_SELFTEST_DIR)/check_views.log
+	test $$(grep -c -E '^[AB] .*, PASS$$' $(VIEWS_SELFTEST_DIR)/check_views.log) -eq 8
+	grep -x 'check-views: 8 of 18 views and pin lists passed, FAIL' $(VIEWS_SELFTEST_DIR)/check_views.log
+	grep -q '^problem: pin err_i\[0\] labelled on M5 at 255.900 0.042, outside its abstract shape$$' $(VIEWS_SELFTEST_DIR)/views/A_gds.log
 	@echo "check-views names each broken view and fails"
 
 # All checks, each run to its end, with one summary line per check

@@ -102,10 +102,28 @@ names each one::
     B pins: the LEF, models and netlist do not list the same signal pins, FAIL
     check-views: 7 of 16 views and pin lists passed, FAIL
 
-What the load check leaves out: it reads no GDS, since OpenROAD cannot;
-it links the netlist against the SS cell libraries only; and it finds
-read errors, missing clocks and constraints that match nothing in an SDC,
-not a wrong value in one.
+OpenROAD reads no GDS, so the check has since been extended with
+``scripts/check_gds_view.py``, which reads each revision's GDS in KLayout.
+It requires one top cell named ``calpe_fdc`` whose extent is the
+abstract's SIZE, no cell without layout other than the fakeregfile black
+boxes, and one label for every signal pin of the abstract, on the pin's
+layer and inside its shape, with no other label but the supplies'. On
+both revisions' views of S8 and RB8 it gives::
+
+    A calpe_fdc.gds: top calpe_fdc 264 x 203 um, 121 signal pins labelled, 3 black boxes, PASS
+    B calpe_fdc.gds: top calpe_fdc 264 x 203 um, 121 signal pins labelled, 3 black boxes, PASS
+    check-views: 18 of 18 views and pin lists passed, PASS
+
+The selftest now also gives revision A the GDS of revision B, and the
+check names the moved pins::
+
+    problem: pin err_i[0] labelled on M5 at 255.900 0.042, outside its abstract shape
+    check-views: 8 of 18 views and pin lists passed, FAIL
+
+The load check still links the netlist against the SS cell libraries
+only, and it finds read errors, missing clocks and constraints that match
+nothing in an SDC, not a wrong value in one. It compares the GDS with the
+abstract by labels, not by shapes.
 
 EC1, clearance to the notch edges
 ---------------------------------

@@ -180,9 +180,9 @@ ECO route.
   after it can still push the route into swap. Its path that adds swap
   has been run by hand with a small test file, not inside a route on a
   machine short of memory, and the route's speed in swap is not known.
-- The view load check reads no GDS, links the netlist at SS only and
-  finds SDC files that do not load, not wrong values in them
-  (`runs/handoff.rst`).
+- The view load check compares the GDS with the abstract by its extent
+  and pin labels only, links the netlist at SS only, and finds SDC files
+  that do not load, not wrong values in them (`runs/handoff.rst`).
 - No top-level check has been run with the carrier-recovery block placed
   against the notch edges.
 
