@@ -5,14 +5,15 @@ Usage: compare_builds.py REFERENCE NEW [STAGE ...]
 For each stage folder (default: every stage of the flow, both revisions,
 their views and the sign-off runs) it compares every result file of REFERENCE's folder with the
 same file in NEW by content. Logs, run times, stamps and pictures are left
-out, since they hold dates and times. A GDS whose bytes differ is compared
-again by geometry (KLayout's LayoutDiff), since a stream's header holds
-its write date. For each sign-off run under signoff/ it compares the
+out, since they hold dates and times. A file whose bytes differ only in its
+write date counts as the same, and is listed as dated: a GDS with the same
+geometry (KLayout's LayoutDiff), and a SPEF or Liberty file that is the
+same without its date line. For each sign-off run under signoff/ it compares the
 verdict, each check's state and every figure of report.json, leaving out
 the figures that are run times (the stage 'signoff').
 
-Prints one line per file and per sign-off item that differs, a count of
-those that are the same, and ends with 'compare-builds: SAME' or
+Prints one line per file and per sign-off item that differs or is dated,
+a count of those that are the same, and ends with 'compare-builds: SAME' or
 'compare-builds: DIFFERENT (N)'. Exit 0 when the same, 1 when different,
 2 when a file or report of REFERENCE is missing in NEW or cannot be read.
 """
@@ -27,6 +28,7 @@ RESULTS = (".odb", ".def", ".v", ".gds", ".lef", ".spef", ".lib", ".sdc", ".rpt"
 LEFT_OUT = ("runtimes.txt",)
 # Figures that time the sign-off run itself rather than measure the design
 RUN_TIME_FIGURES = ("_s", "_seconds")
+DATE_LINES = {".spef": b"*DATE ", ".lib": b"  date "}
 
 
 def digest(path):
@@ -57,7 +59,12 @@ def result_files(folder):
     return sorted(names)
 
 
-def compare_stage(reference, new, stage, differ, missing):
+def without_date(path, prefix):
+    with open(path, "rb") as handle:
+        return b"".join(line for line in handle if not line.lstrip().startswith(prefix.strip()))
+
+
+def compare_stage(reference, new, stage, differ, missing, dated):
     same = 0
     ref_dir = os.path.join(reference, stage)
     if not os.path.isdir(ref_dir):
@@ -74,9 +81,17 @@ def compare_stage(reference, new, stage, differ, missing):
             same += 1
             continue
         size = f"{os.path.getsize(path_a)} and {os.path.getsize(path_b)} bytes"
-        if name.endswith(".gds"):
-            geometry = "same geometry" if same_geometry(path_a, path_b) else "geometry differs"
-            differ.append(f"{label}: bytes differ ({size}), {geometry}")
+        extension = os.path.splitext(name)[1]
+        if extension == ".gds":
+            if same_geometry(path_a, path_b):
+                dated.append(f"{label}: bytes differ ({size}), same geometry")
+                same += 1
+            else:
+                differ.append(f"{label}: bytes differ ({size}), geometry differs")
+            continue
+        if extension in DATE_LINES and without_date(path_a, DATE_LINES[extension]) == without_date(path_b, DATE_LINES[extension]):
+            dated.append(f"{label}: bytes differ ({size}), the same without its date line")
+            same += 1
             continue
         differ.append(f"{label}: bytes differ ({size})")
     return same
@@ -128,19 +143,21 @@ def main():
         sys.exit(__doc__)
     reference, new = sys.argv[1], sys.argv[2]
     stages = sys.argv[3:] or STAGES
-    differ, missing = [], []
+    differ, missing, dated = [], [], []
     same = 0
     for stage in stages:
         if stage == "signoff":
             for run in SIGNOFF_RUNS:
                 same += compare_signoff(reference, new, run, differ, missing)
             continue
-        same += compare_stage(reference, new, stage, differ, missing)
+        same += compare_stage(reference, new, stage, differ, missing, dated)
+    for line in dated:
+        print(f"dated: {line}")
     for line in differ:
         print(f"differs: {line}")
     for line in missing:
         print(f"ERROR: missing or unreadable: {line}")
-    print(f"{same} items the same, {len(differ)} differ, {len(missing)} missing")
+    print(f"{same} items the same ({len(dated)} of them apart from their write date), {len(differ)} differ, {len(missing)} missing")
     if missing:
         print("compare-builds: INCOMPLETE")
         sys.exit(2)
