@@ -66,6 +66,7 @@ VB1    revision B's hand-off views   n/a          n/a       n/a       n/a   n/a 
 PS1    port slacks of both           n/a          n/a       n/a       n/a   n/a         118k   n/a       handoff.rst
 EC1    clearance to the notch edges  n/a          n/a       n/a       n/a   n/a         118k   n/a       handoff.rst
 R1.0a  release, to detailed route    2.9          0         3.3       0     n/a         118k   18,090    release.rst
+R1.0b  release, route to B's views   11.1         0         2.1       n/a   0 (DRT)     118k   18,135    release.rst
 =====  ============================  ===========  ========  ========  ====  ==========  =====  ========  =========================
 
 A2 is the flow of commit 06c5bdf on the unchanged RTL, and

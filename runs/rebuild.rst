@@ -63,6 +63,6 @@ What was not run
 ----------------
 
 ``make signoff`` has not run in one piece from a clean checkout. It takes
-about six and a half hours alone (``resources.rst``), five of them in the detailed route. X1 stops
+about 6.8 hours alone (``resources.rst``), five of them in the detailed route. X1 stops
 at the global route, X2 starts from A2's global-route database rather
 than X1's, and neither rebuilt database was given to ``signoff``.

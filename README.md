@@ -9,7 +9,7 @@ per-bin statistics from which the weights are solved. The design is one
 flat block of 118,742 placed cells (taps and fill aside) and 13
 fakeregfile macros in an L-shaped outline of 264 x 203 um.
 
-![Routed revision A, run A2 with the closing ECO E18](runs/routed_revA_E18.png)
+![Revision A as finished (S8's database), signal pins marked by group: br_ red, err_ orange, out_ green, scan_ violet](runs/final_revA.png)
 
 Status: **revision A signed off (SIGNOFF PASS, run S8).** Revision A is
 the routed database of run A2 with the closing ECO E18 (`make close`),
@@ -38,8 +38,19 @@ unchanged), equivalence with the RTL, routing, DRC, LVS, the clock slew
 place where the first attempt, B7, had left three line-end markers
 (`runs/revision_b.rst`).
 
-RTL freeze: the RTL of commit 379caec is frozen. It passed the rtl check
-in full in S7 and S8, and has not changed since that commit. From here on any
+![Revision B as finished (RB8's database), with the err_ pins (orange) at the east end of the south edge](runs/final_revB.png)
+
+S8 and RB8 ran before the outline goal joined the limits file, which the
+partial runs G1 and GB1 then judged. The release run R1.0, `make signoff`
+from a fresh clone of commit 7331b90, has rebuilt both revisions up to
+their views. Every database, DEF, netlist and model is the same as in the
+build that S8 and RB8 judged, and the SPEF and GDS files differ only in
+their write dates. Its sign-off runs, the first full ones under the
+present limits, and our checks are still to run (`runs/release.rst`).
+
+RTL freeze: the RTL of commit 379caec is frozen and has not changed since.
+It passed sign-off's rtl check in S7 and S8, whose note says that 53 of
+61,686 compare points rest on 20,000 random cycles rather than a proof. From here on any
 RTL change needs a reason from a report, the review or a failing test,
 recorded with the change.
 
@@ -68,17 +79,17 @@ on its typical-only timing view and is an estimate.
 | Clock pin slew at TT | 60 ps | 51.7 ps at register clock pins (S8); own check 56.0 ps at any tree pin, 57.4 ps at register pins at SS, 64.6 ps at one macro clock buffer output at SS | met |
 | Clock insertion and skew at SS | figures only | 294.7 to 352.7 ps, skew 58.0 ps (own check on the final database) | no limit |
 | SLVT share | <= 32% of cells | 0.24% of 118,742 (own check on the final database) | met |
-| Utilisation of the L, outline | 52%; die area <= 54,600 um2 | 51.6% placed (A2, floorplan check), 55.7% finished (S8); die 264 x 203 um, 53,592 um2 (goal `die_area_um2`, G1 and GB1) | met |
+| Utilisation of the L, outline | 52%; die area <= 54,600 um2 | 51.6% placed (A2, floorplan check), 55.7% finished (specification, Floorplan, from S8's cell area); die 264 x 203 um, 53,592 um2 (goal `die_area_um2`, G1 and GB1) | met |
 | Static IR drop | <= 3% per rail | 2.08% VDD, 1.50% VSS at 180 mW (S8) | met |
 | DRC | no rule beyond a stock block's | 0 markers, 258 rules (S8, RB8); 0 on seven other window draws of revision A and five of revision B (`runs/drc_draws.rst`) | met on the windows drawn |
 | LVS | clean | passes (S8, RB8) | met |
 | Routing, M1 to M7 | no violation | 0 markers, nothing above M7 (S8, RB8) | met |
-| Revision B port margins in revision A | 113 ps on `br_`, 95 ps on `out_` | 270.5 ps and 342.4 ps at SS (A2, flow extraction) | met |
+| Revision B port margins in revision A | 113 ps on `br_`, 95 ps on `out_` | 270.5 ps and 342.3 ps at SS (PS1, flow extraction) | met |
 | Revision B budgets | slack >= 0 at 490, 472 and 424 ps | `br_` 157.5 ps, `err_` 205.0 ps (B8, flow extraction), `out_` 248.6 ps (RB8) at SS | met |
-| Revision B ECO size | <= 3% of instances | 0 added, resized or moved, 26 nets rerouted (B8) | met |
+| Revision B ECO size | <= 3% of instances | 0 added, resized or moved. The ECO routed 26 nets again (B8), and 25 of them have new wires (RB8) | met |
 | Revision B frozen tree, macros, outline, pins | unchanged | frozen check passes (RB8) | met |
 | Scan | 16 chains of equal length | 16 chains of 1,214 to 1,215 flops shift through, 19,439 flops in all (own check on the final database) | met to one flop, since 19,439 does not divide by 16 |
-| Cells | about 50,000 planned | 105,577 synthesised, 118,253 nets routed (S8) | over plan, see specification, Size |
+| Cells | about 50,000 planned, 100,000 in the locked limits, at most 150,000 by sign-off's size check | 105,577 synthesised with the 13 macros, 100,161 of them logic cells, 118,253 nets routed (S8) | size check passes, over the plan (specification, Size) |
 
 The pending list (`signoff/pending`) is empty: the clock slew item and
 our clock tree check's row, which S7 and RB6 left open, were removed
@@ -92,8 +103,8 @@ when S8 and our checks on the closed database passed them.
   `signoff run --early` on the placed database.
 - `make signoff`: every stage from a clean checkout to GDS, the closing
   ECO, the hand-off views, the revision B ECO, `signoff` on both revisions and our own
-  checks. It is estimated at about six and a half hours alone, five of them in
-  detailed routing, and the detailed route needs 52 GB of memory and swap
+  checks. It is estimated at about 6.8 hours alone, five of them in
+  detailed routing (`runs/resources.rst`), and the detailed route needs 52 GB of memory and swap
   together. Before the route starts, `scripts/route_memory.py` adds the
   missing swap as a file under /var/cache when run as root, or stops with
   the need (`runs/resources.rst`). It runs outside CI.
@@ -103,8 +114,13 @@ when S8 and our checks on the closed database passed them.
   reset simulation, the floorplan check and the load of every hand-off
   view of both revisions. `make checks-selftest` shows each of them
   failing on a bad input, as `make route-memory-selftest`,
-  `make pin-tables-selftest` and `make edge-clearance-selftest` do for the
-  route's memory check and the integration scripts.
+  `make pin-tables-selftest`, `make edge-clearance-selftest`,
+  `make final-images-selftest` and `make compare-builds-selftest` do for
+  the route's memory check and the integration and release scripts.
+- `make mutant-proofs mutant-proofs-selftest` (in CI): Yosys proofs that
+  the two mutants which sign-off's mutant check leaves alive change no
+  output, and the same proofs failing on mutants that a test can reveal
+  (`tests/proofs/README.rst`).
 - `make unit-vectors unit-tests`: unit testbenches against the model's
   arithmetic.
 
@@ -116,7 +132,10 @@ rerun only when its inputs' content changes. `make eco` builds revision B
 from revision A's finished database and `make views-revb` its views.
 `make pin-tables` writes the generated pin tables in `doc/`,
 `make port-slacks` the port slacks of each revision at its own budgets,
-and `make edge-clearance` each layer's clearance to the notch edges.
+`make edge-clearance` each layer's clearance to the notch edges, and
+`make final-images` the layout pictures of both revisions in `runs/`.
+`make compare-builds REFERENCE=folder` compares every result and sign-off
+figure of the build folder with another one.
 
 `make close` is the closing ECO on the detailed route's database, and the
 finishing stage takes its result. It splits each clock leaf with a
@@ -148,34 +167,43 @@ ECO route.
 
 - The scan chains differ by one flop (15 of 1,215 and one of 1,214),
   because 19,439 scan flops do not divide by 16.
-- The design has about 118,000 cells against the plan's 50,000 (see the
-  specification, Size).
+- The design has about 118,000 placed cells against the plan's 50,000
+  (specification, Size).
 - Hold at FF has 2.1 ps of slack, on a scan path between the input
   buffers.
 - At the slow corner our clock tree check reads 64.6 ps at the output of
-  one macro clock buffer (57.4 ps at the register clock pins); sign-off
+  one macro clock buffer (57.4 ps at the register clock pins). Sign-off
   judges the clock slew at the typical corner, where the highest tree pin
   is 56.0 ps.
+- The Liberty models' clock insertion is 4 to 28 ps below our check's
+  figures on the flat database, and only part of the difference (the
+  `clk` driver, which the models leave to the top) is explained
+  (`doc/integration.rst`, Clock).
+- Sign-off's drc check runs the deck on 114 of the die's 567 windows,
+  drawn by a seed. Seven more draws on revision A and five on revision B
+  found no marker, but the draws overlap and part of the die has not
+  been checked by the deck. In the windows drawn, 58,728 markers (58,742 in revision B, S8 and RB8) lie in 19 rules
+  that stock blocks break too, which sign-off does not judge.
+- The kit has no LVS deck. Sign-off's lvs traces the GDS's metal and vias
+  to the cells' pins and extracts no device, and the macros are black
+  boxes taken as their LEF pins in the GDS, DRC and LVS.
+- Equivalence and the rtl check compare the design with `scan_en` at 0
+  only. 53 of the rtl check's 61,686 compare points rest on 20,000 random
+  cycles rather than a proof.
+- Sign-off's mutant check leaves two mutants alive, which our proofs
+  show to be equivalent (`tests/proofs/README.rst`). For the second one
+  the step from the proved solver lane register to the block's outputs
+  rests on reading the RTL.
+- `make signoff` has not yet run to its end from a clean checkout. The
+  release run R1.0 was stopped once in the detailed route, resumed from
+  the global route's database, and has rebuilt both revisions up to their
+  views. Its sign-off runs and our checks have not run yet
+  (`runs/release.rst`).
 - The scratch router does not check corner spacing and line-end rules
   against held wiring, and the keepout and reroute lists that answer it
   hold only for the databases they were made on. After any change to the
   detailed route, `make close-markers` and a sign-off run must confirm
   them again.
-- Sign-off's drc check runs the deck on 114 of the die's 567 windows,
-  drawn by a seed. Seven more draws on revision A and five on revision B
-  found no marker, but the draws overlap and part of the die has not
-  been checked by the deck.
-- `make signoff` has not been run to its end from a clean checkout
-  (estimated at about six and a half hours alone, `runs/resources.rst`).
-  The release run from a clone of bd08aa0 rebuilt every stage to the
-  global route byte for byte as A2 and was stopped in the detailed
-  route's last pass, with A2's violation counts at every checkpoint; it
-  resumes from the route (`runs/release.rst`). S8 and RB8 judged databases that make
-  built stage by stage, and each stage has been run a second time on the
-  same inputs with the same result: synthesis to global route from a
-  fresh clone (X1), the detailed route (X2), and the closing ECO, views
-  and revision B at commit 18e7224 (`runs/rebuild.rst`). No rebuilt
-  database was given to `signoff` again.
 - The route's memory check does not reserve the memory, so a job started
   after it can still push the route into swap. Its path that adds swap
   has been run by hand with a small test file, not inside a route on a
@@ -195,8 +223,11 @@ ECO route.
 - `doc/design_review.rst`: review findings and their cover
 - `doc/integration.rst`: integration notes for both revisions, with the
   generated pin tables `doc/pins_rev_a.rst` and `doc/pins_rev_b.rst`
-- `runs/`: the run table and a record of each run that decided something;
+- `runs/`: the run table and a record of each run that decided something.
+  `runs/release.rst` is the record of the release run R1.0, and
   `runs/resources.rst` gives each stage's wall time and peak memory
+- `tests/proofs/README.rst`: the proofs for the mutants that sign-off
+  leaves alive
 
 ## Tools
 
