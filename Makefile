@@ -286,6 +286,9 @@ clean:
 # by side, each sign-off run on 4 jobs.
 .PHONY: signoff
 SIGNOFF_DIR := $(BUILD)/signoff
+# A recipe line that holds $(MAKE) runs even under make -n. Lines that start the sign-off runs or
+# write check logs beside a sub-make call it as $(SUBMAKE), so that make -n only prints them.
+SUBMAKE = $(MAKE)
 signoff_timed = /usr/bin/time -f '$(1) %e s %M kB' -a -o $(SIGNOFF_DIR)/runtimes.txt
 signoff:
 	$(MAKE) views
@@ -298,7 +301,7 @@ signoff:
 	  > $(SIGNOFF_DIR)/calpe_fdc.log 2>&1 & revision_a=$$!; \
 	$(call signoff_timed,signoff_calpe_fdc_revb) signoff run signoff/calpe_fdc_revb.toml -j 4 --out $(SIGNOFF_DIR)/calpe_fdc_revb \
 	  > $(SIGNOFF_DIR)/calpe_fdc_revb.log 2>&1 & revision_b=$$!; \
-	$(call signoff_timed,checks) $(MAKE) checks || status=1; \
+	$(call signoff_timed,checks) $(SUBMAKE) checks || status=1; \
 	wait $$revision_a || status=1; \
 	wait $$revision_b || status=1; \
 	tail -n 1 $(SIGNOFF_DIR)/calpe_fdc.log; \

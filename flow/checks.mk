@@ -150,7 +150,7 @@ check-views-selftest:
 	awk '$$1 == "SIZE" { box = "0 0 " $$2 " " $$4 } $$1 == "OBS" { obs = 1 } obs && $$1 == "RECT" { $$0 = "    RECT " box " ;" } 1' \
 	  $(BUILD)/views_revb/$(DESIGN).lef > $(VIEWS_SELFTEST_DIR)/B/$(DESIGN).lef
 	awk '/^\*D_NET/ { nets++ } nets <= 100' $(BUILD)/views_revb/$(DESIGN).spef > $(VIEWS_SELFTEST_DIR)/B/$(DESIGN).spef
-	! $(MAKE) --no-print-directory check-views CHECKS_DIR=$(VIEWS_SELFTEST_DIR) \
+	! $(SUBMAKE) --no-print-directory check-views CHECKS_DIR=$(VIEWS_SELFTEST_DIR) \
 	  VIEW_SETS="A:$(VIEWS_SELFTEST_DIR)/A:$(BUILD)/final/$(DESIGN).def B:$(VIEWS_SELFTEST_DIR)/B:$(BUILD)/revb/$(DESIGN).def" \
 	  > $(VIEWS_SELFTEST_DIR)/check_views.log 2>&1
 	for view in $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN).spef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc $(DESIGN).gds pins; do \
@@ -174,11 +174,12 @@ checks:
 	rm -f $(CHECKS_DIR)/summary.txt
 	for check in $(CHECK_TARGETS); do \
 	  log=$(CHECKS_DIR)/$$check.log; \
-	  if $(MAKE) --no-print-directory $$check > $$log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  if $(SUBMAKE) --no-print-directory $$check > $$log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
 	  case $$check in \
 	    fourstate) \
 	      passed=$$(grep -c '^fourstate: .* passed$$' $$log || true); \
-	      figure="$$passed of $(words $(FOURSTATE_TESTS)) tests passed" ;; \
+	      figure="$$passed of $(words $(FOURSTATE_TESTS)) tests passed"; \
+	      [ "$$passed" -eq $(words $(FOURSTATE_TESTS)) ] || verdict=FAIL ;; \
 	    check-floorplan) \
 	      items=$$(grep -c -E '^(pass|FAIL)  ' $$log || true); \
 	      failed=$$(grep -c '^FAIL  ' $$log || true); \
