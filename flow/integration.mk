@@ -95,7 +95,7 @@ compare-builds:
 	test -n "$(REFERENCE)" || { echo "give REFERENCE=build folder to compare with"; exit 1; }
 	$(PYTHON_EXE) scripts/compare_builds.py $(REFERENCE) $(BUILD)
 
-# A changed netlist, a missing netlist and a changed sign-off figure must each be named, and the
+# A changed netlist, a missing netlist, a changed sign-off figure and a changed sign-off item must each be named, and the
 # same folders with the change undone must compare the same
 compare-builds-selftest:
 	test -f $(SIGNOFF_DIR)/calpe_fdc/report.json || { echo "no report $(SIGNOFF_DIR)/calpe_fdc/report.json"; exit 1; }
@@ -108,17 +108,19 @@ compare-builds-selftest:
 	echo 'module b; endmodule' > $(COMPARE_SELFTEST_DIR)/reference/synth/b.v
 	echo 'module a; wire w; endmodule' > $(COMPARE_SELFTEST_DIR)/new/synth/a.v
 	$(PYTHON_EXE) -c 'import json, sys; path = sys.argv[1]; report = json.load(open(path)); \
-	  report["figures"]["die_area_um2"] += 1; json.dump(report, open(path, "w"))' \
+	  report["figures"]["die_area_um2"] += 1; report["checks"]["slack"]["items"][0]["status"] = "fail"; \
+	  json.dump(report, open(path, "w"))' \
 	  $(COMPARE_SELFTEST_DIR)/new/signoff/calpe_fdc/report.json
 	! $(PYTHON_EXE) scripts/compare_builds.py $(COMPARE_SELFTEST_DIR)/reference $(COMPARE_SELFTEST_DIR)/new synth signoff \
 	  > $(COMPARE_SELFTEST_DIR)/changed.log
 	grep -q '^differs: synth/a.v: bytes differ' $(COMPARE_SELFTEST_DIR)/changed.log
 	grep -q '^ERROR: missing or unreadable: synth/b.v$$' $(COMPARE_SELFTEST_DIR)/changed.log
 	grep -q '^differs: signoff/calpe_fdc figure die_area_um2: ' $(COMPARE_SELFTEST_DIR)/changed.log
+	grep -q '^differs: signoff/calpe_fdc item slack/.*: pass: .* and fail: ' $(COMPARE_SELFTEST_DIR)/changed.log
 	grep -q '^compare-builds: INCOMPLETE$$' $(COMPARE_SELFTEST_DIR)/changed.log
 	cp $(COMPARE_SELFTEST_DIR)/reference/synth/*.v $(COMPARE_SELFTEST_DIR)/new/synth/
 	cp $(SIGNOFF_DIR)/calpe_fdc/report.json $(COMPARE_SELFTEST_DIR)/new/signoff/calpe_fdc/
 	$(PYTHON_EXE) scripts/compare_builds.py $(COMPARE_SELFTEST_DIR)/reference $(COMPARE_SELFTEST_DIR)/new synth signoff \
 	  > $(COMPARE_SELFTEST_DIR)/same.log
 	grep -q '^compare-builds: SAME$$' $(COMPARE_SELFTEST_DIR)/same.log
-	@echo "compare_builds.py names a changed file, a missing file and a changed sign-off figure"
+	@echo "compare_builds.py names a changed file, a missing file, a changed sign-off figure and a changed item"

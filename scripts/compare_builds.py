@@ -9,8 +9,9 @@ out, since they hold dates and times. A file whose bytes differ only in its
 write date counts as the same, and is listed as dated: a GDS with the same
 geometry (KLayout's LayoutDiff), and a SPEF or Liberty file that is the
 same without its date line. For each sign-off run under signoff/ it compares the
-verdict, each check's state and every figure of report.json, leaving out
-the figures that are run times (the stage 'signoff').
+verdict, each check's state, each check's items (state and text, with each
+folder's own path written BUILD) and every figure of report.json, leaving
+out the figures that are run times (the stage 'signoff').
 
 Prints one line per file and per sign-off item that differs or is dated,
 a count of those that are the same, and ends with 'compare-builds: SAME' or
@@ -101,6 +102,18 @@ def is_run_time(key):
     return key.endswith(RUN_TIME_FIGURES)
 
 
+def item_table(check, build):
+    """Each item of a check as 'status: text', with the build folder's own path written BUILD."""
+    roots = sorted({build.rstrip("/"), os.path.realpath(build)}, key=len, reverse=True)
+    table = {}
+    for item in check.get("items", []):
+        text = str(item.get("text", ""))
+        for root in roots:
+            text = text.replace(root + "/", "BUILD/")
+        table[item["name"]] = f"{item.get('status')}: {text}"
+    return table
+
+
 def compare_signoff(reference, new, run, differ, missing):
     same = 0
     path_a = os.path.join(reference, "signoff", run, "report.json")
@@ -126,6 +139,16 @@ def compare_signoff(reference, new, run, differ, missing):
             differ.append(f"signoff/{run} check {name}: {state_a} and {state_b}")
         else:
             same += 1
+    for name in sorted(set(a["checks"]) | set(b["checks"])):
+        items_a = item_table(a["checks"].get(name, {}), reference)
+        items_b = item_table(b["checks"].get(name, {}), new)
+        for item in sorted(set(items_a) | set(items_b)):
+            value_a = items_a.get(item, "absent")
+            value_b = items_b.get(item, "absent")
+            if value_a != value_b:
+                differ.append(f"signoff/{run} item {name}/{item}: {value_a} and {value_b}")
+            else:
+                same += 1
     for key in sorted(set(a["figures"]) | set(b["figures"])):
         if is_run_time(key):
             continue
