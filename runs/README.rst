@@ -67,6 +67,8 @@ PS1    port slacks of both           n/a          n/a       n/a       n/a   n/a 
 EC1    clearance to the notch edges  n/a          n/a       n/a       n/a   n/a         118k   n/a       handoff.rst
 R1.0a  release, to detailed route    2.9          0         3.3       0     n/a         118k   18,090    release.rst
 R1.0b  release, route to B's views   11.1         0         2.1       n/a   0 (DRT)     118k   18,135    release.rst
+R1.0c  release, sign-off and checks  11.1         0         2.1       0     0           118k   18,135    release.rst
+R1.0R  R1.0 again with --release     11.1         0         2.1       0     0           118k   18,135    release.rst
 =====  ============================  ===========  ========  ========  ====  ==========  =====  ========  =========================
 
 A2 is the flow of commit 06c5bdf on the unchanged RTL, and
@@ -81,7 +83,9 @@ Two names stand for two runs each: S1 is the plain-adder synthesis
 (``synthesis.rst``) and the first sign-off run (``signoff_revA.rst``), and
 G1 is a power grid candidate (``power_grid.rst``) and the outline goal's
 run (``handoff.rst``). S8R and RB8R are the ``--release`` runs on S8's and
-RB8's databases, made before the outline joined the limits. DRC counts marked (DRT) are the router's own, (rte) is signoff's
+RB8's databases, made before the outline joined the limits. R1.0a to
+R1.0c are the three parts of the release run R1.0, ``make signoff`` in a
+clean clone (commit of record 8752b99), and R1.0R its ``--release`` runs. DRC counts marked (DRT) are the router's own, (rte) is signoff's
 routing check, (chk) the router's rule check around an ECO's route
 (``make close-markers``), and the others are signoff's drc deck. The power grid trials G0
 to G4 on C2's database are in ``power_grid.rst``, and the incremental

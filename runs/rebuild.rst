@@ -62,7 +62,8 @@ its pin access records.
 What was not run
 ----------------
 
-``make signoff`` has not run in one piece from a clean checkout. It takes
-about 6.8 hours alone (``resources.rst``), five of them in the detailed route. X1 stops
+``make signoff`` has not run in one piece from a clean checkout. The
+release run R1.0 ran it to its end in three parts, about 6.9 hours alone
+(``release.rst``, ``resources.rst``), five of them in the detailed route. X1 stops
 at the global route, X2 starts from A2's global-route database rather
 than X1's, and neither rebuilt database was given to ``signoff``.

@@ -9,87 +9,118 @@ per-bin statistics from which the weights are solved. The design is one
 flat block of 118,742 placed cells (taps and fill aside) and 13
 fakeregfile macros in an L-shaped outline of 264 x 203 um.
 
-![Revision A as finished (S8's database), signal pins marked by group: br_ red, err_ orange, out_ green, scan_ violet](runs/final_revA.png)
+![Revision A as finished (R1.0, the same DEF as S8's), signal pins marked by group: br_ red, err_ orange, out_ green, scan_ violet](runs/final_revA.png)
 
-Status: **revision A signed off (SIGNOFF PASS, run S8).** Revision A is
-the routed database of run A2 with the closing ECO E18 (`make close`),
-which splits the two clock leaves of the error receiver whose far pins
-missed the clock slew limit, and reroutes 21 nets. Sign-off run S8 on it
-passes all 28 checks that apply, and `signoff/pending` is empty; with
-`--release` it passes 29, the record among them. The
-clock slew at the typical corner is now 51.7 ps at most against 60 ps
-(70.98 ps in S7 on A2 alone). Setup and hold are met in both modes at SS,
-TT and FF, and IR drop, DRC, LVS, routing and the check of the final
-netlist against the RTL pass. The closing ECO's earlier trials and the
-causes of their routing markers are in `runs/closing_eco.rst`.
+Status: **Release 1.0. Both revisions are signed off (SIGNOFF PASS) in
+the release run R1.0 at commit 8752b99.**
 
-Both revisions have their hand-off views (`make views`, `make views-revb`),
-which `make check-views` loads in OpenROAD, and `doc/integration.rst`
-gives the outline, pins, supply, clock, port margins, scan hook-up and
-views of each for chip integration.
+## Release 1.0
+
+Release 1.0 is the design of commit 8752b99. Its run of record, R1.0, is
+`make signoff` in a fresh clone of the repository whose `build/` pointed
+at a new, empty folder: every stage from synthesis to GDS, the closing
+ECO, revision B's ECO, the hand-off views of both revisions, `signoff`
+on both and our own checks (`runs/release.rst`). It ran in three parts,
+not in one piece: it was stopped once in the last pass of the detailed
+route and once before the sign-off runs, and each part resumed from the
+same build folder, where make redid only the stages whose inputs' content
+had changed (none had). Parts 1 and 2 ran at bd08aa0 and 7331b90, whose
+later commits changed no stage input. Commits after 8752b99 change
+records, documents and the comparison script only.
+
+Closed:
+
+- `signoff run signoff/calpe_fdc.toml`: **SIGNOFF PASS**, 28 checks
+  (lock, frozen, antenna, rebuilt, levels and faults not applicable), and
+  `signoff run signoff/calpe_fdc_revb.toml`: **SIGNOFF PASS**, 29 checks
+  (frozen among them), both in R1.0. These are the first full runs under
+  the present limits, whose outline goal (die at most 54,600 um2) both
+  pass at 53,592 um2. The clone has no lock folder beside it, so the
+  lock check was not applicable there; `signoff lock` in the working
+  checkout passes.
+- `signoff run --release` on both revisions' R1.0 databases (R1.0R):
+  **SIGNOFF PASS** on both, 28 and 29 checks, with the release bars
+  and every figure and item as in R1.0's own runs.
+- `make checks` on R1.0's databases: scan shift through 16 chains, SLVT
+  share, clock tree, four-state reset, floorplan and the 18 hand-off views
+  and pin lists all pass.
+- `signoff/pending` is empty.
+- R1.0 gives the same database, DEF, netlist, Liberty model, SDC and
+  report at every stage as the build that the earlier sign-off runs S8
+  and RB8 judged, and SPEF and GDS files that differ only in their write
+  dates. The one exception is the global-route database, 16 bytes longer,
+  whose detailed route gives A2's routed database byte for byte. Every
+  sign-off figure and item is the same, apart from the outline goal and
+  the record items, which S8 and RB8 did not have, and the lock, which
+  the clone could not read (`runs/release.rst`).
+
+Open: nothing fails. The known weaknesses below stay open.
+
+Hand-off views: `make views` writes revision A's views and `make
+views-revb` revision B's, each into its own folder under `build/`
+(`views/`, `views_revb/`): the LEF abstract, the GDS, the netlist, the
+SPEF, the Liberty timing models at SS and FF (`_slow.lib`, `_fast.lib`,
+each written with one corner loaded), and the functional and shift-mode
+SDC. `make check-views` loads them all, and `doc/integration.rst` gives
+each revision's outline, pins, supply, clock, port margins and scan
+hook-up. `make signoff` builds both sets on its way.
+
+Revision A is the routed database of run A2 with the closing ECO E18
+(`make close`), which splits the two clock leaves of the error receiver
+whose far pins missed the clock slew limit, and reroutes 21 nets. The
+clock slew at the typical corner is 51.7 ps at most against 60 ps (70.98
+ps in S7 on A2 alone). Setup and hold are met in both modes at SS, TT
+and FF. The closing ECO's earlier trials and the causes of their routing
+markers are in `runs/closing_eco.rst`.
 
 Revision B is `make eco` on revision A's finished database (run B8). It
 moves the 23 error-return pins to the east end of the south edge and
 touches no instance, since no port path needs repair at the new budgets.
-Sign-off run RB8 of `signoff/calpe_fdc_revb.toml` gives **SIGNOFF PASS**
-(29 checks, 30 with `--release`): frozen (clock tree, logic, ports, pins and outline
-unchanged), equivalence with the RTL, routing, DRC, LVS, the clock slew
-(51.8 ps at TT) and every timing check pass. Its route keeps out of the
-place where the first attempt, B7, had left three line-end markers
-(`runs/revision_b.rst`).
+Sign-off's frozen check finds the clock tree, logic, ports, pins and
+outline unchanged. Its route keeps out of the place where the first
+attempt, B7, had left three line-end markers (`runs/revision_b.rst`).
 
-![Revision B as finished (RB8's database), with the err_ pins (orange) at the east end of the south edge](runs/final_revB.png)
-
-S8 and RB8 ran before the outline goal joined the limits file, which the
-partial runs G1 and GB1 then judged. The release run R1.0, `make signoff`
-from a fresh clone of commit 7331b90, has rebuilt both revisions up to
-their views. Every database, DEF, netlist and model is the same as in the
-build that S8 and RB8 judged, and the SPEF and GDS files differ only in
-their write dates. Its sign-off runs, the first full ones under the
-present limits, and our checks are still to run (`runs/release.rst`).
+![Revision B as finished (R1.0, the same DEF as RB8's), with the err_ pins (orange) at the east end of the south edge](runs/final_revB.png)
 
 RTL freeze: the RTL of commit 379caec is frozen and has not changed since.
-It passed sign-off's rtl check in S7 and S8, whose note says that 53 of
-61,686 compare points rest on 20,000 random cycles rather than a proof. From here on any
-RTL change needs a reason from a report, the review or a failing test,
-recorded with the change.
+It passed sign-off's rtl check in S7, S8, RB8 and R1.0, whose note says
+that 53 of 61,686 compare points rest on 20,000 random cycles rather than
+a proof. From here on any RTL change needs a reason from a report, the
+review or a failing test, recorded with the change.
 
 ## Targets
 
-Figures are from sign-off run S8 on revision A: the routed database of
-run A2 (the flow of commit 06c5bdf on the RTL of commit 379caec) with
-the closing ECO E18 and its finish and views at commit 36cfd45; and from
-run RB8 on revision B (run B8, `make eco` at commit dfef2de), unless the
-row names another run (see `runs/`). The outline goal's runs G1 and GB1,
-revision B's views (VB1) and the port slacks and pin tables of
-`doc/integration.rst` read those same databases at commit e77c137
-(`runs/handoff.rst`). `make close views eco` at commit
-18e7224 rebuilt both revisions' DEF byte for byte. Any figure through a macro rests
-on its typical-only timing view and is an estimate.
+Figures are from the sign-off runs of the release run R1.0 (part 3,
+R1.0c) on revision A and revision B, and from our checks in the same
+run, unless the row names another run (see `runs/`). R1.0 gives every
+one of them as S8 and RB8 did. Revision B's port margins in revision A
+and the flow-extraction slacks of its budgets are from PS1 and B8, which
+read the same databases (`runs/handoff.rst`). Any figure through a macro
+rests on its typical-only timing view and is an estimate.
 
 | Target | Required | Measured | State |
 |---|---|---|---|
-| Core clock at SS, setup | 943 ps, slack >= 0 | +11.1 ps (S8, RB8) | met |
-| Hold at FF | slack >= 0 | +2.1 ps (S8, RB8) | met |
-| Hold at SS and TT | slack >= 0 | +13.0 ps, +8.7 ps (S8) | met |
-| Scan shift at 100 MHz | slack >= 0 | setup +5.70 ns, hold +2.1 ps (S8) | met |
-| Throughput | >= 795 MS/s | 795.33 MS/s (bench workload, S8) | met |
-| Latency, sample in to out | <= 560 cycles | 364 cycles (bench workload, S8) | met |
-| Port registers against the mean arrival | 47.15 ps (5% of the period) | 25.6 ps at SS (S8) | met |
-| Clock pin slew at TT | 60 ps | 51.7 ps at register clock pins (S8); own check 56.0 ps at any tree pin, 57.4 ps at register pins at SS, 64.6 ps at one macro clock buffer output at SS | met |
-| Clock insertion and skew at SS | figures only | 294.7 to 352.7 ps, skew 58.0 ps (own check on the final database) | no limit |
-| SLVT share | <= 32% of cells | 0.24% of 118,742 (own check on the final database) | met |
-| Utilisation of the L, outline | 52%; die area <= 54,600 um2 | 51.6% placed (A2, floorplan check), 55.7% finished (specification, Floorplan, from S8's cell area); die 264 x 203 um, 53,592 um2 (goal `die_area_um2`, G1 and GB1) | met |
-| Static IR drop | <= 3% per rail | 2.08% VDD, 1.50% VSS at 180 mW (S8) | met |
-| DRC | no rule beyond a stock block's | 0 markers, 258 rules (S8, RB8); 0 on seven other window draws of revision A and five of revision B (`runs/drc_draws.rst`) | met on the windows drawn |
-| LVS | clean | passes (S8, RB8) | met |
-| Routing, M1 to M7 | no violation | 0 markers, nothing above M7 (S8, RB8) | met |
+| Core clock at SS, setup | 943 ps, slack >= 0 | +11.1 ps (R1.0) | met |
+| Hold at FF | slack >= 0 | +2.1 ps (R1.0) | met |
+| Hold at SS and TT | slack >= 0 | +13.0 ps, +8.7 ps (R1.0) | met |
+| Scan shift at 100 MHz | slack >= 0 | setup +5.70 ns, hold +2.1 ps (R1.0) | met |
+| Throughput | >= 795 MS/s | 795.33 MS/s (bench workload, R1.0) | met |
+| Latency, sample in to out | <= 560 cycles | 364 cycles (bench workload, R1.0) | met |
+| Port registers against the mean arrival | 47.15 ps (5% of the period) | 25.6 ps at SS (R1.0) | met |
+| Clock pin slew at TT | 60 ps | 51.7 ps at register clock pins (R1.0); own check 56.0 ps at any tree pin, 57.4 ps at register pins at SS, 64.6 ps at one macro clock buffer output at SS | met |
+| Clock insertion and skew at SS | figures only | 294.7 to 352.7 ps, skew 58.0 ps (own check, R1.0) | no limit |
+| SLVT share | <= 32% of cells | 0.24% of 118,742 (own check, R1.0) | met |
+| Utilisation of the L, outline | 52%; die area <= 54,600 um2 | 51.6% placed (A2, floorplan check), 55.7% finished (specification, Floorplan, from the finished cell area of R1.0); die 264 x 203 um, 53,592 um2 (goal `die_area_um2`, R1.0) | met |
+| Static IR drop | <= 3% per rail | 2.08% VDD, 1.50% VSS at 180 mW (R1.0) | met |
+| DRC | no rule beyond a stock block's | 0 markers, 258 rules (R1.0); 0 on seven other window draws of revision A and five of revision B (`runs/drc_draws.rst`) | met on the windows drawn |
+| LVS | clean | passes (R1.0) | met |
+| Routing, M1 to M7 | no violation | 0 markers, nothing above M7 (R1.0) | met |
 | Revision B port margins in revision A | 113 ps on `br_`, 95 ps on `out_` | 270.5 ps and 342.3 ps at SS (PS1, flow extraction) | met |
-| Revision B budgets | slack >= 0 at 490, 472 and 424 ps | `br_` 157.5 ps, `err_` 205.0 ps (B8, flow extraction), `out_` 248.6 ps (RB8) at SS | met |
-| Revision B ECO size | <= 3% of instances | 0 added, resized or moved. The ECO routed 26 nets again (B8), and 25 of them have new wires (RB8) | met |
-| Revision B frozen tree, macros, outline, pins | unchanged | frozen check passes (RB8) | met |
-| Scan | 16 chains of equal length | 16 chains of 1,214 to 1,215 flops shift through, 19,439 flops in all (own check on the final database) | met to one flop, since 19,439 does not divide by 16 |
-| Cells | about 50,000 planned, 100,000 in the locked limits, at most 150,000 by sign-off's size check | 105,577 synthesised with the 13 macros, 100,161 of them logic cells, 118,253 nets routed (S8) | size check passes, over the plan (specification, Size) |
+| Revision B budgets | slack >= 0 at 490, 472 and 424 ps | `br_` 157.5 ps, `err_` 205.0 ps (B8, flow extraction), `out_` 248.6 ps (R1.0) at SS | met |
+| Revision B ECO size | <= 3% of instances | 0 added, resized or moved. The ECO routed 26 nets again (B8), and 25 of them have new wires (R1.0) | met |
+| Revision B frozen tree, macros, outline, pins | unchanged | frozen check passes (R1.0) | met |
+| Scan | 16 chains of equal length | 16 chains of 1,214 to 1,215 flops shift through, 19,439 flops in all (own check, R1.0) | met to one flop, since 19,439 does not divide by 16 |
+| Cells | about 50,000 planned, 100,000 in the locked limits, at most 150,000 by sign-off's size check | 105,577 synthesised with the 13 macros, 100,161 of them logic cells, 118,253 nets routed (R1.0) | size check passes, over the plan (specification, Size) |
 
 The pending list (`signoff/pending`) is empty: the clock slew item and
 our clock tree check's row, which S7 and RB6 left open, were removed
@@ -103,7 +134,7 @@ when S8 and our checks on the closed database passed them.
   `signoff run --early` on the placed database.
 - `make signoff`: every stage from a clean checkout to GDS, the closing
   ECO, the hand-off views, the revision B ECO, `signoff` on both revisions and our own
-  checks. It is estimated at about 6.8 hours alone, five of them in
+  checks. It took about 6.9 hours alone in the release run R1.0, five of them in
   detailed routing (`runs/resources.rst`), and the detailed route needs 52 GB of memory and swap
   together. Before the route starts, `scripts/route_memory.py` adds the
   missing swap as a file under /var/cache when run as root, or stops with
@@ -134,8 +165,9 @@ from revision A's finished database and `make views-revb` its views.
 `make port-slacks` the port slacks of each revision at its own budgets,
 `make edge-clearance` each layer's clearance to the notch edges, and
 `make final-images` the layout pictures of both revisions in `runs/`.
-`make compare-builds REFERENCE=folder` compares every result and sign-off
-figure of the build folder with another one.
+`make compare-builds REFERENCE=folder` compares every result file, and
+every sign-off check, item and figure, of the build folder with another
+one.
 
 `make close` is the closing ECO on the detailed route's database, and the
 finishing stage takes its result. It splits each clock leaf with a
@@ -182,7 +214,7 @@ ECO route.
 - Sign-off's drc check runs the deck on 114 of the die's 567 windows,
   drawn by a seed. Seven more draws on revision A and five on revision B
   found no marker, but the draws overlap and part of the die has not
-  been checked by the deck. In the windows drawn, 58,728 markers (58,742 in revision B, S8 and RB8) lie in 19 rules
+  been checked by the deck. In the windows drawn, 58,728 markers (58,742 in revision B, R1.0) lie in 19 rules
   that stock blocks break too, which sign-off does not judge.
 - The kit has no LVS deck. Sign-off's lvs traces the GDS's metal and vias
   to the cells' pins and extracts no device, and the macros are black
@@ -194,11 +226,13 @@ ECO route.
   show to be equivalent (`tests/proofs/README.rst`). For the second one
   the step from the proved solver lane register to the block's outputs
   rests on reading the RTL.
-- `make signoff` has not yet run to its end from a clean checkout. The
-  release run R1.0 was stopped once in the detailed route, resumed from
-  the global route's database, and has rebuilt both revisions up to their
-  views. Its sign-off runs and our checks have not run yet
-  (`runs/release.rst`).
+- `make signoff` has run to its end from a clean checkout only in three
+  parts (R1.0): the machine was not free for its 6.9 hours in one
+  stretch. The detailed route ran twice from the same global-route
+  database, which is 16 bytes longer than A2's while the route from it
+  gives A2's database byte for byte. Those bytes are not traced; in the
+  rebuild X1 such a difference was the order of pin access records, which
+  follows the threads' schedule (`runs/rebuild.rst`, `runs/release.rst`).
 - The scratch router does not check corner spacing and line-end rules
   against held wiring, and the keepout and reroute lists that answer it
   hold only for the databases they were made on. After any change to the
