@@ -26,7 +26,7 @@ route and once before the sign-off runs, and each part resumed from the
 same build folder, where make redid only the stages whose inputs' content
 had changed (none had). Parts 1 and 2 ran at bd08aa0 and 7331b90, whose
 later commits changed no stage input. Commits after 8752b99 change
-records, documents and the comparison script only.
+records, documents, and the comparison script and its selftest only.
 
 Closed:
 
