@@ -179,7 +179,13 @@ Revision A passes at its budgets in run S8 and revision B at its budgets
 in run RB8, with a worst setup slack of 11.1 ps and a worst hold slack of
 2.1 ps at FF over the whole block in each. The port registers stand within
 25.6 ps of the mean register arrival at SS (S8), against 47.15 ps, 5% of
-the period.
+the period. The release run R1.0's sign-off runs give the same figures
+(``runs/release.rst``).
+
+The block's own hold margin is small: its worst hold slack, 2.1 ps at FF,
+lies on a scan path between the input buffers. A top that times the block
+flat, with its own extraction and its own drivers on the inputs, should
+confirm hold inside the block as well as at its ports.
 
 Every input is taken by port flops with no logic in front of them, hold
 buffers aside, and every output comes from a flop. The SDC views drive each input with a BUFx4 and
