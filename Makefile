@@ -31,6 +31,7 @@ export SC_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 export BOX_WIDTH_UM BOX_HEIGHT_UM CORE_MARGIN_UM TARGET_UTILISATION UTILISATION_TOLERANCE
 export MACRO_HALO_UM PIN_STRIP_UM PIN_STRIP_DENSITY SOUTH_EAST_FREE_UM PLACE_DENSITY SCAN_CHAINS
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER SYNCHRONISERS GLOBAL_TIMING_DRIVEN
+export SPARE_PREFIX SPARE_PITCH_UM SPARE_REACH_UM SPARE_ERR_CHANNEL_UM SPARE_ERR_DEPTH_UM SPARE_TIE_SINKS
 export FUNC_SDC := constraints/func.sdc
 export SCAN_SDC := constraints/scan_ports.sdc
 
@@ -49,7 +50,7 @@ FLOOR_INPUTS := scripts/outline.py scripts/pin_plan.py scripts/pins.py scripts/m
 FLOOR_KEY := $(call digest,$(FLOOR_INPUTS),$(SYNTH_KEY) $(BOX_WIDTH_UM) $(BOX_HEIGHT_UM) $(CORE_MARGIN_UM) \
   $(MACRO_HALO_UM) $(PIN_STRIP_UM) $(PIN_STRIP_DENSITY) $(SOUTH_EAST_FREE_UM) $(SYNCHRONISERS))
 GLOBAL_INPUTS := flow/global_place.tcl scripts/scan_stitch.py $(SCAN_SDC)
-GLOBAL_KEY := $(call digest,$(GLOBAL_INPUTS),$(FLOOR_KEY) $(DONT_USE_CELLS) $(PLACE_DENSITY) $(GLOBAL_TIMING_DRIVEN) $(SCAN_CHAINS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+GLOBAL_KEY := $(call digest,$(GLOBAL_INPUTS),$(FLOOR_KEY) $(DONT_USE_CELLS) $(PLACE_DENSITY) $(GLOBAL_TIMING_DRIVEN) $(SCAN_CHAINS) $(SPARE_PREFIX) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 PLACE_INPUTS := flow/detail_place.tcl flow/timing_report.tcl scripts/layout_image.py
 PLACE_KEY := $(call digest,$(PLACE_INPUTS),$(GLOBAL_KEY))
 
@@ -167,8 +168,8 @@ ci-early:
 	signoff run signoff/calpe_fdc.toml --early $(BUILD)/place/2_stitched.odb -j 4
 
 # Clock tree and repair
-CTS_INPUTS := flow/slvt_lef.tcl flow/load_corners.tcl flow/cts.tcl flow/stage_report.tcl
-CTS_KEY := $(call digest,$(CTS_INPUTS),$(PLACE_KEY))
+CTS_INPUTS := flow/slvt_lef.tcl flow/load_corners.tcl flow/cts.tcl flow/stage_report.tcl scripts/spares.py
+CTS_KEY := $(call digest,$(CTS_INPUTS),$(PLACE_KEY) $(SPARE_PREFIX) $(SPARE_PITCH_UM) $(SPARE_REACH_UM) $(SPARE_ERR_CHANNEL_UM) $(SPARE_ERR_DEPTH_UM))
 CTS_STAMP := $(BUILD)/cts/stamp-$(CTS_KEY)
 
 cts: $(CTS_STAMP)
@@ -176,8 +177,10 @@ cts: $(CTS_STAMP)
 $(CTS_STAMP): $(PLACE_STAMP)
 	rm -rf $(BUILD)/cts && mkdir -p $(BUILD)/cts
 	STAGE_IN=$(BUILD)/place/3_detail.odb STAGE_OUT=$(BUILD)/cts/1_slvt.odb $(OPENROAD) flow/slvt_lef.tcl > $(BUILD)/cts/1_slvt.log
-	STAGE_IN=$(BUILD)/cts/1_slvt.odb STAGE_OUT=$(BUILD)/cts/4_cts.odb \
-	  $(call timed,cts) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts/4_cts.log
+	STAGE_IN=$(BUILD)/cts/1_slvt.odb STAGE_OUT=$(BUILD)/cts/2_tree.odb \
+	  $(call timed,cts) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts/2_tree.log
+	$(call timed,spares) $(OPENROAD_PYTHON) scripts/spares.py $(BUILD)/cts/2_tree.odb $(BUILD)/cts/4_cts.odb \
+	  2>&1 | tee $(BUILD)/cts/4_cts.log
 	STAGE_IN=$(BUILD)/cts/4_cts.odb PARASITICS=placement REPORT=$(BUILD)/cts/timing.rpt \
 	  $(call timed,cts_report) $(OPENROAD) flow/stage_report.tcl 2>&1 | tee $(BUILD)/cts/timing.log
 	touch $@

@@ -1,4 +1,4 @@
-# Our own checks of a database and of the hand-off views: scan shift, Vt share, clock tree, view load
+# Our own checks of a database and of the hand-off views: scan shift, Vt share, clock tree, spare cells, view load
 
 # The final database is timed with the hand-off SPEF, and any other with estimates unless one is given.
 CHECK_ODB ?= $(BUILD)/final/$(DESIGN).odb
@@ -7,7 +7,7 @@ CHECKS_DIR := $(BUILD)/checks
 need_database = test -f $(CHECK_ODB) || { echo "no database $(CHECK_ODB)"; exit 1; }
 
 .PHONY: checks checks-selftest scan-shift scan-shift-selftest vt-share vt-share-selftest clock-tree clock-tree-selftest \
-  check-views check-views-selftest
+  check-spares check-spares-selftest spare-table check-views check-views-selftest
 
 # Scan shift through every chain
 SCAN_DIR := $(CHECKS_DIR)/scan_shift
@@ -77,6 +77,44 @@ clock-tree-selftest:
 	  $(OPENROAD) scripts/clock_tree.tcl > $(CHECKS_DIR)/clock_tree_selftest.log 2>&1
 	grep '^failed: clock slew at typical' $(CHECKS_DIR)/clock_tree_selftest.log
 	grep -E '^clock-tree: .*\(limit 1\), FAIL$$' $(CHECKS_DIR)/clock_tree_selftest.log
+
+# Spare cells
+check-spares:
+	$(need_database)
+	$(OPENROAD_PYTHON) scripts/check_spares.py $(CHECK_ODB)
+
+# The database as it is must pass. Each case, broken once in memory, must fail and be the only case
+# named, except that a spare output joined to a scan input is also a loaded output.
+SPARES_SELFTEST_DIR := $(CHECKS_DIR)/spares_selftest
+SPARE_BREAKS := untied loaded scan:loaded,scan tie-sinks dont-touch keepout reach roles
+
+check-spares-selftest:
+	$(need_database)
+	rm -rf $(SPARES_SELFTEST_DIR) && mkdir -p $(SPARES_SELFTEST_DIR)
+	$(OPENROAD_PYTHON) scripts/check_spares.py $(CHECK_ODB) > $(SPARES_SELFTEST_DIR)/intact.log 2>&1 \
+	  || { tail -n 25 $(SPARES_SELFTEST_DIR)/intact.log; exit 1; }
+	grep -E '^check-spares: .*, 0 failed, PASS$$' $(SPARES_SELFTEST_DIR)/intact.log
+	for item in $(SPARE_BREAKS); do \
+	  case=$${item%%:*}; \
+	  named=$${item#*:}; \
+	  log=$(SPARES_SELFTEST_DIR)/$$case.log; \
+	  if $(OPENROAD_PYTHON) scripts/check_spares.py $(CHECK_ODB) --break $$case > $$log 2>&1; then \
+	    echo "check-spares passed with $$case broken"; exit 1; \
+	  fi; \
+	  grep '^selftest: ' $$log; \
+	  grep -m 1 "^FAIL $$case: " $$log; \
+	  grep -x "failed cases: $${named//,/ }" $$log; \
+	  grep -E '^check-spares: .*, FAIL$$' $$log; \
+	done
+	@echo "check-spares: every broken case fails and is named alone"
+
+# Table of the spare groups with their nearest clock leaf, written into the documents
+SPARE_TABLE ?= doc/spares.rst
+
+spare-table:
+	$(need_database)
+	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) CLOCK_SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) SPARE_TABLE=$(SPARE_TABLE) \
+	  $(OPENROAD) scripts/spare_table.tcl
 
 # Hand-off views of both revisions, loaded in OpenROAD
 # Each revision is REVISION:VIEWS_DIR:DEF, the DEF giving the die outline that the abstract must match.
@@ -167,7 +205,7 @@ check-views-selftest:
 	@echo "check-views names each broken view and fails"
 
 # All checks, each run to its end, with one summary line per check
-CHECK_TARGETS := scan-shift vt-share clock-tree fourstate check-floorplan check-views
+CHECK_TARGETS := scan-shift vt-share clock-tree check-spares fourstate check-floorplan check-views
 
 checks:
 	mkdir -p $(CHECKS_DIR)
@@ -194,4 +232,5 @@ checks:
 	cat $(CHECKS_DIR)/summary.txt
 	! grep -q ' FAIL$$' $(CHECKS_DIR)/summary.txt
 
-checks-selftest: scan-shift-selftest vt-share-selftest clock-tree-selftest fourstate-selftest check-views-selftest
+checks-selftest: scan-shift-selftest vt-share-selftest clock-tree-selftest check-spares-selftest fourstate-selftest \
+  check-views-selftest

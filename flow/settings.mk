@@ -39,3 +39,16 @@ MAX_ROUTING_LAYER := M7
 # Scan
 SCAN_CHAINS := 16
 SYNCHRONISERS := u_reset.*
+
+# Spare cells for metal fixes (scripts/spares.py), after the clock tree and its hold repair
+# Groups start on a grid of this pitch, whose cells lie at most 0.71 pitch = 22.6 um from a grid
+# point, and more groups are added until every standard cell is within the reach of one.
+# No group stands in revision B's error-return channel, the east end of the south edge where the
+# 23 err_ pins land (217.3 to 255.9 um) and their wires fan in.
+SPARE_PREFIX := spare_
+SPARE_PITCH_UM := 32
+SPARE_REACH_UM := 25
+SPARE_ERR_CHANNEL_UM := 48
+SPARE_ERR_DEPTH_UM := 12
+# A tie cell serves two spares, at most six input pins; the spare check allows eight
+SPARE_TIE_SINKS := 8

@@ -11,6 +11,7 @@ odb_in, out_dir = sys.argv[1], sys.argv[2]
 broken_chain = int(sys.argv[3]) if len(sys.argv) > 3 else None
 env = os.environ
 chains = int(env["SCAN_CHAINS"])
+spare_prefix = env["SPARE_PREFIX"]
 platform = env["PLATFORM_DIR"]
 
 tech = Tech()
@@ -53,6 +54,8 @@ for index in range(chains):
             sys.exit(f"chain {index}: net {net.getName()} has no driver")
         inst = source.getInst()
         master = inst.getMaster().getName()
+        if inst.getName().startswith(spare_prefix):
+            sys.exit(f"chain {index}: spare cell {inst.getName()} on the shift path")
         if master.startswith("SDFH"):
             flops.append(inst)
             inversions += 1
@@ -77,7 +80,8 @@ for index in range(chains):
     flops.reverse()
     table.append((index, len(flops), inversions % 2, flops))
 
-scan_flops = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH"))
+scan_flops = sum(1 for inst in block.getInsts()
+                 if inst.getMaster().getName().startswith("SDFH") and not inst.getName().startswith(spare_prefix))
 chained = sum(row[1] for row in table)
 print(f"{chains} chains, {chained} of {scan_flops} scan flops")
 if chained != scan_flops:

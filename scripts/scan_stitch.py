@@ -12,6 +12,7 @@ env = os.environ
 chains = int(env["SCAN_CHAINS"])
 width = float(env["BOX_WIDTH_UM"])
 height = float(env["BOX_HEIGHT_UM"])
+spare_prefix = env["SPARE_PREFIX"]
 
 tech = Tech()
 design = Design(tech)
@@ -19,7 +20,9 @@ design.readDb(odb_in)
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 
-flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+# Spare cells stay off the chains
+flops = [inst for inst in block.getInsts()
+         if inst.getMaster().getName().startswith("SDFH") and not inst.getName().startswith(spare_prefix)]
 if len(flops) < chains:
     sys.exit(f"{len(flops)} scan flops for {chains} chains")
 
