@@ -31,6 +31,7 @@ export SC_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 export BOX_WIDTH_UM BOX_HEIGHT_UM CORE_MARGIN_UM TARGET_UTILISATION UTILISATION_TOLERANCE
 export MACRO_HALO_UM PIN_STRIP_UM PIN_STRIP_DENSITY SOUTH_EAST_FREE_UM PLACE_DENSITY SCAN_CHAINS
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER SYNCHRONISERS GLOBAL_TIMING_DRIVEN
+export SCAN_RUN_GAP
 export SPARE_PREFIX SPARE_PITCH_UM SPARE_REACH_UM SPARE_ERR_CHANNEL_UM SPARE_ERR_DEPTH_UM SPARE_TIE_SINKS
 export FUNC_SDC := constraints/func.sdc
 export SCAN_SDC := constraints/scan_ports.sdc
@@ -168,8 +169,9 @@ ci-early:
 	signoff run signoff/calpe_fdc.toml --early $(BUILD)/place/2_stitched.odb -j 4
 
 # Clock tree and repair
-CTS_INPUTS := flow/slvt_lef.tcl flow/load_corners.tcl flow/cts.tcl flow/stage_report.tcl scripts/spares.py
-CTS_KEY := $(call digest,$(CTS_INPUTS),$(PLACE_KEY) $(SPARE_PREFIX) $(SPARE_PITCH_UM) $(SPARE_REACH_UM) $(SPARE_ERR_CHANNEL_UM) $(SPARE_ERR_DEPTH_UM))
+CTS_INPUTS := flow/slvt_lef.tcl flow/load_corners.tcl flow/cts.tcl scripts/scan_restitch.py flow/cts_repair.tcl \
+  flow/stage_report.tcl scripts/spares.py
+CTS_KEY := $(call digest,$(CTS_INPUTS),$(PLACE_KEY) $(SCAN_RUN_GAP) $(SPARE_PREFIX) $(SPARE_PITCH_UM) $(SPARE_REACH_UM) $(SPARE_ERR_CHANNEL_UM) $(SPARE_ERR_DEPTH_UM))
 CTS_STAMP := $(BUILD)/cts/stamp-$(CTS_KEY)
 
 cts: $(CTS_STAMP)
@@ -179,7 +181,11 @@ $(CTS_STAMP): $(PLACE_STAMP)
 	STAGE_IN=$(BUILD)/place/3_detail.odb STAGE_OUT=$(BUILD)/cts/1_slvt.odb $(OPENROAD) flow/slvt_lef.tcl > $(BUILD)/cts/1_slvt.log
 	STAGE_IN=$(BUILD)/cts/1_slvt.odb STAGE_OUT=$(BUILD)/cts/2_tree.odb \
 	  $(call timed,cts) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts/2_tree.log
-	$(call timed,spares) $(OPENROAD_PYTHON) scripts/spares.py $(BUILD)/cts/2_tree.odb $(BUILD)/cts/4_cts.odb \
+	$(call timed,scan_restitch) $(OPENROAD_PYTHON) scripts/scan_restitch.py $(BUILD)/cts/2_tree.odb $(BUILD)/cts/3_restitch.odb \
+	  2>&1 | tee $(BUILD)/cts/3_restitch.log
+	STAGE_IN=$(BUILD)/cts/3_restitch.odb STAGE_OUT=$(BUILD)/cts/3_repaired.odb \
+	  $(call timed,cts_repair) $(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(BUILD)/cts/3_repaired.log
+	$(call timed,spares) $(OPENROAD_PYTHON) scripts/spares.py $(BUILD)/cts/3_repaired.odb $(BUILD)/cts/4_cts.odb \
 	  2>&1 | tee $(BUILD)/cts/4_cts.log
 	STAGE_IN=$(BUILD)/cts/4_cts.odb PARASITICS=placement REPORT=$(BUILD)/cts/timing.rpt \
 	  $(call timed,cts_report) $(OPENROAD) flow/stage_report.tcl 2>&1 | tee $(BUILD)/cts/timing.log

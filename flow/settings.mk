@@ -39,6 +39,9 @@ MAX_ROUTING_LAYER := M7
 # Scan
 SCAN_CHAINS := 16
 SYNCHRONISERS := u_reset.*
+# Reordering by clock leaf after the tree (scripts/scan_restitch.py): members of one leaf more than
+# this many places apart along the placement-ordered chain form separate runs
+SCAN_RUN_GAP := 60
 
 # Spare cells for metal fixes (scripts/spares.py), after the clock tree and its hold repair
 # Groups start on a grid of this pitch, whose cells lie at most 0.71 pitch = 22.6 um from a grid

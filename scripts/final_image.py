@@ -5,6 +5,8 @@ as scripts/layout_image.py does, and puts a 3 um square over each signal
 pin, coloured by the pin's group, so that the pin placement of each
 revision can be told apart at 900 x 700 pixels:
 br_ red, err_ orange, out_ green, scan_ violet, clk and rst_n black.
+Each spare-cell group (instances spare_gNNN_*) gets a 4 um blue square
+at the centre of its cells.
 
 Usage: final_image.py DEF PNG  (TECH_LEF, SC_LEF and MACRO_LEFS from the environment)
 Fails when the DEF has no signal pin or a pin it cannot read.
@@ -24,6 +26,8 @@ GROUPS = [
     ("", 0x000000),
 ]
 MARK_UM = 3.0
+SPARE_MARK_UM = 4.0
+SPARE_COLOUR = 0x1f5fbf
 
 
 def signal_pins(def_file):
@@ -50,6 +54,19 @@ def signal_pins(def_file):
     if not pins:
         sys.exit(f"ERROR: no signal pin in {def_file}")
     return int(units.group(1)), pins
+
+
+def spare_groups(def_file):
+    """Centre (DEF units) of each spare-cell group's placed instances."""
+    text = open(def_file).read()
+    section = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        sys.exit(f"ERROR: {def_file} has no COMPONENTS section")
+    groups = {}
+    for match in re.finditer(r"- spare_(g\d+)_\S+ \S+ .*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", section.group(1)):
+        groups.setdefault(match.group(1), []).append((int(match.group(2)), int(match.group(3))))
+    return {name: (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+            for name, points in groups.items()}
 
 
 def main():
@@ -113,10 +130,26 @@ def main():
         node.width = 1
         view.insert_layer(view.end_layers(), node)
 
+    # Spare-cell groups
+    groups = spare_groups(def_file)
+    spare_half = int(SPARE_MARK_UM / layout.dbu / 2)
+    layer = layout.layer(db.LayerInfo(1100, 0, "spares"))
+    for x, y in groups.values():
+        cx, cy = int(x * scale), int(y * scale)
+        top.shapes(layer).insert(db.Box(cx - spare_half, cy - spare_half, cx + spare_half, cy + spare_half))
+    node = lay.LayerPropertiesNode()
+    node.source = "1100/0@1"
+    node.frame_color = SPARE_COLOUR
+    node.fill_color = SPARE_COLOUR
+    node.dither_pattern = 0
+    node.width = 1
+    view.insert_layer(view.end_layers(), node)
+
     view.max_hier()
     view.zoom_fit()
     view.save_image(png, 900, 700)
-    print(f"final-image: {png} from {def_file}, signal pins " + ", ".join(f"{k} {v}" for k, v in counts.items()))
+    print(f"final-image: {png} from {def_file}, signal pins " + ", ".join(f"{k} {v}" for k, v in counts.items())
+          + f", {len(groups)} spare groups")
 
 
 main()

@@ -51,7 +51,7 @@ set leaves {}
 set points {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set leaf [expr {[string match clkbuf_leaf_* $name] || [string match clkbuf_macro_* $name]}]
+  set leaf [string match clkbuf_leaf_* $name]
   if {!$leaf && ![regexp "^[string map {. \\.} $prefix](g\\d+)_" $name -> group]} { continue }
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
@@ -67,7 +67,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {![dict size $groups]} { error "no $prefix groups in $::env(CHECK_ODB)" }
-if {![llength $leaves]} { error "no clkbuf_leaf_ or clkbuf_macro_ buffers in $::env(CHECK_ODB)" }
+if {![llength $leaves]} { error "no clkbuf_leaf_ buffers in $::env(CHECK_ODB)" }
 
 # Worst slew at a leaf net's sinks
 # The timer gives the slew of one corner only as text, in its own time unit.
