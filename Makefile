@@ -31,8 +31,9 @@ export SC_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 export BOX_WIDTH_UM BOX_HEIGHT_UM CORE_MARGIN_UM TARGET_UTILISATION UTILISATION_TOLERANCE
 export MACRO_HALO_UM PIN_STRIP_UM PIN_STRIP_DENSITY SOUTH_EAST_FREE_UM PLACE_DENSITY SCAN_CHAINS
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER SYNCHRONISERS GLOBAL_TIMING_DRIVEN
+export HOLD_MARGIN_PS HOLD_SETUP_MARGIN_PS SI_HOLD_MARGIN_PS
 export SCAN_RUN_GAP
-export SPARE_PREFIX SPARE_PITCH_UM SPARE_REACH_UM SPARE_ERR_CHANNEL_UM SPARE_ERR_DEPTH_UM SPARE_TIE_SINKS
+export SPARE_PREFIX SPARE_PITCH_UM SPARE_REACH_UM ERR_CHANNEL_LENGTH_UM ERR_CHANNEL_DEPTH_UM SPARE_TIE_SINKS
 export FUNC_SDC := constraints/func.sdc
 export SCAN_SDC := constraints/scan_ports.sdc
 
@@ -170,8 +171,8 @@ ci-early:
 
 # Clock tree and repair
 CTS_INPUTS := flow/slvt_lef.tcl flow/load_corners.tcl flow/cts.tcl scripts/scan_restitch.py flow/cts_repair.tcl \
-  flow/stage_report.tcl scripts/spares.py
-CTS_KEY := $(call digest,$(CTS_INPUTS),$(PLACE_KEY) $(SCAN_RUN_GAP) $(SPARE_PREFIX) $(SPARE_PITCH_UM) $(SPARE_REACH_UM) $(SPARE_ERR_CHANNEL_UM) $(SPARE_ERR_DEPTH_UM))
+  flow/err_channel.tcl flow/stage_report.tcl scripts/spares.py
+CTS_KEY := $(call digest,$(CTS_INPUTS),$(PLACE_KEY) $(SCAN_RUN_GAP) $(SPARE_PREFIX) $(SPARE_PITCH_UM) $(SPARE_REACH_UM) $(ERR_CHANNEL_LENGTH_UM) $(ERR_CHANNEL_DEPTH_UM))
 CTS_STAMP := $(BUILD)/cts/stamp-$(CTS_KEY)
 
 cts: $(CTS_STAMP)
@@ -192,8 +193,8 @@ $(CTS_STAMP): $(PLACE_STAMP)
 	touch $@
 
 # Global routing and repair
-GROUTE_INPUTS := flow/route.tcl
-GROUTE_KEY := $(call digest,$(GROUTE_INPUTS),$(CTS_KEY))
+GROUTE_INPUTS := flow/route.tcl flow/scan_hold.tcl flow/err_channel.tcl
+GROUTE_KEY := $(call digest,$(GROUTE_INPUTS),$(CTS_KEY) $(HOLD_MARGIN_PS) $(HOLD_SETUP_MARGIN_PS) $(SI_HOLD_MARGIN_PS))
 GROUTE_STAMP := $(BUILD)/route/stamp-global-$(GROUTE_KEY)
 
 groute: $(GROUTE_STAMP)

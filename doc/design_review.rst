@@ -6,7 +6,9 @@ requirements and the plan. They worked concrete cases through it and
 reported faults they could show. The table keeps each finding with the fix
 that the specification now carries and the test or run that covers it.
 Severity S is a fault that breaks the function or a requirement, M one
-that degrades it.
+that degrades it. Findings 19 to 23 come from a review of the release 1.1
+plan (spare cells and hold margin), and their covering runs are those of
+release 1.1, which are listed as open until they have run.
 
 .. list-table::
    :header-rows: 1
@@ -148,3 +150,56 @@ that degrades it.
      - Both averages start at k = 0 and raise k as their common update
        count doubles.
      - bench ``startup``
+   * - 19
+     - A spare flop would join a scan chain, since stitching chains every
+       SDFH flop, or fail the scan shift check, which stops on an SDFH
+       outside a chain.
+     - S
+     - The spare flop is a plain DFFHQNx1, every spare is named
+       ``spare_*``, and stitching and the scan shift check skip the
+       prefix (the check stops on a spare along a chain).
+     - ``make scan-shift`` and ``make check-spares`` (spare on a chain)
+       on the final database
+   * - 20
+     - The flow's own repairs meet the spares: tie-fanout repair splits
+       or stops on dont_touch spares, a dont_touch spare flop stops the
+       tree builder, and a group tie shared by many inputs reached
+       3.15 ns of slew on four flops.
+     - M
+     - Spares are made after the clock tree and its hold repair, with a
+       tie cell for every two spares (at most six input pins).
+     - sign-off's electrical check on the tie nets, and ``make
+       check-spares`` (tie sinks at most ``SPARE_TIE_SINKS``)
+   * - 21
+     - The whitespace of the routed database cannot take about a
+       thousand spares: two new cells in the closing ECO's trial E11
+       released 15 held nets and left 11 markers.
+     - M
+     - Spares go in before the global route, and release 1.1 has a new
+       detailed route and new closing ECO trials.
+     - the release 1.1 route's marker count and the closing ECO's trials
+       (``runs/release_1_1.rst``)
+   * - 22
+     - Neither route-time nor post-route repair alone reaches 6 ps of
+       hold: the route took about 10 ps from the global-route margin, and
+       hold cells on functional paths cost setup, which had 11.1 ps.
+     - S
+     - Hold endpoints are counted by class. Hold is repaired in two
+       rounds at global route, the second on the legalised placement, the
+       scan input links between clock leaves get a margin of their own,
+       functional hold cells keep setup above a margin, and the closing
+       ECO mends what is left. The 6 ps is a goal on ``hold_slack_ns`` in
+       both sign-off configurations.
+     - the class counts before and after (``runs/release_1_1.rst``) and
+       the goal in both sign-off runs
+   * - 23
+     - Revision B's reroute list (``net2202`` among its nets) and keepouts
+       belong to release 1.0's route, so on a new route ``make eco`` stops
+       or reroutes the wrong nets, and spares at the east end of the south
+       edge would sit under the new ``err_`` wires.
+     - M
+     - Both lists are found again by trials on release 1.1's revision A,
+       and no spare stands in the error-return channel
+       (``ERR_CHANNEL_LENGTH_UM`` by ``ERR_CHANNEL_DEPTH_UM``).
+     - revision B's sign-off on the new database, its trials, and ``make
+       check-spares`` (channel)

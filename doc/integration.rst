@@ -222,6 +222,28 @@ scrambles the state, so the block must be reset after a scan test.
 ``make scan-shift`` shifts a pattern through every chain of the final
 netlist in simulation.
 
+Spare cells
+-----------
+
+From release 1.1 on, revision A carries 50 groups of spare gates on the
+base layers (specification, Spare cells), so that a functional fix after
+the base masks are made needs new metal and vias only. Each group holds
+two NAND2, two NOR2, two inverters, a buffer, an AO21, an OA21, an XOR2,
+an XNOR2, an AO22 used as a 2:1 mux and a plain flop, with every input
+tied low and every output open, and ``doc/spares.rst`` lists the groups
+with their positions. Every standard cell lies within 25 um of a group.
+
+A metal-only fix takes the gates from the group nearest to the logic it
+changes. It cuts the tie connection of each input it uses and joins the
+input to its new net, joins the output to the load, and leaves the unused
+inputs of a used gate on their tie cells. A fix that uses the spare flop
+also joins its clock pin to the clock leaf net that ``doc/spares.rst``
+names for the group, which then carries one more sink, so the leaf's slew
+headroom against 60 ps at TT in that table must cover it. The spare flop
+is not on a scan chain. The fix is then timed and checked as an ECO of its
+own (revision B shows the form), and the tie cells whose inputs were all
+taken stay in place.
+
 Hand-off views
 --------------
 

@@ -507,6 +507,21 @@ smaller branch that the tree balances against the first. Timing repair after the
 so the port budgets count from the mean register arrival, and repairs setup
 at SS and hold at FF in one session with both corners loaded.
 
+Hold keeps 6 ps of slack at every corner in both modes, on both revisions.
+A top that times the block flat, with its own extraction and input
+drivers, reads hold inside a block 4 to 6 ps worse than the block's own
+sign-off does, so a block that only meets hold at 0 can fail there
+(release 1.0 had 2.1 ps at FF). The margin stands as a goal on
+``hold_slack_ns`` in both sign-off configurations. The flow repairs hold
+at global route in two rounds, the second on the legalised placement and
+its new routes, to ``HOLD_MARGIN_PS`` for every endpoint. Functional hold
+cells may take the SS setup slack of their path down to
+``HOLD_SETUP_MARGIN_PS`` and no further, since a hold cell costs two to
+three times its FF delay at SS. Scan input links whose two flops hang on
+different clock leaves get ``SI_HOLD_MARGIN_PS``, since their setup has
+almost the whole period. What the route takes back beyond that is mended
+by the closing ECO.
+
 Register banks with one write enable (the 64 entries of each input buffer
 and the 96 entries of the error buffer) sit behind ``clock_gate``, an ICG
 cell whose test enable is ``scan_en``, so every gated clock runs in shift.
@@ -515,7 +530,12 @@ A synchronous reset of a gated register is ORed into its gate's enable.
 ``reset_sync`` holds the only two flops with an asynchronous reset. They
 stay out of the scan chains. Every other flop is replaced by a scan flop
 after synthesis and joins one of 16 chains, stitched in placement order,
-whose lengths differ by one flop at most. ``scan_in[15:0]`` and ``scan_out[15:0]`` exist only in the
+whose lengths differ by one flop at most. Once the tree is built, each
+chain keeps its flops and its two end flops and is reordered so that the
+flops of one clock leaf follow each other. In placement order two links
+in three joined flops on different leaves, whose skew and on-chip
+variation then had to be covered by hold buffers; after the reorder one
+link in five does (``runs/release_1_1.rst``). ``scan_in[15:0]`` and ``scan_out[15:0]`` exist only in the
 netlist. Shifting scrambles the state, so ``shift`` is left through a reset.
 
 Size
@@ -588,6 +608,50 @@ stays free of macros for 20 um, for the revision B error-return pins.
 
 Each macro has a 1 um halo and, beside its pin edge, a 4 um strip with a
 partial placement blockage for its read-data registers and hold buffers.
+
+Spare cells
+-----------
+
+Revision A carries groups of spare gates so that a functional fix after
+the base masks are made needs new metal only. A group holds the gates a
+metal fix most often needs, taken from the cells the netlist uses most,
+and one plain flop:
+
+=====================  =====  ==============================================
+Cell                   Count  Use
+=====================  =====  ==============================================
+NAND2x1, NOR2x1        2 + 2  two-input logic
+INVx1                  2      inversion, a mux select
+BUFx2                  1      a buffer or delay
+AO21x1, OA21x2         1 + 1  AND-OR and OR-AND
+XOR2x2, XNOR2x2        1 + 1  parity and compare
+AO22x1                 1      2:1 mux, with an inverter on the select
+DFFHQNx1               1      a plain flop (not the SDFH scan flop)
+TIELOx1                7      one for every two spares
+=====================  =====  ==============================================
+
+The kit has no 2:1 mux cell, and the netlist builds its muxes from AO22 and
+OA22, so AO22x1 with the group's inverter serves as one. Every input of a
+spare, the flop's clock and data included, is tied low, every output is
+open, and spares and tie nets are dont_touch. Every spare is named
+``spare_gNNN_<role>``, and scan stitching and the scan shift check skip
+that prefix, so the spare flop is on no chain.
+
+``scripts/spares.py`` places the groups after the clock tree and its hold
+repair, so that neither the tree builder nor the repairs meet a dont_touch
+cell. Groups start on a 32 um grid over the L, whose points lie at most
+22.6 um from any cell. A point on a macro, its halo or pin-edge strip (plus
+1 um for legalisation) or in the error-return channel of revision B (the
+east 48 um of the south edge, 12 um deep) moves to the nearest free place,
+and a group is added wherever a cell would still lie more than 25 um from
+one. The design gets 50 groups of 13 spares and 7 tie cells, 1,000 cells or
+0.86% of the placed cells, with every cell within 22.7 um of a group
+(``runs/release_1_1.rst``). Hold buffers stay out of the error-return
+channel too: for each legalisation after a hold repair the channel is a
+placement blockage with its other cells held in place. ``make
+check-spares`` holds the final database to these rules, and ``doc/spares.rst`` lists each group with its position
+and the nearest clock leaf, whose slew headroom against 60 ps at TT tells
+whether the spare flop can be clocked from it.
 
 Power grid
 ----------

@@ -86,7 +86,7 @@ check-spares:
 # The database as it is must pass. Each case, broken once in memory, must fail and be the only case
 # named, except that a spare output joined to a scan input is also a loaded output.
 SPARES_SELFTEST_DIR := $(CHECKS_DIR)/spares_selftest
-SPARE_BREAKS := untied loaded scan:loaded,scan tie-sinks dont-touch keepout reach roles
+SPARE_BREAKS := untied loaded scan:loaded,scan tie-sinks dont-touch keepout channel reach roles
 
 check-spares-selftest:
 	$(need_database)

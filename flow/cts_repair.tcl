@@ -26,7 +26,8 @@ detailed_placement
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
 set_dont_use $::env(DONT_USE_CELLS)
-detailed_placement
+source flow/err_channel.tcl
+legalise_clear_of_err_channel
 check_placement -verbose
 global_connect
 

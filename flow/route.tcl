@@ -31,14 +31,23 @@ global_route -end_incremental -congestion_report_file $stage_dir/congestion_desi
 # Setup, then hold
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-# The extracted wires came out up to 10 ps shorter in hold than the global-route
-# estimate that was repaired to 5 ps, so the margin is 12 ps.
-repair_timing -hold -hold_margin 12 -setup_margin 0 -verbose
-set_dont_use $::env(DONT_USE_CELLS)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $stage_dir/congestion_timing.rpt
+
+# Hold in two rounds, each with the scan input links' own margin
+# Legalisation and the incremental route after one round took up to 9 ps back from the margin in
+# A2, so a second round repairs on the legalised placement and its new routes. Functional hold
+# cells may take setup down to HOLD_SETUP_MARGIN_PS and no further.
+source flow/scan_hold.tcl
+source flow/err_channel.tcl
+foreach round {1 2} {
+  if {$round > 1} { estimate_parasitics -global_routing }
+  unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(HOLD_SETUP_MARGIN_PS) -verbose
+  scan_hold_insert $::env(SI_HOLD_MARGIN_PS)
+  set_dont_use $::env(DONT_USE_CELLS)
+  global_route -start_incremental
+  legalise_clear_of_err_channel
+  global_route -end_incremental -congestion_report_file $stage_dir/congestion_timing_$round.rpt
+}
 check_placement -verbose
 global_connect
 

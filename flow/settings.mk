@@ -28,6 +28,10 @@ MACRO_HALO_UM := 1
 PIN_STRIP_UM := 4
 PIN_STRIP_DENSITY := 0.3
 SOUTH_EAST_FREE_UM := 20
+# Revision B's error-return channel, the east end of the south edge where its 23 err_ pins land
+# (217.3 to 255.9 um) and their wires fan in: no spare or hold cell stands there
+ERR_CHANNEL_LENGTH_UM := 48
+ERR_CHANNEL_DEPTH_UM := 12
 
 # Placement and routing
 PLACE_DENSITY := 0.62
@@ -35,6 +39,10 @@ PLACE_DENSITY := 0.62
 GLOBAL_TIMING_DRIVEN := 0
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
+# Hold repair at global route (flow/route.tcl), against 6 ps of hold slack at sign-off
+HOLD_MARGIN_PS := 12
+HOLD_SETUP_MARGIN_PS := 0
+SI_HOLD_MARGIN_PS := 16
 
 # Scan
 SCAN_CHAINS := 16
@@ -46,12 +54,8 @@ SCAN_RUN_GAP := 60
 # Spare cells for metal fixes (scripts/spares.py), after the clock tree and its hold repair
 # Groups start on a grid of this pitch, whose cells lie at most 0.71 pitch = 22.6 um from a grid
 # point, and more groups are added until every standard cell is within the reach of one.
-# No group stands in revision B's error-return channel, the east end of the south edge where the
-# 23 err_ pins land (217.3 to 255.9 um) and their wires fan in.
 SPARE_PREFIX := spare_
 SPARE_PITCH_UM := 32
 SPARE_REACH_UM := 25
-SPARE_ERR_CHANNEL_UM := 48
-SPARE_ERR_DEPTH_UM := 12
 # A tie cell serves two spares, at most six input pins; the spare check allows eight
 SPARE_TIE_SINKS := 8

@@ -8,7 +8,7 @@ import sys
 import odb
 from openroad import Design, Tech
 
-CASES = ["untied", "loaded", "scan", "tie-sinks", "dont-touch", "keepout", "reach", "roles"]
+CASES = ["untied", "loaded", "scan", "tie-sinks", "dont-touch", "keepout", "channel", "reach", "roles"]
 LISTED = 20
 
 parser = argparse.ArgumentParser()
@@ -19,7 +19,7 @@ arguments = parser.parse_args()
 
 # Settings
 names = ["SPARE_PREFIX", "SPARE_REACH_UM", "SPARE_TIE_SINKS", "MACRO_HALO_UM", "PIN_STRIP_UM",
-         "SPARE_ERR_CHANNEL_UM", "SPARE_ERR_DEPTH_UM", "BOX_WIDTH_UM"]
+         "ERR_CHANNEL_LENGTH_UM", "ERR_CHANNEL_DEPTH_UM", "BOX_WIDTH_UM"]
 missing = [name for name in names if not os.environ.get(name)]
 if missing:
     sys.exit(f"check-spares: {', '.join(missing)} not set")
@@ -28,8 +28,8 @@ try:
     reach = float(os.environ["SPARE_REACH_UM"])
     tie_sinks = int(os.environ["SPARE_TIE_SINKS"])
     grow = float(os.environ["MACRO_HALO_UM"]) + float(os.environ["PIN_STRIP_UM"])
-    channel_length = float(os.environ["SPARE_ERR_CHANNEL_UM"])
-    channel_depth = float(os.environ["SPARE_ERR_DEPTH_UM"])
+    channel_length = float(os.environ["ERR_CHANNEL_LENGTH_UM"])
+    channel_depth = float(os.environ["ERR_CHANNEL_DEPTH_UM"])
     width = float(os.environ["BOX_WIDTH_UM"])
 except ValueError as error:
     sys.exit(f"check-spares: {error}")
@@ -59,6 +59,10 @@ def is_scan_flop(inst):
 def is_design_cell(inst):
     master = inst.getMaster()
     return not master.isBlock() and not master.getName().startswith(("TAPCELL", "FILLER", "DECAP"))
+
+
+def is_hold_buffer(inst):
+    return inst.getName().startswith(("hold", "scan_hold_"))
 
 
 def centre(inst):
@@ -151,6 +155,14 @@ def break_case(case):
         x = int((width - channel_length / 2) * dbu)
         y = core.yMin() + int(channel_depth * dbu / 2)
         touchable([inst], lambda: inst.setLocation(x, y))
+        return f"{inst.getName()} moved to ({um(x):.2f}, {um(y):.2f})"
+    if case == "channel":
+        inst = min((inst for inst in block.getInsts() if is_hold_buffer(inst)),
+                   key=lambda inst: math.hypot(centre(inst)[0] - (width - channel_length / 2),
+                                               centre(inst)[1] - um(core.yMin())))
+        x = int((width - channel_length / 2) * dbu)
+        y = core.yMin() + int(channel_depth * dbu / 2)
+        inst.setLocation(x, y)
         return f"{inst.getName()} moved to ({um(x):.2f}, {um(y):.2f})"
     if case == "reach":
         # The group farthest from any other, so that the cells around it have no other group in reach
@@ -261,6 +273,16 @@ for inst in spares:
     for name, (kx0, ky0, kx1, ky1) in keepouts:
         if x0 < kx1 and kx0 < x1 and y0 < ky1 and ky0 < y1:
             failures["keepout"].append(f"{inst.getName()}: at ({x0:.2f}, {y0:.2f}) overlaps {name}")
+
+# Hold buffers in the error-return channel
+channel = keepouts[-1][1]
+for inst in block.getInsts():
+    if not is_hold_buffer(inst):
+        continue
+    box = inst.getBBox()
+    x0, y0, x1, y1 = um(box.xMin()), um(box.yMin()), um(box.xMax()), um(box.yMax())
+    if x0 < channel[2] and channel[0] < x1 and y0 < channel[3] and channel[1] < y1:
+        failures["channel"].append(f"{inst.getName()}: hold buffer at ({x0:.2f}, {y0:.2f}) in the error-return channel")
 
 # Roles
 # Every group holds every role that any group holds, and at least these kinds of cell.

@@ -21,8 +21,8 @@ pitch = float(env["SPARE_PITCH_UM"])
 reach = float(env["SPARE_REACH_UM"])
 halo = float(env["MACRO_HALO_UM"])
 strip = float(env["PIN_STRIP_UM"])
-channel_length = float(env["SPARE_ERR_CHANNEL_UM"])
-channel_depth = float(env["SPARE_ERR_DEPTH_UM"])
+channel_length = float(env["ERR_CHANNEL_LENGTH_UM"])
+channel_depth = float(env["ERR_CHANNEL_DEPTH_UM"])
 width = float(env["BOX_WIDTH_UM"])
 
 # Cells of a group, with the pins that are tied

@@ -123,3 +123,9 @@ reason = "asynchronous reset, released through the two-flop reset_sync"
 
 [power]
 workload = "test=workload"
+
+# Hold margin for a top that times the block flat with its own extraction and drivers
+# (specification, Timing): at least 6 ps at every corner in both modes
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006

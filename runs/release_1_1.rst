@@ -1,0 +1,92 @@
+Release 1.1 runs: spare cells and hold margin
+=============================================
+
+Release 1.1 adds spare-cell groups to revision A and raises the hold
+target to 6 ps at every corner in both modes (specification, Clocks,
+reset and test, and Spare cells). Both changes go in ahead of the detailed
+route. This record keeps the runs that decided them, from the hold count
+of release 1.0 to the global routes judged before any detailed route.
+
+Hold of release 1.0 by class
+----------------------------
+
+The release 1.0 databases were not at hand on this machine, so the flow
+was run again at release 1.0's commit (3179de3) up to the clock tree, which
+gave R1.0's synthesis, placement and tree again (the tree report is the
+same as A2's: setup +9.9 ps, hold +3.5 ps at FF). ``flow/hold_classes.tcl``
+counts the endpoints under a margin at FF in the functional mode, by
+class, with placement parasitics:
+
+=================  =========  ===========  ==================
+Class              Under 20   Under 12     Worst (ps)
+=================  =========  ===========  ==================
+scan input links   12,349     3,141        4.4
+port inputs        28         see text     5.5
+macro inputs       279        see text     3.5
+functional         2,049      see text     4.9
+=================  =========  ===========  ==================
+
+The rerun's global route repeated A2's figures after repair (setup
++2.90 ps, hold +3.29 ps at FF), and stopped before writing its database,
+since ``flow/route.tcl`` was edited while it ran. Its repair found 3,391
+endpoints under the 12 ps margin, nearly all of them scan input links.
+The counts on release 1.0's routed database, with the flow's extraction
+and with sign-off's, were not made: that database needs the five-hour
+detailed route, which did not fit beside this work.
+
+Two things stand out. Four in five hold buffers of the tree stage (3,014
+of 3,785, every one an HB4xp67) drive a scan input pin, and two in three
+scan links (13,015 of 19,423) join flops on different clock leaves, since
+the chains are stitched in placement order before the tree exists. A link
+within one leaf has about 17 ps of hold slack at FF (clock to QN 30.3 ps,
+hold time 5.1 ps, uncertainty 8 ps), while a link between leaves carries
+the skew of two branches and 5% OCV on each. One example, from
+``u_inbuf_b.entry_i[321]`` to ``u_inbuf_b.entry_i[204]``, crosses two of
+the input buffer's clock gates and has 8.1 ps after 10.3 ps of
+reconvergence credit.
+
+Scan chains reordered by clock leaf
+-----------------------------------
+
+``scripts/scan_restitch.py`` runs once the tree is built and before its
+repair. Each chain keeps its flops, its length and its two end flops, and
+the flops between are regrouped so that the members of one leaf follow
+each other, in runs that stay where their members lay along the chain
+(``SCAN_RUN_GAP`` = 60 places). A gap of 20 left 5,225 links between
+leaves with 14% less link length, and a gap of 60 left 4,174 for 1.7% more.
+
+The table compares the tree stage with spares and without the reorder
+(run T1) and with both (run T2), at placement parasitics and FF.
+
+====================================  ===========  ===========
+Clock tree stage                      T1           T2
+====================================  ===========  ===========
+links between leaves                  13,015       4,174
+scan link length (um, pin to pin)     53,666       54,572
+hold endpoints found by the repair    3,696        1,843
+hold buffers inserted                 3,785        1,994
+scan links under 12 ps at FF          3,138        1,039
+scan links under 14 ps at FF          5,218        1,559
+setup WNS at SS                       +7.8 ps      +7.8 ps
+cells (with spares)                   114,966      113,173
+====================================  ===========  ===========
+
+The scan shift check passes on the reordered database (``scan-shift: 16
+of 16 chains passed, 19439 flops, PASS``).
+
+Spare cells
+-----------
+
+``scripts/spares.py`` adds 50 groups of 13 spares and 7 tie cells (1,000
+cells, 0.87% of the placed cells) after the tree's repair, and every
+standard cell lies within 22.7 um of a group centre. In the first trial
+the legaliser moved 13 cells of four groups up to 0.5 um into a macro's
+keepout (halo and pin strip), which ``make check-spares`` caught; the
+keepout now has 1 um more for the legaliser, and the check passes. The
+spares cost 2.1 ps of setup at the tree stage (+9.9 to +7.8 ps), from the
+cells that the legaliser moved aside for them.
+
+Global route
+------------
+
+(to be completed)
