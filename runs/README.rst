@@ -69,6 +69,12 @@ R1.0a  release, to detailed route    2.9          0         3.3       0     n/a 
 R1.0b  release, route to B's views   11.1         0         2.1       n/a   0 (DRT)     118k   18,135    release.rst
 R1.0c  release, sign-off and checks  11.1         0         2.1       0     0           118k   18,135    release.rst
 R1.0R  R1.0 again with --release     11.1         0         2.1       0     0           118k   18,135    release.rst
+H0     release 1.0 again, tree       9.9          0         3.5       n/a   n/a         114k   17,738    release_1_1.rst
+H0     release 1.0 again, g. route   2.9          0         3.3       0     n/a         118k   n/a       release_1_1.rst
+T1     tree with spares              7.8          0         3.5       n/a   n/a         115k   17,810    release_1_1.rst
+T2     tree, chains by clock leaf    7.8          0         4.7       n/a   n/a         113k   17,627    release_1_1.rst
+T2     global route, hold 2 rounds   2.0          0         12.0      0     n/a         115k   17,825    release_1_1.rst
+T3     T2, channel kept free         2.0          0         12.0      0     n/a         115k   17,825    release_1_1.rst
 =====  ============================  ===========  ========  ========  ====  ==========  =====  ========  =========================
 
 A2 is the flow of commit 06c5bdf on the unchanged RTL, and
@@ -85,7 +91,10 @@ G1 is a power grid candidate (``power_grid.rst``) and the outline goal's
 run (``handoff.rst``). S8R and RB8R are the ``--release`` runs on S8's and
 RB8's databases, made before the outline joined the limits. R1.0a to
 R1.0c are the three parts of the release run R1.0, ``make signoff`` in a
-clean clone (commit of record 8752b99), and R1.0R its ``--release`` runs. DRC counts marked (DRT) are the router's own, (rte) is signoff's
+clean clone (commit of record 8752b99), and R1.0R its ``--release`` runs.
+H0 and T1 to T3 are release 1.1's runs to the global route
+(``release_1_1.rst``); H0 repeats release 1.0's flow on this machine and
+stopped before writing its global-route database. DRC counts marked (DRT) are the router's own, (rte) is signoff's
 routing check, (chk) the router's rule check around an ECO's route
 (``make close-markers``), and the others are signoff's drc deck. The power grid trials G0
 to G4 on C2's database are in ``power_grid.rst``, and the incremental

@@ -89,4 +89,61 @@ cells that the legaliser moved aside for them.
 Global route
 ------------
 
-(to be completed)
+T2 ran the global route on T2's tree with ``HOLD_MARGIN_PS`` = 12,
+``SI_HOLD_MARGIN_PS`` = 16 and ``HOLD_SETUP_MARGIN_PS`` = 0, at 6 threads
+beside other runs rather than the flow's pinned 8. T3 is the same at
+commit 10d776d, which adds the blockage that keeps hold buffers out of the
+error-return channel, at 4 threads. Both route without overflow (M2 47.4%,
+A2 48.0%), and T3 gives T2's figures:
+
+=========================================  ===========  ===========  ===========
+Global route stage                         A2           T2           T3
+=========================================  ===========  ===========  ===========
+hold endpoints under 12 ps, first round    3,391        1,358        1,357
+hold buffers, first round                  3,384        1,346        1,345
+scan links between leaves under 16 ps      n/a          894          894
+hold endpoints, second round               n/a          3            3
+hold buffers moved out of the channel      n/a          0            15
+setup WNS at SS after the stage            +2.9 ps      +2.0 ps      +2.0 ps
+hold WNS at FF after the stage             +3.3 ps      +12.0 ps     +12.0 ps
+clock pin slew at SS                       70.3 ps      70.1 ps      70.1 ps
+cells                                      118k         115,465      115,464
+=========================================  ===========  ===========  ===========
+
+The second round is what holds the margin. In A2, the legalisation and
+incremental route after the single round took the worst endpoint from
+12 ps to 3.3 ps; here the second round found three endpoints and the
+stage ends at the margin. The clock pin slew of 70 ps at SS is the leaf
+of the error receiver that the closing ECO splits, as in A2. T2 left 20
+hold buffers in the error-return channel, which the spare check, extended
+to hold buffers, flagged. T3 moved 4 at the tree stage and 15 at global
+route, and its database passes the spare check and its selftest, each of
+the nine broken cases failing alone.
+
+``flow/hold_classes.tcl`` on T2's database with global-route parasitics
+counts these endpoints under a margin at FF:
+
+=================  =======  =======  =======  =======
+Class (func mode)  < 14     < 16     < 18     < 20
+=================  =======  =======  =======  =======
+scan input links   0        901      7,831    10,241
+port inputs        1        2        4        7
+macro inputs       34       53       85       120
+functional         78       243      616      1,485
+=================  =======  =======  =======  =======
+
+The shift mode gives the same counts for ports, macros and functional
+endpoints, and fewer scan links (730 under 16 ps). The scan links within
+a leaf sit at 14 to 18 ps, their own clock-to-output and hold time with
+the common clock path credited.
+
+Detailed route of T2
+--------------------
+
+T2's detailed route started at 12:53 on the pinned 10 threads, beside T3
+and other short runs. Its first pass left 30,329 violations, A2's count
+within 0.1%, in 36 minutes against A2's 33: the hold buffers that the
+reorder saved do not show in the first pass. At about five hours it could
+not end within the working time of this session, so the route-time loss
+of hold by class, the marker count and the closing ECO's trials on the new
+route are still open.

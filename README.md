@@ -11,8 +11,39 @@ fakeregfile macros in an L-shaped outline of 264 x 203 um.
 
 ![Revision A as finished (R1.0, the same DEF as S8's), signal pins marked by group: br_ red, err_ orange, out_ green, scan_ violet](runs/final_revA.png)
 
-Status: **Release 1.0. Both revisions are signed off (SIGNOFF PASS) in
-the release run R1.0 at commit 8752b99.**
+Status: **Release 1.0 is the released design. Both revisions are signed
+off (SIGNOFF PASS) in the release run R1.0 at commit 8752b99.** Release
+1.1 (spare cells and a 6 ps hold margin) is in progress on this branch:
+its flow is in, it has been run to the global route and judged there, and
+it is not signed off. The figures, pictures and targets below are release
+1.0's unless a line names release 1.1.
+
+## Release 1.1, in progress
+
+Release 1.1 changes revision A's flow ahead of the detailed route, and
+keeps the RTL of release 1.0:
+
+- 50 groups of spare gates for metal-only fixes (13 spares and 7 tie
+  cells each, 1,000 cells, 0.87%), placed after the clock tree on a grid
+  over the L, every cell within 22.7 um of a group (specification, Spare
+  cells; `make check-spares`; `doc/integration.rst`, Spare cells).
+- The scan chains are reordered by clock leaf once the tree is built, which
+  halves the tree stage's hold buffers (3,785 to 1,994).
+- Hold is repaired at global route in two rounds, with 16 ps for scan
+  links between clock leaves, and hold buffers stay out of revision B's
+  error-return channel. The goal `hold_slack_ns` >= 6 ps stands in both
+  sign-off configurations.
+
+The global route of run T2 has no overflow, +2.0 ps of setup at SS and
++12.0 ps of hold at FF on global-route parasitics (A2: +2.9 and +3.3 ps),
+with 115,465 cells (`runs/release_1_1.rst`). Open for release 1.1: the
+detailed route, the closing ECO's trials on the new route (its keepout
+and reroute lists belong to release 1.0's route), the hold counts after
+the route with the flow's and sign-off's extraction, revision B made again
+with new trials, both sign-off runs with the new goal, `doc/spares.rst`
+from the final database, and a run of record from a clean checkout. At
+this commit `make signoff` builds release 1.1's flow, not release 1.0:
+release 1.0 is built from commit 8752b99.
 
 ## Release 1.0
 
@@ -25,8 +56,9 @@ not in one piece: it was stopped once in the last pass of the detailed
 route and once before the sign-off runs, and each part resumed from the
 same build folder, where make redid only the stages whose inputs' content
 had changed (none had). Parts 1 and 2 ran at bd08aa0 and 7331b90, whose
-later commits changed no stage input. Commits after 8752b99 change
-records, documents, and the comparison script and its selftest only.
+later commits changed no stage input. The commits up to 3179de3 after
+8752b99 change records, documents, and the comparison script and its
+selftest only; later ones bring release 1.1's flow.
 
 Closed:
 
@@ -141,9 +173,12 @@ when S8 and our checks on the closed database passed them.
   the need (`runs/resources.rst`). It runs outside CI.
 - `make checks`: our own checks of the final database, for the targets
   that `signoff` does not measure: scan shift through all 16 chains, SLVT
-  share, clock insertion, skew and slew at every tree pin, the four-state
-  reset simulation, the floorplan check and the load of every hand-off
-  view of both revisions. `make checks-selftest` shows each of them
+  share, clock insertion, skew and slew at every tree pin, the spare
+  cells (tied inputs, open outputs, off the chains, tie fanout, keepouts,
+  no hold buffer in revision B's error-return channel, every cell within
+  25 um of a group), the four-state reset simulation, the floorplan check
+  and the load of every hand-off view of both revisions. On release 1.0's
+  design, which has no spares, the spare check fails. `make checks-selftest` shows each of them
   failing on a bad input, as `make route-memory-selftest`,
   `make pin-tables-selftest`, `make edge-clearance-selftest`,
   `make final-images-selftest` and `make compare-builds-selftest` do for
@@ -158,7 +193,8 @@ when S8 and our checks on the closed database passed them.
 ## Flow
 
 `make synth floorplan place cts groute route close finish views` builds the
-stages one after another, each into its own folder under `build/` and each
+stages one after another (the clock tree stage builds the tree, reorders
+the scan chains by clock leaf, repairs timing and adds the spare cells), each into its own folder under `build/` and each
 rerun only when its inputs' content changes. `make eco` builds revision B
 from revision A's finished database and `make views-revb` its views.
 `make pin-tables` writes the generated pin tables in `doc/`,
