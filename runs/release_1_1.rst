@@ -140,10 +140,10 @@ the common clock path credited.
 Detailed route of T2
 --------------------
 
-T2's detailed route started at 12:53 on the pinned 10 threads, beside T3
-and other short runs. Its first pass left 30,329 violations, A2's count
-within 0.1%, in 36 minutes against A2's 33: the hold buffers that the
-reorder saved do not show in the first pass. At about five hours it could
-not end within the working time of this session, so the route-time loss
-of hold by class, the marker count and the closing ECO's trials on the new
-route are still open.
+T2's detailed route started at 12:53 on the pinned 10 threads, with T3's
+global route and other short runs beside it. Its first pass left 30,329
+violations, within 0.1% of A2's count, in 44 minutes against A2's 33, so
+the hold buffers that the reorder saved do not show in the first pass. At
+about five hours the route could not end within the working time of this
+session and was stopped. The route-time loss of hold by class, the marker
+count and the closing ECO's trials on the new route are still open.
