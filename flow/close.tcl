@@ -88,10 +88,14 @@ dict for {name net} $leaves {
   puts "clock leaf $name: [llength $sinks] sinks, [llength $far] moved to [$copy getName]"
 }
 
-# Hold is judged after the route, on extracted parasitics (flow/close_hold.tcl): before it, the new
-# nets have no parasitics, and trial E10 repaired six hold endpoints on a wire-load estimate.
+# Hold on the routed wires
+# Trial E10 repaired six hold endpoints on a wire-load estimate. Here the repair reads the routed
+# wires' extraction, and only the split leaves' new nets go without parasitics.
+source flow/close_hold.tcl
+close_hold_repair $::env(CLOSE_HOLD_TARGET_PS) $::env(CLOSE_HOLD_SETUP_MARGIN_PS)
 
-# Only new and resized cells move in legalisation
+# Only new and resized cells move in legalisation, and none into the error-return channel
+source flow/err_channel.tcl
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -102,7 +106,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+legalise_clear_of_err_channel
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 

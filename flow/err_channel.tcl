@@ -18,7 +18,7 @@ proc legalise_clear_of_err_channel {} {
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {[$box xMax] <= $x_low || [$box yMin] >= $y_high} continue
-    if {[string match hold* [$inst getName]] || [string match scan_hold_* [$inst getName]]} {
+    if {[regexp {^(hold|scan_hold_|close_hold_)} [$inst getName]]} {
       incr moving
       continue
     }

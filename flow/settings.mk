@@ -43,6 +43,10 @@ MAX_ROUTING_LAYER := M7
 HOLD_MARGIN_PS := 12
 HOLD_SETUP_MARGIN_PS := 0
 SI_HOLD_MARGIN_PS := 16
+# Hold repair of the closing ECO (flow/close_hold.tcl), on the routed wires: 1 ps over the 6 ps goal
+# for sign-off's own extraction, and 5 ps of setup left on the path at SS
+CLOSE_HOLD_TARGET_PS := 7
+CLOSE_HOLD_SETUP_MARGIN_PS := 5
 
 # Scan
 SCAN_CHAINS := 16

@@ -62,7 +62,7 @@ def is_design_cell(inst):
 
 
 def is_hold_buffer(inst):
-    return inst.getName().startswith(("hold", "scan_hold_"))
+    return inst.getName().startswith(("hold", "scan_hold_", "close_hold_"))
 
 
 def centre(inst):
