@@ -549,6 +549,9 @@ plain adders gave 102,378 cells at 16 bins and 108,500 at 32 bins
 (``runs/synthesis.rst``). Pipelining the wide adds for the clock then added
 3%.
 
+From release 1.1 on, the layout adds 1,000 spare and tie cells after the
+clock tree (Spare cells), which synthesis does not count.
+
 The synthesis of record (run A2, ABC at 943 ps, ASAP7 LVT at SS) gives
 these counts per unit, from ``build/synth/cells_by_unit.txt``, which
 ``scripts/cells_by_unit.py`` writes at synthesis. The 13 macros come on

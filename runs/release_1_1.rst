@@ -120,6 +120,10 @@ to hold buffers, flagged. T3 moved 4 at the tree stage and 15 at global
 route, and its database passes the spare check and its selftest, each of
 the nine broken cases failing alone.
 
+``global_T3.png`` shows T3's global-route database drawn by
+``scripts/final_image.py``, with the spare groups as blue squares and the
+signal pins marked by group.
+
 ``flow/hold_classes.tcl`` on T2's database with global-route parasitics
 counts these endpoints under a margin at FF:
 
@@ -147,3 +151,17 @@ the hold buffers that the reorder saved do not show in the first pass. At
 about five hours the route could not end within the working time of this
 session and was stopped. The route-time loss of hold by class, the marker
 count and the closing ECO's trials on the new route are still open.
+
+Closing ECO hold step
+---------------------
+
+``flow/close_hold.tcl`` gives the closing ECO a hold repair on the routed
+wires' extraction (target 7 ps, setup kept 5 ps above three times the
+buffer's FF delay). Without a routed database it was tried only on T3's
+global-route database with placement parasitics, at a target of 12.5 ps:
+97 endpoints under it, 97 hold buffers, and hold at 12.56 ps afterwards,
+with none of them left in the error-return channel. In a fresh session
+with global-route parasitics, ``insert_buffer`` stopped with signal 8 at
+its first buffer, and reading setup slack between the path objects of
+``find_timing_paths`` crashed the timer, so the step reads all endpoints
+first. How it behaves with the routed SPEF is open.

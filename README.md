@@ -233,6 +233,28 @@ ECO route.
 
 ## Known weaknesses
 
+Release 1.1, open until its runs are made:
+
+- Release 1.1 has no detailed route yet. Its global route (T3) is judged,
+  and T2's detailed route was stopped after its second pass because it
+  could not end in the working time. How much of the 12 ps hold margin the
+  route takes back, class by class, is therefore not known, and the 16 ps
+  for scan links between leaves rests on release 1.0's loss of about 10 ps.
+- The hold counts by class on release 1.0's routed database, with the
+  flow's and sign-off's extraction, were not made; the counts are from the
+  tree and global-route stages (`runs/release_1_1.rst`).
+- The closing ECO's hold step has run only on a global-route database with
+  placement parasitics, and its keepout and reroute lists, like revision
+  B's, still belong to release 1.0's route.
+- T2 and T3 ran the global route at 6 and 4 threads beside other runs, not
+  at the flow's pinned 8.
+- `doc/spares.rst` is not written yet: the table is generated from the
+  final database.
+- The spare flop's clock pin is tied low, and no sign-off run has yet
+  judged a database with spares.
+
+Release 1.0:
+
 - The scan chains differ by one flop (15 of 1,215 and one of 1,214),
   because 19,439 scan flops do not divide by 16.
 - The design has about 118,000 placed cells against the plan's 50,000
