@@ -152,6 +152,20 @@ about five hours the route could not end within the working time of this
 session and was stopped. The route-time loss of hold by class, the marker
 count and the closing ECO's trials on the new route are still open.
 
+Sign-off checks on a database with spares
+-----------------------------------------
+
+No full sign-off run has judged release 1.1 yet. Two partial runs read
+databases with the spares in. ``signoff run --early`` on T3's tree
+database passes lock, placement, exceptions, constrained and sdc, and
+its constrained items read ``0 register clock pins have no clock`` in both
+modes, so the 50 spare flops with their clock tied low are taken as
+constant (OpenSTA's own ``check_setup`` lists them as unclocked). A
+scratch configuration that pointed ``files.odb`` at T3's global-route
+database ran structure, equiv and crossings, which pass (equiv compared
+with ``scan_en`` = 0, as always); its constrained check needs extracted
+wires and stopped there.
+
 Closing ECO hold step
 ---------------------
 
