@@ -145,12 +145,23 @@ Detailed route of T2
 --------------------
 
 T2's detailed route started at 12:53 on the pinned 10 threads, with T3's
-global route and other short runs beside it. Its first pass left 30,329
-violations, within 0.1% of A2's count, in 44 minutes against A2's 33, so
-the hold buffers that the reorder saved do not show in the first pass. At
-about five hours the route could not end within the working time of this
-session and was stopped. The route-time loss of hold by class, the marker
-count and the closing ECO's trials on the new route are still open.
+global route and other short runs beside it, and was stopped at 14:48 at
+the start of its third pass, since at A2's pace it could not end within
+the working time of this session:
+
+=====  ====================  ====================
+Pass   T2                    A2
+=====  ====================  ====================
+0      30,329 in 44 min      30,336 in 33 min
+1      5,152 in 63 min       4,615 in 48 min
+=====  ====================  ====================
+
+The first passes leave as many violations as A2's, so the 2,900 hold
+buffers that the reorder saved do not make the route easier, and the
+peak memory was 46.6 GB. After pass 1 most violations lie on M2 (891
+line-end keepouts, 590 rechecks, 182 line ends) and M3 (1,073 metal
+spacing). The route-time loss of hold by class, the marker count and the
+closing ECO's trials on the new route are still open.
 
 Sign-off checks on a database with spares
 -----------------------------------------

@@ -236,7 +236,7 @@ ECO route.
 Release 1.1, open until its runs are made:
 
 - Release 1.1 has no detailed route yet. Its global route (T3) is judged,
-  and T2's detailed route was stopped after its second pass because it
+  and T2's detailed route was stopped after its first two passes because it
   could not end in the working time. How much of the 12 ps hold margin the
   route takes back, class by class, is therefore not known, and the 16 ps
   for scan links between leaves rests on release 1.0's loss of about 10 ps.
