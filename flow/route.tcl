@@ -9,8 +9,11 @@ set stage_dir [file dirname $::env(STAGE_OUT)]
 
 # Layers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-set_global_routing_layer_adjustment M2 0.5
+# M2 and M3 are held back more than the layers above: with 0.5 on M2 and 0.25 elsewhere the detailed
+# route's violations sat on M2 and M3 while M5 to M7 stayed nearly empty (runs T2 and T4).
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.2
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.4
 
 # First route
 pin_access

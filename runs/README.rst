@@ -75,6 +75,7 @@ T1     tree with spares              7.8          0         3.5       n/a   n/a 
 T2     tree, chains by clock leaf    7.8          0         4.7       n/a   n/a         113k   17,627    release_1_1.rst
 T2     global route, hold 2 rounds   2.0          0         12.0      0     n/a         115k   17,825    release_1_1.rst
 T3     T2, channel kept free         2.0          0         12.0      0     n/a         115k   17,825    release_1_1.rst
+T4     T3, M2 and M3 held back       5.1          0         12.0      0     n/a         115k   17,822    release_1_1.rst
 =====  ============================  ===========  ========  ========  ====  ==========  =====  ========  =========================
 
 A2 is the flow of commit 06c5bdf on the unchanged RTL, and
@@ -92,7 +93,7 @@ run (``handoff.rst``). S8R and RB8R are the ``--release`` runs on S8's and
 RB8's databases, made before the outline joined the limits. R1.0a to
 R1.0c are the three parts of the release run R1.0, ``make signoff`` in a
 clean clone (commit of record 8752b99), and R1.0R its ``--release`` runs.
-H0 and T1 to T3 are release 1.1's runs to the global route
+H0 and T1 to T4 are release 1.1's runs to the global route
 (``release_1_1.rst``); H0 repeats release 1.0's flow on this machine and
 stopped before writing its global-route database. DRC counts marked (DRT) are the router's own, (rte) is signoff's
 routing check, (chk) the router's rule check around an ECO's route

@@ -163,6 +163,55 @@ line-end keepouts, 590 rechecks, 182 line ends) and M3 (1,073 metal
 spacing). The route-time loss of hold by class, the marker count and the
 closing ECO's trials on the new route are still open.
 
+Global route with less M2 and M3 (T4)
+-------------------------------------
+
+T2's first passes put most of the router's violations on M2 and M3, while
+the global route left M4 at 23%, M5 and M6 at 7% and M7 almost empty. T4
+is T3's tree with the global route's layer adjustments changed from 0.5 on
+M2 and 0.25 above to 0.65 on M2, 0.4 on M3 and 0.2 above, on the flow's 8
+threads, in a scratch copy of the flow (not committed):
+
+=========================================  ===========  ===========
+Global route stage                         T3           T4
+=========================================  ===========  ===========
+M2 demand (usage)                          285,886      209,372
+M3 demand                                  409,743      361,154
+M4 and M5 demand                           294,978      401,360
+wire length                                792,999 um   792,997 um
+overflow                                   0            0
+hold endpoints, first and second round     1,357, 3     1,347, 1
+scan links between leaves under 16 ps      894          891
+setup WNS at SS after the stage            +2.0 ps      +5.1 ps
+hold WNS at FF after the stage             +12.0 ps     +12.0 ps
+port registers from the mean arrival       27.9 ps      23.1 ps
+clock pin slew at SS                       70.1 ps      59.1 ps
+cells                                      115,464      115,438
+=========================================  ===========  ===========
+
+The clock nets, which route on M4 to M7, and the long signal nets take the
+upper layers, which also gives the tree's leaves shorter RC: the clock pin
+slew at SS drops under 60 ps before any closing ECO.
+
+The first two passes of T4's detailed route ran alone on the pinned 10
+threads (``detailed_route -droute_end_iter 2``, stopped when the third
+began):
+
+=====  ====================  ====================  ====================
+Pass   T4                    T2                    A2
+=====  ====================  ====================  ====================
+0      26,847 in 30 min      30,329 in 44 min      30,336 in 33 min
+1      3,872 in 45 min       5,152 in 63 min       4,615 in 48 min
+=====  ====================  ====================  ====================
+
+After pass 1, M2 holds 639 line-end keepout and 493 recheck markers (T2:
+891 and 590) and M3 697 spacing markers (T2: 1,073). The peak memory was
+47.8 GB. T2 shared the machine with T3's global route, so its times are
+high; its counts are not affected. The flow now takes T4's adjustments
+(``flow/route.tcl``), so the next route of release 1.1 starts from T4's
+global route. Whether the later passes end sooner than A2's, whose last
+pass took 40 minutes for six markers, is not known.
+
 Sign-off checks on a database with spares
 -----------------------------------------
 

@@ -34,9 +34,12 @@ keeps the RTL of release 1.0:
   error-return channel. The goal `hold_slack_ns` >= 6 ps stands in both
   sign-off configurations.
 
-The global route of run T2 has no overflow, +2.0 ps of setup at SS and
-+12.0 ps of hold at FF on global-route parasitics (A2: +2.9 and +3.3 ps),
-with 115,465 cells (`runs/release_1_1.rst`). Open for release 1.1: the
+The global route of run T4, the flow as it now stands, has no overflow,
++5.1 ps of setup at SS and +12.0 ps of hold at FF on global-route
+parasitics (A2: +2.9 and +3.3 ps), a clock pin slew of 59.1 ps at SS,
+and 115,438 cells; its first two detailed-route passes leave 16% fewer
+violations than A2's (`runs/release_1_1.rst`, `runs/global_T3.png` for
+the spare groups). Open for release 1.1: the
 detailed route, the closing ECO's trials on the new route (its keepout
 and reroute lists belong to release 1.0's route), the hold counts after
 the route with the flow's and sign-off's extraction, revision B made again
@@ -247,7 +250,8 @@ Release 1.1, open until its runs are made:
   placement parasitics, and its keepout and reroute lists, like revision
   B's, still belong to release 1.0's route.
 - T2 and T3 ran the global route at 6 and 4 threads beside other runs, not
-  at the flow's pinned 8.
+  at the flow's pinned 8; T4 ran at 8, from a copy of the flow with its
+  layer adjustments, which the flow has taken since.
 - `doc/spares.rst` is not written yet: the table is generated from the
   final database.
 - The spare flop's clock pin is tied low, and no sign-off run has yet
