@@ -9,19 +9,21 @@ ECO_TOUCH_PCT := 3
 # 23 nm from the marker's box, so reach and margin are wider than the closing ECO's.
 REVB_KEEPOUT_MARGIN_NM := 25
 REVB_KEEPOUT_REACH_NM := 50
+REVB_HOLD_MARGIN_PS := $(CLOSE_HOLD_TARGET_PS)
 
-.PHONY: eco eco-macros-selftest
+.PHONY: eco eco-markers eco-macros-selftest
 
-ECO_INPUTS := eco/revb.tcl eco/revb_keepouts.txt flow/eco_route.tcl scripts/eco_scratch_route.py scripts/route_report.py scripts/eco_splice_wires.py eco/port_slack.tcl eco/macros_fixed.py flow/load_corners.tcl flow/finish.tcl scripts/gds.py \
+ECO_INPUTS := eco/revb.tcl eco/revb_keepouts.txt eco/revb_reroute.txt flow/eco_route.tcl scripts/eco_scratch_route.py scripts/route_report.py scripts/eco_splice_wires.py eco/port_slack.tcl eco/macros_fixed.py flow/load_corners.tcl flow/finish.tcl scripts/gds.py \
   $(REVB_FUNC_SDC) $(FUNC_SDC) $(SCAN_SDC)
 ECO_KEY := $(call digest,$(ECO_INPUTS),$(FINISH_STAMP) $(ECO_TOUCH_PCT) $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) \
-  $(MAX_ROUTING_LAYER) $(FILL_CELLS) $(GDS_BLACK_BOXES) $(REVB_KEEPOUT_MARGIN_NM) $(REVB_KEEPOUT_REACH_NM))
+  $(MAX_ROUTING_LAYER) $(FILL_CELLS) $(GDS_BLACK_BOXES) $(REVB_KEEPOUT_MARGIN_NM) $(REVB_KEEPOUT_REACH_NM) $(REVB_HOLD_MARGIN_PS))
 ECO_STAMP := $(REVB_DIR)/stamp-$(ECO_KEY)
 
 eco: $(ECO_STAMP)
 
 # Port slacks before, the ECO, fill and outputs as revision A writes them, then port slacks after
-# The scratch route keeps out of the places where trial B7 left a routing marker (eco/revb_keepouts.txt).
+# The scratch route keeps out of the places where an earlier trial left a routing marker (eco/revb_keepouts.txt),
+# and routes the held nets that such a marker named again (eco/revb_reroute.txt).
 # Sign-off's frozen check compares no macro places, so macros_fixed.py holds the macros to revision A's.
 $(ECO_STAMP): $(FINISH_STAMP)
 	rm -rf $(REVB_DIR) && mkdir -p $(REVB_DIR)
@@ -29,6 +31,7 @@ $(ECO_STAMP): $(FINISH_STAMP)
 	  $(call timed,slack_before) $(OPENROAD) eco/port_slack.tcl 2>&1 | tee $(REVB_DIR)/slack_before.log
 	STAGE_IN=$(FINAL).odb STAGE_OUT=$(REVB_DIR)/1_patched.odb FUNC_SDC=$(REVB_FUNC_SDC) SPEF=$(REVB_DIR)/before.spef \
 	  ROUTE_NETS=$(REVB_DIR)/route_nets.txt REPORT=$(REVB_DIR)/eco.rpt ECO_TOUCH_PCT=$(ECO_TOUCH_PCT) \
+	  REVB_REROUTE=eco/revb_reroute.txt REVB_HOLD_MARGIN_PS=$(REVB_HOLD_MARGIN_PS) \
 	  $(call timed,eco) $(OPENROAD) eco/revb.tcl 2>&1 | tee $(REVB_DIR)/1_eco.log
 	PATCHED_DEF=$(REVB_DIR)/1_patched.def ROUTE_NETS=$(REVB_DIR)/route_nets.txt SCRATCH_OUT=$(REVB_DIR)/scratch.odb \
 	  KEEPOUTS=eco/revb_keepouts.txt KEEPOUT_MARGIN_NM=$(REVB_KEEPOUT_MARGIN_NM) KEEPOUT_REACH_NM=$(REVB_KEEPOUT_REACH_NM) \
@@ -44,6 +47,20 @@ $(ECO_STAMP): $(FINISH_STAMP)
 	  $(call timed,slack_after) $(OPENROAD) eco/port_slack.tcl 2>&1 | tee $(REVB_DIR)/slack_after.log
 	cat $(REVB_DIR)/eco.rpt
 	touch $@
+
+# The router's rule check around revision B's wires, on revision A's finished database and on revision B's
+# Like close-markers, it steers the next trial: build/revb/keepouts.txt is eco/revb_keepouts.txt with
+# the places that revision B adds. It is no sign-off check, and the chain does not run it.
+eco-markers: $(ECO_STAMP)
+	STAGE_IN=$(REVB).odb NET_FILES=$(REVB_DIR)/route_nets.txt BOX_OUT=$(REVB_DIR)/marker_box.txt \
+	  $(OPENROAD_PYTHON) scripts/close_marker_box.py
+	STAGE_IN=$(FINAL).odb MARKER_BOX="$$(cat $(REVB_DIR)/marker_box.txt)" MARKERS_OUT=$(REVB_DIR)/markers_before.rpt \
+	  $(OPENROAD) flow/close_markers.tcl > $(REVB_DIR)/markers_before.log 2>&1
+	STAGE_IN=$(REVB).odb MARKER_BOX="$$(cat $(REVB_DIR)/marker_box.txt)" MARKERS_OUT=$(REVB_DIR)/markers_after.rpt \
+	  $(OPENROAD) flow/close_markers.tcl > $(REVB_DIR)/markers_after.log 2>&1
+	cp eco/revb_keepouts.txt $(REVB_DIR)/keepouts.txt
+	python3 scripts/new_markers.py $(REVB_DIR)/markers_before.rpt $(REVB_DIR)/markers_after.rpt $(REVB_DIR)/keepouts.txt \
+	  "$$(git rev-parse --short HEAD)"
 
 # The macro check must reject a database whose macros are not placed yet
 eco-macros-selftest: $(FINISH_STAMP) $(FLOOR_STAMP)

@@ -80,15 +80,18 @@ foreach entry $moving {
 }
 
 # Held nets that the new error-return wires pass too close to
-# The scratch router did not flag corner spacing against held wiring. Sign-off's routing check on
-# trial B3 found three M3 corner spacing markers between these nets and err_q[3], err_q[7] and
-# err_q[8], so they are routed again together with the error-return nets.
-foreach name {_011602_ _022170_ net2202} {
+# The scratch router does not flag corner spacing against held wiring, so the nets that a trial's
+# markers named are routed again together with the error-return nets. Names belong to one route, so
+# a name that this database lacks stops the ECO.
+set reroute [open $::env(REVB_REROUTE)]
+foreach name [split [read $reroute] \n] {
+  if {$name eq "" || [string index $name 0] eq "#"} continue
   set net [$block findNet $name]
-  if {$net eq "NULL"} { error "net $name is not in the database" }
+  if {$net eq "NULL"} { error "net $name of $::env(REVB_REROUTE) is not in the database" }
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+close $reroute
 
 # Port paths
 # Repair may change only the cells between a port and its flop, and the nets that feed nothing else.
@@ -138,11 +141,12 @@ repair_design
 repair_timing -setup -setup_margin 10 -verbose
 
 # Hold buffers go in front of the port flops, so these are free for hold repair, which resizes nothing.
-# Half of the budget goes to new buffers, since legalising one can push a neighbour aside.
+# Half of the budget goes to new buffers, since legalising one can push a neighbour aside. The margin
+# is the closing ECO's target, above the 6 ps that the specification keeps at every corner.
 unset_dont_touch $port_flops
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set buffer_percent [expr {50.0 * $budget / [dict size $start]}]
-repair_timing -hold -hold_margin 3 -setup_margin 0 -max_buffer_percent $buffer_percent -verbose
+repair_timing -hold -hold_margin $::env(REVB_HOLD_MARGIN_PS) -setup_margin 0 -max_buffer_percent $buffer_percent -verbose
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
