@@ -76,6 +76,7 @@ T2     tree, chains by clock leaf    7.8          0         4.7       n/a   n/a 
 T2     global route, hold 2 rounds   2.0          0         12.0      0     n/a         115k   17,825    release_1_1.rst
 T3     T2, channel kept free         2.0          0         12.0      0     n/a         115k   17,825    release_1_1.rst
 T4     T3, M2 and M3 held back       5.1          0         12.0      0     n/a         115k   17,822    release_1_1.rst
+R1.1a  release 1.1, route, part 1   5.1          0         12.0      0     n/a         115k   17,822    release_1_1.rst
 =====  ============================  ===========  ========  ========  ====  ==========  =====  ========  =========================
 
 A2 is the flow of commit 06c5bdf on the unchanged RTL, and
@@ -95,7 +96,9 @@ R1.0c are the three parts of the release run R1.0, ``make signoff`` in a
 clean clone (commit of record 8752b99), and R1.0R its ``--release`` runs.
 H0 and T1 to T4 are release 1.1's runs to the global route
 (``release_1_1.rst``); H0 repeats release 1.0's flow on this machine and
-stopped before writing its global-route database. DRC counts marked (DRT) are the router's own, (rte) is signoff's
+stopped before writing its global-route database. R1.1a is part 1 of
+release 1.1's run of record, ``make route`` in a clean clone of 8e27916;
+its row gives the global route's figures. DRC counts marked (DRT) are the router's own, (rte) is signoff's
 routing check, (chk) the router's rule check around an ECO's route
 (``make close-markers``), and the others are signoff's drc deck. The power grid trials G0
 to G4 on C2's database are in ``power_grid.rst``, and the incremental

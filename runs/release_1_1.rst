@@ -239,3 +239,50 @@ with global-route parasitics, ``insert_buffer`` stopped with signal 8 at
 its first buffer, and reading setup slack between the path objects of
 ``find_timing_paths`` crashed the timer, so the step reads all endpoints
 first. How it behaves with the routed SPEF is open.
+
+Run of record R1.1, part 1
+--------------------------
+
+Part 1 of release 1.1's run of record is ``make route`` in a fresh clone
+of commit 8e27916, placed beside the lock folder, whose ``build/`` points
+at a new, empty folder under /var/cache. It runs every stage from
+synthesis to the detailed route at the flow's pinned thread counts (8,
+and 10 for the detailed route), and nothing else heavy ran beside it. The
+later parts resume in the same clone and build folder once the closing
+ECO's and revision B's trials on this route have landed, as release 1.0's
+run of record did, and make redoes only the stages whose inputs' content
+has changed.
+
+=================  ==============  ==============
+Step               R1.1a (s)       Peak (GB)
+=================  ==============  ==============
+global route       1,280           3.9
+global report      58              2.6
+=================  ==============  ==============
+
+The stages up to the clock tree gave T4's tree stamp, and the global
+route's report is T4's line for line (setup +5.1 ps at SS, hold +12.0 ps
+at FF on global-route parasitics, clock pin slew 59.1 ps at SS, 115,438
+cells, no overflow). Its database is 16 bytes longer than T4's, as
+release 1.0's was against A2's. ``scripts/route_memory.py`` found 69.5 GB
+of memory and swap, with a 16 GB swap file added by hand beside its own.
+
+The detailed route started at 17:28 on 10 threads. Its passes, with
+release 1.0's times (R1.0 part 2, whose counts were 30,336 after pass 0,
+4,615 after pass 1 and 0 after pass 12):
+
+=====  ==========  ==========  ============
+Pass   R1.1a       R1.1a       R1.0 part 2
+=====  ==========  ==========  ============
+0      26,847      27:49       30:54
+1      3,872       41:35       45:04
+2      2,676       32:39       33:20
+3      321         25:37       34:39
+4      162         16:08       19:16
+5      100         16:03       19:48
+6      34          20:57       24:53
+7      29          21:20       12:53
+=====  ==========  ==========  ============
+
+The peak memory was 47.8 GB, with up to 2.4 GB in swap and no swapping
+once the late passes began.

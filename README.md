@@ -14,8 +14,8 @@ fakeregfile macros in an L-shaped outline of 264 x 203 um.
 Status: **Release 1.0 is the released design. Both revisions are signed
 off (SIGNOFF PASS) in the release run R1.0 at commit 8752b99.** Release
 1.1 (spare cells and a 6 ps hold margin) is in progress on this branch:
-its flow is in, it has been run to the global route and judged there, and
-it is not signed off. The figures, pictures and targets below are release
+its flow is in, judged at the global route, and its run of record has
+begun with the detailed route. It is not signed off. The figures, pictures and targets below are release
 1.0's unless a line names release 1.1.
 
 ## Release 1.1, in progress
@@ -39,14 +39,24 @@ The global route of run T4, the flow as it now stands, has no overflow,
 parasitics (A2: +2.9 and +3.3 ps), a clock pin slew of 59.1 ps at SS,
 and 115,438 cells; its first two detailed-route passes leave 16% fewer
 violations than A2's (`runs/release_1_1.rst`, `runs/global_T3.png` for
-the spare groups). Open for release 1.1: the
-detailed route, the closing ECO's trials on the new route (its keepout
-and reroute lists belong to release 1.0's route), the hold counts after
-the route with the flow's and sign-off's extraction, revision B made again
-with new trials, both sign-off runs with the new goal, `doc/spares.rst`
-from the final database, and a run of record from a clean checkout. At
-this commit `make signoff` builds release 1.1's flow, not release 1.0:
-release 1.0 is built from commit 8752b99.
+the spare groups).
+
+Part 1 of release 1.1's run of record (R1.1a) is `make route` in a fresh
+clone of commit 8e27916 with an empty build folder. Its global route gave
+T4's report line for line, and its detailed route passes are in
+`runs/release_1_1.rst`. The closing ECO and revision B begin their trials
+afresh on this route: their keepout files hold no place of release 1.0's
+route, and revision B's reroute names are in `eco/revb_reroute.txt`, which
+a trial fills and whose names must exist in the database.
+
+Open for release 1.1: the end of the detailed route and its marker count,
+the closing ECO's trials on the new route, the hold counts after the route
+with the flow's and sign-off's extraction (and on release 1.0's routed
+database, which was not rebuilt), revision B made again with new trials,
+both sign-off runs with the new goal, `doc/spares.rst` from the final
+database, and the later parts of the run of record. At this commit `make
+signoff` builds release 1.1's flow, not release 1.0: release 1.0 is
+built from commit 8752b99.
 
 ## Release 1.0
 
