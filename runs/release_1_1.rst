@@ -282,7 +282,77 @@ Pass   R1.1a       R1.1a       R1.0 part 2
 5      100         16:03       19:48
 6      34          20:57       24:53
 7      29          21:20       12:53
+8      3           1:10:26     8:48
+9      0           1:43        10:52
 =====  ==========  ==========  ============
 
-The peak memory was 47.8 GB, with up to 2.4 GB in swap and no swapping
-once the late passes began.
+The route ended after pass 9 with no violation and no antenna violation,
+in 16,721 s (4 h 39 min, release 1.0: 18,316 s), at 49.0 GB peak, with
+up to 2.4 GB in swap and no swapping in the late passes. Pass 8, the
+router's stubborn-tiles pass, took 70 minutes for 29 violations, on
+about nine cores. Its wire length is 595,521 um.
+
+Hold after the route
+--------------------
+
+``flow/hold_classes.tcl`` on the routed database (``route/6_detail.odb``
+of R1.1a, copied to a scratch build folder) with the flow's extraction
+(``close/routed.spef``, as the closing ECO reads it) counts these
+endpoints at FF:
+
+=================  ======  ======  ======  ======  ======
+Class (func mode)  < 6     < 8     < 10    < 12    < 16
+=================  ======  ======  ======  ======  ======
+scan input links   0       1       2       9       4,162
+port inputs        0       0       0       1       6
+macro inputs       9       13      27      50      104
+functional         4       11      39      96      499
+=================  ======  ======  ======  ======  ======
+
+The worst endpoints are a port flop to the input buffer
+(``br_b_q_port[7]`` to ``u_inbuf_b.entry_q[431]``, 1.0 ps) and the write
+enable of a spectrum store macro (1.7 ps). The shift mode gives one macro
+input fewer at each margin, 2 functional endpoints under 8 ps and the
+same scan links under 12 ps.
+So the route took 11 ps from the worst endpoint (12.0 to 1.0 ps), as
+release 1.0's did, but the scan input links, which were nearly all of
+release 1.0's misses, now stay at 7.5 ps or more: the reorder and the
+16 ps margin on links between leaves hold through the route. Sign-off's
+extraction has not been read yet.
+
+Closing ECO trial E19
+---------------------
+
+E19 is ``make close`` on the same copy, at commit baf4a41, with no
+keepout and no reroute name. It split one clock leaf of the error
+receiver (13 sinks, 6 moved), and its hold step found 18 endpoints under
+7 ps at FF and gave each a hold buffer, leaving none. The scratch route
+took 400 s and ended with no violation. Flow extraction before and after:
+
+=====================  ==========  ==========
+                       routed      E19
+=====================  ==========  ==========
+setup WNS at SS        +17.25 ps   +17.55 ps
+hold WNS at FF         +1.05 ps    +4.83 ps
+register clock slew    n/a         54.2 ps
+instances touched      n/a         19
+nets routed again      n/a         78
+=====================  ==========  ==========
+
+E19 misses the 6 ps goal. Its worst endpoint after the ECO,
+``br_b_i_port[3]`` to ``u_inbuf_b.entry_i[27]``, had 7.6 ps before it and
+was not repaired, but it shares its driving net with
+``u_inbuf_b.entry_i[19]`` (6.9 ps), which got a buffer. The net was then
+routed again, and its new wire took 2.8 ps from the other load. The same
+happened on ``br_a_q_port[0]`` (``entry_q[328]``, 7.6 to 6.7 ps). Nine
+endpoints are under 8 ps after E19. The next trial repairs the other
+loads of a buffered net too where they sit within a few ps of the target.
+
+The router's rule check (``make close-markers``) in the box of E19's 78
+routed nets, which spans nearly the whole die, found 19 markers on the
+routed database before the ECO (line-end keepouts among them, none of
+which the router's own count had shown) and 39 after it: 20 new corner
+spacing markers on M2 and M3 between rerouted and held nets, at the
+input buffers, the spectrum store and the error receiver, where the split
+leaf and the hold buffers are. ``flow/close_keepouts.txt`` now holds
+their 20 places for the next trial. Sign-off has not read E19.

@@ -43,16 +43,24 @@ the spare groups).
 
 Part 1 of release 1.1's run of record (R1.1a) is `make route` in a fresh
 clone of commit 8e27916 with an empty build folder. Its global route gave
-T4's report line for line, and its detailed route passes are in
-`runs/release_1_1.rst`. The closing ECO and revision B begin their trials
-afresh on this route: their keepout files hold no place of release 1.0's
-route, and revision B's reroute names are in `eco/revb_reroute.txt`, which
-a trial fills and whose names must exist in the database.
+T4's report line for line, and its detailed route ended with no
+violation after 10 passes in 4 h 39 min. With the flow's extraction the
+routed database has +17.3 ps of setup at SS and +1.0 ps of hold at FF,
+with 13 endpoints under 6 ps (9 macro inputs, 4 functional) and no scan
+link under 7.5 ps (`runs/release_1_1.rst`). The first closing ECO trial on
+it, E19, split one clock leaf and buffered 18 endpoints, and ended at
++4.8 ps of hold, short of the 6 ps goal, since rerouting a buffered net
+took hold from its other loads; it left 20 corner spacing markers against
+held wiring, whose places the next trial keeps out of. The closing ECO
+and revision B began their trials afresh on this route: their keepout
+files hold no place of release 1.0's route, and revision B's reroute
+names are in `eco/revb_reroute.txt`, which a trial fills and whose names
+must exist in the database.
 
-Open for release 1.1: the end of the detailed route and its marker count,
-the closing ECO's trials on the new route, the hold counts after the route
-with the flow's and sign-off's extraction (and on release 1.0's routed
-database, which was not rebuilt), revision B made again with new trials,
+Open for release 1.1: the closing ECO's trials on the new route (hold at
+6 ps and no marker), the hold counts with sign-off's extraction (and on
+release 1.0's routed database, which was not rebuilt), revision B made
+again with new trials,
 both sign-off runs with the new goal, `doc/spares.rst` from the final
 database, and the later parts of the run of record. At this commit `make
 signoff` builds release 1.1's flow, not release 1.0: release 1.0 is
