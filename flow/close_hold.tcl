@@ -19,19 +19,37 @@ proc close_hold_repair {target_ps setup_margin_ps} {
     lappend found [get_property $path_end endpoint] [get_property $path_end slack]
   }
   set short {}
+  set listed {}
   foreach {pin slack} $found {
-    lappend short [list $pin $slack [get_property $pin slack_max]]
+    lappend short [list $pin $slack [get_property $pin slack_max] $target_ps]
+    dict set listed [get_full_name $pin] 1
+  }
+
+  # Other loads of a buffered net
+  # A hold buffer at one load reroutes the whole net, and in trial E19 the new wire took 2.8 ps from
+  # another load that had 7.6 ps. Such loads under the target plus an allowance get a buffer too.
+  set sibling_ps [expr {$target_ps + $::env(CLOSE_HOLD_SIBLING_PS)}]
+  foreach {pin slack} $found {
+    if {[get_property $pin is_port]} continue
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      set name [get_full_name $load]
+      if {[dict exists $listed $name]} continue
+      set load_slack [get_property $load slack_min]
+      if {$load_slack eq "" || $load_slack >= $sibling_ps} continue
+      lappend short [list $load $load_slack [get_property $load slack_max] $sibling_ps]
+      dict set listed $name 1
+    }
   }
 
   set added 0
   set left {}
   foreach item $short {
-    lassign $item pin slack setup
+    lassign $item pin slack setup goal_ps
     if {[get_property $pin is_port]} {
       lappend left "[get_full_name $pin] (output port)"
       continue
     }
-    set need [expr {$target_ps - $slack}]
+    set need [expr {$goal_ps - $slack}]
     set cell ""
     foreach {name delay} $cells {
       if {$delay >= $need} {
@@ -52,6 +70,6 @@ proc close_hold_repair {target_ps setup_margin_ps} {
       -buffer_name close_hold_$added -net_name close_hold_net_$added
   }
   set_dont_use $::env(DONT_USE_CELLS)
-  puts "closing ECO hold: [llength $ends] endpoints under $target_ps ps at fast, $added hold buffers, [llength $left] left"
+  puts "closing ECO hold: [llength $ends] endpoints under $target_ps ps at fast, [expr {[llength $short] - [llength $ends]}] other loads of their nets under $sibling_ps ps, $added hold buffers, [llength $left] left"
   foreach item $left { puts "  left: $item" }
 }

@@ -47,6 +47,9 @@ SI_HOLD_MARGIN_PS := 16
 # for sign-off's own extraction, and 5 ps of setup left on the path at SS
 CLOSE_HOLD_TARGET_PS := 7
 CLOSE_HOLD_SETUP_MARGIN_PS := 5
+# Other loads of a buffered net are repaired under the target plus this, since the net's new wire
+# took 2.8 ps from one in trial E19
+CLOSE_HOLD_SIBLING_PS := 4
 
 # Scan
 SCAN_CHAINS := 16

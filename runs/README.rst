@@ -79,6 +79,7 @@ T4     T3, M2 and M3 held back       5.1          0         12.0      0     n/a 
 R1.1a  release 1.1, route, part 1   5.1          0         12.0      0     n/a         115k   17,822    release_1_1.rst
 R1.1a  release 1.1, detailed route  17.3 (flow)  0         1.0       0     0 (DRT)     115k   17,822    release_1_1.rst
 E19    closing ECO on R1.1a          17.6 (flow)  0         4.8       n/a   20 (chk)    115k   n/a       release_1_1.rst
+E20    E19, other loads too (stop)   n/a          n/a       n/a       n/a   6 (DRT)     115k   n/a       release_1_1.rst
 =====  ============================  ===========  ========  ========  ====  ==========  =====  ========  =========================
 
 A2 is the flow of commit 06c5bdf on the unchanged RTL, and

@@ -356,3 +356,17 @@ spacing markers on M2 and M3 between rerouted and held nets, at the
 input buffers, the spectrum store and the error receiver, where the split
 leaf and the hold buffers are. ``flow/close_keepouts.txt`` now holds
 their 20 places for the next trial. Sign-off has not read E19.
+
+Closing ECO trial E20 (stopped)
+-------------------------------
+
+E20 adds the other loads of a buffered net to the closing ECO's hold
+step: any load of the same net under the target plus 4 ps
+(``CLOSE_HOLD_SIBLING_PS``) gets a buffer as well. With E19's 20 keepout
+places it found the same 18 endpoints and 9 other loads under 11 ps,
+added 27 hold buffers and left none. Its scratch route went from 258
+violations to 6 after five passes and then stayed between 6 and 9 (M2
+line-end keepouts and metal spacing, one M4 spacing) for 15 more, and it
+was stopped after 18 minutes at the session's end, so its hold and
+markers were not read. The next trial looks at where the 6 sit before
+it changes anything else.

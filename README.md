@@ -51,7 +51,9 @@ link under 7.5 ps (`runs/release_1_1.rst`). The first closing ECO trial on
 it, E19, split one clock leaf and buffered 18 endpoints, and ended at
 +4.8 ps of hold, short of the 6 ps goal, since rerouting a buffered net
 took hold from its other loads; it left 20 corner spacing markers against
-held wiring, whose places the next trial keeps out of. The closing ECO
+held wiring, whose places the next trial keeps out of. Trial E20, which
+also buffers the other loads of a buffered net (27 buffers), was stopped
+with its scratch route stuck at 6 violations. The closing ECO
 and revision B began their trials afresh on this route: their keepout
 files hold no place of release 1.0's route, and revision B's reroute
 names are in `eco/revb_reroute.txt`, which a trial fills and whose names
