@@ -368,5 +368,51 @@ added 27 hold buffers and left none. Its scratch route went from 258
 violations to 6 after five passes and then stayed between 6 and 9 (M2
 line-end keepouts and metal spacing, one M4 spacing) for 15 more, and it
 was stopped after 18 minutes at the session's end, so its hold and
-markers were not read. The next trial looks at where the 6 sit before
-it changes anything else.
+markers were not read.
+
+The same scratch route, run again on E20's patched database with the
+router stopped after pass 5 so that it writes its report, ended with 6
+violations at two places:
+
+- M2 short and line-end keepout at 257.4, 49.8 um. ``_024257_`` lost its
+  wire because it crosses a new cell, and its pin ``A2`` on ``_115960_``
+  sits between the held wires of ``_021137_`` (``A1``) and ``_020585_``
+  (``B2``) on the same cell. E19's keepout at that place covers the held
+  wire of ``_020585_``, so the router found no legal access to ``A2``.
+- M4 spacing at 40.0, 127.6 um between the held ``_063284_`` and the
+  clock trunk ``clknet_0_u_inbuf_a.g_entry[37].gated_clk``. The trunk was
+  released because a new hold buffer stands under its M1 and M2 wires,
+  and it is routed again with its non-default rule against a held wire.
+
+So both are neighbours that the scratch route holds where a rerouted net
+needs room. ``flow/close_reroute.txt`` now names the three held nets, so
+that they are routed together with the released ones.
+
+Closing ECO trial E21
+---------------------
+
+E21 is E20 with the three nets of ``flow/close_reroute.txt``, on 8
+threads. The closing ECO took 17 min (scratch route 11 min), and the
+router reached 0 violations after pass 5 (283, 49, 17, 3, 5, 0). On the
+flow's extraction of the closed database:
+
+=====================  ==========  ==========  ==========
+                       routed      E19         E21
+=====================  ==========  ==========  ==========
+setup WNS at SS        +17.25 ps   +17.55 ps   +17.55 ps
+hold WNS at FF         +1.05 ps    +4.83 ps    +7.45 ps
+register clock slew    n/a         54.2 ps     54.6 ps
+hold buffers added     n/a         18          27
+nets routed again      n/a         78          122
+new router markers     n/a         20          17
+=====================  ==========  ==========  ==========
+
+Hold by class on E21's database (``flow/hold_classes.tcl``, func mode,
+flow extraction) has no endpoint under 7 ps: scan links 7.4 ps, macro
+inputs 7.6 ps, functional 7.9 ps, port inputs 8.7 ps. None of E19's 20
+kept-out places is marked again, but the router's check finds 17 new
+markers elsewhere (16 places): corner spacing on M3 between rerouted and
+held nets at the input buffers and the error receiver, one on M5, and a
+line-end keepout on M3 at 39.86, 128.90 um between ``_061824_`` and the
+rerouted ``_063284_``. Their places are added to
+``flow/close_keepouts.txt`` for trial E22.
