@@ -416,3 +416,43 @@ held nets at the input buffers and the error receiver, one on M5, and a
 line-end keepout on M3 at 39.86, 128.90 um between ``_061824_`` and the
 rerouted ``_063284_``. Their places are added to
 ``flow/close_keepouts.txt`` for trial E22.
+
+Closing ECO trials E22 and E23
+------------------------------
+
+E22 is E21 with its 17 marker places kept out (36 places, 65
+obstructions over held shapes). The router went 267, 45, 17, 3, 3, 0,
+and the report on the flow's extraction repeats E21's: +17.55 ps setup,
++7.45 ps hold, 54.6 ps register clock slew at SS. The router's check
+found 3 new markers, all corner spacing between a held net and a
+rerouted clock leaf of the input buffers (M2 at 29.65, 127.57 um, M3 at
+34.69, 131.36 um), and one of E21's places again (M5 at 12.79, 108.53 um,
+between ``_063502_`` and the leaf ``clknet_1_0__leaf_u_inbuf_b.g_entry[62]``,
+which the router gives its wider non-default spacing). The two new places
+join the keepout file, and the M5 place becomes a keepout over the place
+itself. E23 runs with these 38 places.
+
+E23 is ``make close`` at commit 0534b6a with that keepout file (8
+threads, 18 min, sign-off of E21 beside it). The router went 271, 45, 17,
+3, 3, 0, the report repeats E21's figures, and the router's check finds
+the 19 markers of the routed database in the box and no new one. The
+closing ECO has converged, and the chain takes E23's database.
+
+=====================  ==========  ==========  ==========  ==========
+                       routed      E21         E22         E23
+=====================  ==========  ==========  ==========  ==========
+setup WNS at SS        +17.25 ps   +17.55 ps   +17.55 ps   +17.55 ps
+hold WNS at FF         +1.05 ps    +7.45 ps    +7.45 ps    +7.45 ps
+keepout places         n/a         20          36          38
+new router markers     n/a         17          3           0
+=====================  ==========  ==========  ==========  ==========
+
+The 19 markers that the check finds in the box on the routed database
+before any ECO are not sign-off's: a full sign-off run on E21's finished
+database (``signoff run signoff/calpe_fdc.toml -j 4`` into a scratch
+folder, not recorded) failed its routing check with exactly E21's 17 new
+markers (12 corner spacing on M3, one on M5, four line-end items on M3 at
+one place) and none of the 19. The same run read hold at FF as +7.445 ps
+(``u_stats.high_sum_3[2][1]`` to the SI pin of ``u_stats.old_2[89]``)
+and setup at SS as +17.5 ps, so sign-off's extraction and the flow's
+agree on this database to within 0.1 ps.
