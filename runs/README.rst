@@ -83,6 +83,10 @@ E20    E19, other loads too (stop)   n/a          n/a       n/a       n/a   6 (D
 E21    E20, 3 nets rerouted          17.6 (flow)  0         7.5       n/a   17 (chk)    115k   n/a       release_1_1.rst
 E22    E21, its markers kept out     17.6 (flow)  0         7.5       n/a   3 (chk)     115k   n/a       release_1_1.rst
 E23    E22, its markers kept out     17.6 (flow)  0         7.5       n/a   0 (chk)     115k   n/a       release_1_1.rst
+B9     rev. B on E23, no keepout     n/a          n/a       8.7 (br)  n/a   12 (chk)    115k   n/a       release_1_1.rst
+B10    B9, its markers kept out      n/a          n/a       8.7 (br)  n/a   4 (chk)     115k   n/a       release_1_1.rst
+B11    B10, its markers kept out     n/a          n/a       8.7 (br)  n/a   3 (chk)     115k   n/a       release_1_1.rst
+B12    B11, one place keepout        n/a          n/a       8.7 (br)  n/a   0 (chk)     115k   n/a       release_1_1.rst
 =====  ============================  ===========  ========  ========  ====  ==========  =====  ========  =========================
 
 A2 is the flow of commit 06c5bdf on the unchanged RTL, and
@@ -107,7 +111,9 @@ release 1.1's run of record, ``make route`` in a clean clone of 8e27916;
 its first row gives the global route's figures, its second the routed
 database's with the flow's extraction. E19 is the first closing ECO
 trial on it, in a scratch copy of its build folder, and E20 to E22 the
-next ones there (E23 is the closing ECO that the chain takes). DRC counts marked (DRT) are the router's own, (rte) is signoff's
+next ones there (E23 is the closing ECO that the chain takes); B9 to
+B12 are revision B's trials on E23, whose WNS and hold columns give
+the worst ``br_`` port hold at FF at revision B's budgets. DRC counts marked (DRT) are the router's own, (rte) is signoff's
 routing check, (chk) the router's rule check around an ECO's route
 (``make close-markers``), and the others are signoff's drc deck. The power grid trials G0
 to G4 on C2's database are in ``power_grid.rst``, and the incremental

@@ -456,3 +456,45 @@ one place) and none of the 19. The same run read hold at FF as +7.445 ps
 (``u_stats.high_sum_3[2][1]`` to the SI pin of ``u_stats.old_2[89]``)
 and setup at SS as +17.5 ps, so sign-off's extraction and the flow's
 agree on this database to within 0.1 ps.
+
+Revision B trials B9 to B12
+---------------------------
+
+Revision B is ``make eco`` on E23's finished database, with an empty
+reroute list and, in B9, no keepout. Each trial moved the 23 error-return
+pins to the east end of the south edge, found no port path to repair at
+revision B's budgets (hold target 7 ps), touched no instance and routed
+the 23 moved nets again; the scratch router went 19, 1, 1, 0 in every
+trial. ``make eco-markers`` then compared the router's check around
+those nets on revision A's and revision B's finished databases:
+
+=====  ===============================================  =============
+Trial  Keepouts (eco/revb_keepouts.txt)                 New markers
+=====  ===============================================  =============
+B9     none                                             12
+B10    B9's 11 places                                   4
+B11    B10's 15 places                                  3, at one place
+B12    as B11, that place as a place keepout            0
+=====  ===============================================  =============
+
+B9's markers were corner spacing on M3 between the new ``err_`` wires and
+held nets, and at two places line-end keepouts on M4 against clock leaves
+of the error receiver (``clknet_1_1__leaf_u_erx.g_entry[64]`` beside
+``err_q[9]``, one of them reported as a short, and ``g_entry[3]`` beside
+``err_tag[1]``). The clock tree is frozen in revision B, so only the
+``err_`` wires can give way. At ``err_q[9]`` the line-end marker moved
+40 nm east in B10 and stayed there in B11 with a keepout over the clock
+wire, so B12 keeps the place itself out. No net needed routing again,
+and ``eco/revb_reroute.txt`` stays empty. Each trial took 12 to 13
+minutes on 8 threads beside other runs.
+
+========================================  ==========
+Figure (flow extraction, rev. B budgets)  B12
+========================================  ==========
+instances added, resized or moved         0 of 115,479
+nets routed again                         23
+``br_`` setup at SS / hold at FF          160.5 / 8.7 ps
+``err_`` setup at SS / hold at FF         207.1 / 38.8 ps
+``out_`` setup at SS / hold at FF         240.8 / 39.7 ps
+new router markers                        0
+========================================  ==========
