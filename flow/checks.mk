@@ -1,4 +1,4 @@
-# Our own checks of a database and of the hand-off views: scan shift, Vt share, clock tree, spare cells, view load
+# Our own checks of a database and of the hand-off views: scan shift, Vt share, clock tree, spare cells, view load, clamp lanes
 
 # The final database is timed with the hand-off SPEF, and any other with estimates unless one is given.
 CHECK_ODB ?= $(BUILD)/final/$(DESIGN).odb
@@ -7,7 +7,7 @@ CHECKS_DIR := $(BUILD)/checks
 need_database = test -f $(CHECK_ODB) || { echo "no database $(CHECK_ODB)"; exit 1; }
 
 .PHONY: checks checks-selftest scan-shift scan-shift-selftest vt-share vt-share-selftest clock-tree clock-tree-selftest \
-  check-spares check-spares-selftest spare-table check-views check-views-selftest
+  check-spares check-spares-selftest spare-table check-views check-views-selftest lane-proof lane-proof-selftest
 
 # Scan shift through every chain
 SCAN_DIR := $(CHECKS_DIR)/scan_shift
@@ -204,8 +204,50 @@ check-views-selftest:
 	grep -q '^problem: pin err_i\[0\] labelled on M5 at 255.900 0.042, outside its abstract shape$$' $(VIEWS_SELFTEST_DIR)/views/A_gds.log
 	@echo "check-views names each broken view and fails"
 
+# Lanes of the bin-statistics clamp registers
+# Synthesis shares clamp_low_3 and clamp_high_3 between the lanes of each group, so low_4 and high_4 of
+# lanes 1 to 3 and 5 to 7 are proved equal to lanes 0 and 4 with only old_3 renamed. The sign-off rtl check
+# covers lanes 0 and 4.
+LANE_PROOF_DIR := $(CHECKS_DIR)/lane_proof
+LANE_PROOF_SELFTEST_DIR := $(CHECKS_DIR)/lane_proof_selftest
+# Only the combinational groups are read, because read_liberty stops at the clock gates of the SEQ group,
+# which have no output function.
+LANE_PROOF_LIBS := $(foreach group,$(STD_GROUPS),$(LIB_DIR)/$(group)_LVT_SS.lib \
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_SLVT_SS_nldm_*.lib*))
+LANE_PROOF_BREAKS := rewire:2 extra-leaf:1 swap:7
+
+lane-proof: $(LANE_PROOF_LIBS)
+	$(need_database)
+	rm -rf $(LANE_PROOF_DIR) && mkdir -p $(LANE_PROOF_DIR)
+	$(OPENROAD_PYTHON) scripts/lane_proof.py $(CHECK_ODB) $(LANE_PROOF_DIR) --liberty $(LANE_PROOF_LIBS)
+
+# The intact database must pass. Each broken copy must fail in its own lane alone.
+lane-proof-selftest: $(LANE_PROOF_LIBS)
+	$(need_database)
+	rm -rf $(LANE_PROOF_SELFTEST_DIR) && mkdir -p $(LANE_PROOF_SELFTEST_DIR)
+	$(OPENROAD_PYTHON) scripts/lane_proof.py $(CHECK_ODB) $(LANE_PROOF_SELFTEST_DIR)/intact --liberty $(LANE_PROOF_LIBS) \
+	  > $(LANE_PROOF_SELFTEST_DIR)/intact.log 2>&1 || { tail -n 10 $(LANE_PROOF_SELFTEST_DIR)/intact.log; exit 1; }
+	grep -x 'lane-proof: 6 of 6 lanes .*, PASS' $(LANE_PROOF_SELFTEST_DIR)/intact.log
+	for item in $(LANE_PROOF_BREAKS); do \
+	  case=$${item%%:*}; \
+	  lane=$${item#*:}; \
+	  log=$(LANE_PROOF_SELFTEST_DIR)/$$case.log; \
+	  if $(OPENROAD_PYTHON) scripts/lane_proof.py $(CHECK_ODB) $(LANE_PROOF_SELFTEST_DIR)/$$case --break $$case \
+	    --liberty $(LANE_PROOF_LIBS) > $$log 2>&1; then \
+	    echo "lane-proof passed with $$case broken"; exit 1; \
+	  fi; \
+	  grep '^selftest: ' $$log; \
+	  grep -E "^lane $$lane against lane [04]: .*, FAIL$$" $$log; \
+	  test $$(grep -c -E '^lane [0-9] against lane [04]: .*, PASS$$' $$log) -eq 5; \
+	  grep -x 'lane-proof: 5 of 6 lanes .*, FAIL' $$log; \
+	done
+	grep -x 'lane 1: leaves not in lane 0: u_stats.old_3\[2\]\[0\]$$_DFF_P_/QN' $(LANE_PROOF_SELFTEST_DIR)/extra-leaf.log
+	grep -E '^lane 2: counterexample in .* differs at ' $(LANE_PROOF_SELFTEST_DIR)/rewire.log
+	grep -E '^lane 7: counterexample in .* differs at ' $(LANE_PROOF_SELFTEST_DIR)/swap.log
+	@echo "lane-proof: every broken lane fails and is named alone"
+
 # All checks, each run to its end, with one summary line per check
-CHECK_TARGETS := scan-shift vt-share clock-tree check-spares fourstate check-floorplan check-views
+CHECK_TARGETS := scan-shift vt-share clock-tree check-spares fourstate check-floorplan check-views lane-proof
 
 checks:
 	mkdir -p $(CHECKS_DIR)
@@ -233,4 +275,4 @@ checks:
 	! grep -q ' FAIL$$' $(CHECKS_DIR)/summary.txt
 
 checks-selftest: scan-shift-selftest vt-share-selftest clock-tree-selftest check-spares-selftest fourstate-selftest \
-  check-views-selftest
+  check-views-selftest lane-proof-selftest

@@ -112,7 +112,7 @@ its first row gives the global route's figures, its second the routed
 database's with the flow's extraction. E19 is the first closing ECO
 trial on it, in a scratch copy of its build folder, and E20 to E22 the
 next ones there (E23 is the closing ECO that the chain takes); B9 to
-B12 are revision B's trials on E23, whose WNS and hold columns give
+B12 are revision B's trials on E23, whose hold column gives
 the worst ``br_`` port hold at FF at revision B's budgets. DRC counts marked (DRT) are the router's own, (rte) is signoff's
 routing check, (chk) the router's rule check around an ECO's route
 (``make close-markers``), and the others are signoff's drc deck. The power grid trials G0
