@@ -68,11 +68,15 @@ FINAL_IMAGES_DIR := $(BUILD)/final_images
 
 .PHONY: final-images final-images-selftest
 
+# Release 1.0's pictures keep their names while it is the released design
+FINAL_IMAGE_A ?= runs/final_revA.png
+FINAL_IMAGE_B ?= runs/final_revB.png
+
 final-images:
 	test -f $(FINAL).def || { echo "no DEF $(FINAL).def"; exit 1; }
 	test -f $(REVB).def || { echo "no DEF $(REVB).def"; exit 1; }
-	MACRO_LEFS="$(MACRO_LEFS) $(SLVT_LEF)" $(PYTHON_EXE) scripts/final_image.py $(FINAL).def runs/final_revA.png
-	MACRO_LEFS="$(MACRO_LEFS) $(SLVT_LEF)" $(PYTHON_EXE) scripts/final_image.py $(REVB).def runs/final_revB.png
+	MACRO_LEFS="$(MACRO_LEFS) $(SLVT_LEF)" $(PYTHON_EXE) scripts/final_image.py $(FINAL).def $(FINAL_IMAGE_A)
+	MACRO_LEFS="$(MACRO_LEFS) $(SLVT_LEF)" $(PYTHON_EXE) scripts/final_image.py $(REVB).def $(FINAL_IMAGE_B)
 
 # Revision A's DEF with one more signal pin that has no placement must be refused, with no picture drawn
 final-images-selftest:
