@@ -8,7 +8,7 @@ that the specification now carries and the test or run that covers it.
 Severity S is a fault that breaks the function or a requirement, M one
 that degrades it. Findings 19 to 23 come from a review of the release 1.1
 plan (spare cells and hold margin), and their covering runs are those of
-release 1.1, which are listed as open until they have run.
+release 1.1 (``runs/release_1_1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +159,7 @@ release 1.1, which are listed as open until they have run.
        ``spare_*``, and stitching and the scan shift check skip the
        prefix (the check stops on a spare along a chain).
      - ``make scan-shift`` and ``make check-spares`` (spare on a chain)
-       on the final database
+       on the final database, both passing in R1.1
    * - 20
      - The flow's own repairs meet the spares: tie-fanout repair splits
        or stops on dont_touch spares, a dont_touch spare flop stops the
@@ -169,7 +169,8 @@ release 1.1, which are listed as open until they have run.
      - Spares are made after the clock tree and its hold repair, with a
        tie cell for every two spares (at most six input pins).
      - sign-off's electrical check on the tie nets, and ``make
-       check-spares`` (tie sinks at most ``SPARE_TIE_SINKS``)
+       check-spares`` (tie sinks at most ``SPARE_TIE_SINKS``), both
+       passing in R1.1
    * - 21
      - The whitespace of the routed database cannot take about a
        thousand spares: two new cells in the closing ECO's trial E11
@@ -177,8 +178,8 @@ release 1.1, which are listed as open until they have run.
      - M
      - Spares go in before the global route, and release 1.1 has a new
        detailed route and new closing ECO trials.
-     - the release 1.1 route's marker count and the closing ECO's trials
-       (``runs/release_1_1.rst``)
+     - the release 1.1 route (R1.1a, no violation after 10 passes) and
+       the closing ECO's trials E19 to E23, the last with no new marker
    * - 22
      - Neither route-time nor post-route repair alone reaches 6 ps of
        hold: the route took about 10 ps from the global-route margin, and
@@ -190,8 +191,9 @@ release 1.1, which are listed as open until they have run.
        functional hold cells keep setup above a margin, and the closing
        ECO mends what is left. The 6 ps is a goal on ``hold_slack_ns`` in
        both sign-off configurations.
-     - the class counts before and after (``runs/release_1_1.rst``) and
-       the goal in both sign-off runs
+     - the class counts before (13 endpoints under 6 ps after the route)
+       and after (none under 7 ps after E21 and E23), and the goal in both
+       sign-off runs of R1.1
    * - 23
      - Revision B's reroute list (``net2202`` among its nets) and keepouts
        belong to release 1.0's route, so on a new route ``make eco`` stops
@@ -201,5 +203,5 @@ release 1.1, which are listed as open until they have run.
      - Both lists are found again by trials on release 1.1's revision A,
        and no spare stands in the error-return channel
        (``ERR_CHANNEL_LENGTH_UM`` by ``ERR_CHANNEL_DEPTH_UM``).
-     - revision B's sign-off on the new database, its trials, and ``make
-       check-spares`` (channel)
+     - revision B's trials B9 to B12 (new keepouts, empty reroute list),
+       its sign-off in R1.1, and ``make check-spares`` (channel)

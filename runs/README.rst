@@ -76,8 +76,8 @@ T2     tree, chains by clock leaf    7.8          0         4.7       n/a   n/a 
 T2     global route, hold 2 rounds   2.0          0         12.0      0     n/a         115k   17,825    release_1_1.rst
 T3     T2, channel kept free         2.0          0         12.0      0     n/a         115k   17,825    release_1_1.rst
 T4     T3, M2 and M3 held back       5.1          0         12.0      0     n/a         115k   17,822    release_1_1.rst
-R1.1a  release 1.1, route, part 1   5.1          0         12.0      0     n/a         115k   17,822    release_1_1.rst
-R1.1a  release 1.1, detailed route  17.3 (flow)  0         1.0       0     0 (DRT)     115k   17,822    release_1_1.rst
+R1.1a  release 1.1, route, part 1    5.1          0         12.0      0     n/a         115k   17,822    release_1_1.rst
+R1.1a  release 1.1, detailed route   17.3 (flow)  0         1.0       0     0 (DRT)     115k   17,822    release_1_1.rst
 E19    closing ECO on R1.1a          17.6 (flow)  0         4.8       n/a   20 (chk)    115k   n/a       release_1_1.rst
 E20    E19, other loads too (stop)   n/a          n/a       n/a       n/a   6 (DRT)     115k   n/a       release_1_1.rst
 E21    E20, 3 nets rerouted          17.6 (flow)  0         7.5       n/a   17 (chk)    115k   n/a       release_1_1.rst
@@ -87,6 +87,9 @@ B9     rev. B on E23, no keepout     n/a          n/a       8.7 (br)  n/a   12 (
 B10    B9, its markers kept out      n/a          n/a       8.7 (br)  n/a   4 (chk)     115k   n/a       release_1_1.rst
 B11    B10, its markers kept out     n/a          n/a       8.7 (br)  n/a   3 (chk)     115k   n/a       release_1_1.rst
 B12    B11, one place keepout        n/a          n/a       8.7 (br)  n/a   0 (chk)     115k   n/a       release_1_1.rst
+R1.1b  R1.1 part 2, close to views   17.5 (flow)  0         7.4       n/a   0 (chk)     117k   17,883    release_1_1.rst
+R1.1c  R1.1 part 3, sign-off rev. A  17.5         0         7.4       0     0           117k   17,883    release_1_1.rst
+R1.1c  R1.1 part 3, sign-off rev. B  17.5         0         7.4       0     0           117k   17,883    release_1_1.rst
 =====  ============================  ===========  ========  ========  ====  ==========  =====  ========  =========================
 
 A2 is the flow of commit 06c5bdf on the unchanged RTL, and
@@ -113,7 +116,10 @@ database's with the flow's extraction. E19 is the first closing ECO
 trial on it, in a scratch copy of its build folder, and E20 to E22 the
 next ones there (E23 is the closing ECO that the chain takes); B9 to
 B12 are revision B's trials on E23, whose hold column gives
-the worst ``br_`` port hold at FF at revision B's budgets. DRC counts marked (DRT) are the router's own, (rte) is signoff's
+the worst ``br_`` port hold at FF at revision B's budgets. R1.1b and R1.1c are
+parts 2 and 3 of release 1.1's run of record in the same clone as
+R1.1a, at 4c2cf5f and d724636; both sign-off runs of R1.1c end SIGNOFF
+OPEN on the rtl item alone. DRC counts marked (DRT) are the router's own, (rte) is signoff's
 routing check, (chk) the router's rule check around an ECO's route
 (``make close-markers``), and the others are signoff's drc deck. The power grid trials G0
 to G4 on C2's database are in ``power_grid.rst``, and the incremental

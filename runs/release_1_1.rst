@@ -545,3 +545,65 @@ it, and equiv proves the logic unchanged through it), and we take the
 rtl failure as a fault of the command. It stands in ``signoff/pending``
 under a ``tool:`` reason, and our own check ``make lane-proof`` stands in
 for those registers.
+
+Run of record R1.1, parts 2 and 3
+---------------------------------
+
+Part 2 (R1.1b) fast-forwarded the clone of part 1 to 4c2cf5f and ran
+``make views eco views-revb`` there (44 min on 8 threads, beside other
+runs). The closing ECO's key, the finishing stage's and revision B's
+are those of E23 and B12 in the scratch build folder, and ``cmp`` finds
+the closed database and revision A's finished DEF byte for byte the
+same. Stage times: closing ECO 1,100 s (scratch route 738 s), finish
+and GDS 36 s, views 7 min, revision B 11 min, its views 6 min.
+
+Part 3 (R1.1c) fast-forwarded the clone to d724636, whose later commits
+changed no stage input (``make -n views eco views-revb`` had nothing to
+do), and ran ``make signoff``: both sign-off runs on 4 jobs each and our
+checks beside them, 47 minutes in all. ``make signoff`` exits with an
+error, as it must when a run does not pass::
+
+    SIGNOFF OPEN calpe_fdc (not signed off): 28 passed; open: rtl;
+      not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN calpe_fdc_revb (not signed off): 29 passed; open: rtl;
+      not applicable: antenna, rebuilt, levels, faults
+      goals: hold_slack_ns 0.007445 (at least 0.006), eco_touched_pct 0 (at most 3)
+
+==================================  ====================  ====================
+Sign-off figure (R1.1c)             revision A            revision B
+==================================  ====================  ====================
+setup at SS, func / shift           +17.5 ps / +5.70 ns   +17.5 ps / +5.68 ns
+hold at FF (both modes)             +7.4 ps               +7.4 ps
+hold at SS / TT                     +24.2 / +14.5 ps      +24.4 / +14.5 ps
+clock slew at TT                    47.9 ps               48.0 ps
+port registers from the mean, SS    22.1 ps               22.1 ps
+IR drop VDD / VSS                   2.08% / 1.50%         2.08% / 1.50%
+power (workload)                    179.7 mW              179.7 mW
+routing rules, opens, shorts        0, 0, 0               0, 0, 0
+drc deck (judged rules)             0                     0
+ECO touched, nets rerouted          n/a                   0%, 23
+throughput, latency (bench)         795.33 MS/s, 364      795.33 MS/s, 364
+==================================  ====================  ====================
+
+The worst hold endpoint at FF is the scan input of
+``u_stats.old_2[89]`` from ``u_stats.high_sum_3[2][1]`` in both modes
+and both revisions. Any figure through a macro rests on its typical-only
+timing view and is an estimate. Our checks (``build/checks/summary.txt``)::
+
+    scan-shift       16 of 16 chains passed, 19439 flops                  PASS
+    vt-share         SLVT 0.22% of 116,819 cells, limit 32%               PASS
+    clock-tree       clock slew 52.8 ps at typical (limit 60)             PASS
+    check-spares     50 groups, 650 spares, 350 tie cells (0.86% of
+                     116819 cells), farthest cell 22.7 um, 0 failed       PASS
+    fourstate        2 of 2 tests passed                                  PASS
+    check-floorplan  0 of 302 items failed                                PASS
+    check-views      18 of 18 views and pin lists passed                  PASS
+    lane-proof       6 of 6 lanes equal to lane 0 or 4 with old_3 renamed PASS
+
+Release 1.1 therefore meets every target and the 6 ps hold goal on both
+revisions, and is not signed off because of the rtl item alone, which
+stands in ``signoff/pending`` as a fault of the command. Not run on
+release 1.1: ``--release``, ``make checks-selftest`` as a whole (the
+lane proof's selftest ran alone on E23's database and passed), and the
+hold class counts with sign-off's extraction, which gives the same worst
+endpoint as the flow's to 0.1 ps.

@@ -13,60 +13,72 @@ fakeregfile macros in an L-shaped outline of 264 x 203 um.
 
 Status: **Release 1.0 is the released design. Both revisions are signed
 off (SIGNOFF PASS) in the release run R1.0 at commit 8752b99.** Release
-1.1 (spare cells and a 6 ps hold margin) is in progress on this branch:
-its flow is in, judged at the global route, and its run of record has
-begun with the detailed route. It is not signed off. The figures, pictures and targets below are release
-1.0's unless a line names release 1.1.
+1.1 (spare cells and a 6 ps hold margin) has been built from a clean
+clone in its run of record R1.1 and meets every target, but it is not
+signed off: sign-off's rtl check fails on 51 register bits after the
+scan reorder, which we take as a fault of the command (below, and
+`signoff/pending`). The figures, pictures and targets further down are
+release 1.0's unless a line names release 1.1.
 
-## Release 1.1, in progress
+## Release 1.1
+
+![Revision A of release 1.1 as finished (R1.1), spare-cell groups as blue squares, signal pins as in release 1.0](runs/release_1_1_revA.png)
 
 Release 1.1 changes revision A's flow ahead of the detailed route, and
-keeps the RTL of release 1.0:
+keeps the RTL and the synthesized netlist of release 1.0:
 
 - 50 groups of spare gates for metal-only fixes (13 spares and 7 tie
-  cells each, 1,000 cells, 0.87%), placed after the clock tree on a grid
-  over the L, every cell within 22.7 um of a group (specification, Spare
-  cells; `make check-spares`; `doc/integration.rst`, Spare cells).
+  cells each, 1,000 cells, 0.86% of 116,819), placed after the clock
+  tree on a grid over the L, every cell within 22.7 um of a group
+  (specification, Spare cells; `make check-spares`; `doc/spares.rst`;
+  `doc/integration.rst`, Spare cells).
 - The scan chains are reordered by clock leaf once the tree is built, which
   halves the tree stage's hold buffers (3,785 to 1,994).
 - Hold is repaired at global route in two rounds, with 16 ps for scan
   links between clock leaves, and hold buffers stay out of revision B's
-  error-return channel. The goal `hold_slack_ns` >= 6 ps stands in both
-  sign-off configurations.
+  error-return channel. The closing ECO buffers every endpoint under 7 ps
+  at FF on the routed wires, and the other loads of a buffered net under
+  11 ps. The goal `hold_slack_ns` >= 6 ps stands in both sign-off
+  configurations.
 
-The global route of run T4, the flow as it now stands, has no overflow,
-+5.1 ps of setup at SS and +12.0 ps of hold at FF on global-route
-parasitics (A2: +2.9 and +3.3 ps), a clock pin slew of 59.1 ps at SS,
-and 115,438 cells; its first two detailed-route passes leave 16% fewer
-violations than A2's (`runs/release_1_1.rst`, `runs/global_T3.png` for
-the spare groups).
+The run of record R1.1 is `make signoff` in a fresh clone whose `build/`
+pointed at a new, empty folder, in three parts like R1.0's: part 1 (R1.1a)
+`make route` at 8e27916, part 2 the closing ECO, revision B and the views
+at 4c2cf5f, part 3 the sign-off runs and our checks at d724636. The later
+commits changed no stage input, and make redid nothing in parts 2 and 3
+that an earlier part had built. The closing ECO and revision B of R1.1
+give byte for byte the databases of trials E23 and B12 in a scratch
+build folder (`runs/release_1_1.rst`).
 
-Part 1 of release 1.1's run of record (R1.1a) is `make route` in a fresh
-clone of commit 8e27916 with an empty build folder. Its global route gave
-T4's report line for line, and its detailed route ended with no
-violation after 10 passes in 4 h 39 min. With the flow's extraction the
-routed database has +17.3 ps of setup at SS and +1.0 ps of hold at FF,
-with 13 endpoints under 6 ps (9 macro inputs, 4 functional) and no scan
-link under 7.5 ps (`runs/release_1_1.rst`). The first closing ECO trial on
-it, E19, split one clock leaf and buffered 18 endpoints, and ended at
-+4.8 ps of hold, short of the 6 ps goal, since rerouting a buffered net
-took hold from its other loads; it left 20 corner spacing markers against
-held wiring, whose places the next trial keeps out of. Trial E20, which
-also buffers the other loads of a buffered net (27 buffers), was stopped
-with its scratch route stuck at 6 violations. The closing ECO
-and revision B began their trials afresh on this route: their keepout
-files hold no place of release 1.0's route, and revision B's reroute
-names are in `eco/revb_reroute.txt`, which a trial fills and whose names
-must exist in the database.
+| Figure (R1.1) | Required | Revision A | Revision B |
+|---|---|---|---|
+| Setup at SS | >= 0 | +17.5 ps func, +5.70 ns shift | +17.5 ps func, +5.68 ns shift |
+| Hold at FF, both modes | >= 6 ps (goal `hold_slack_ns`) | +7.4 ps (SS +24.2, TT +14.5) | +7.4 ps (SS +24.4, TT +14.5) |
+| Clock slew at TT | <= 60 ps | 47.9 ps at register clock pins; own check 52.8 ps at any tree pin | 48.0 ps |
+| Static IR drop VDD, VSS | <= 3% | 2.08%, 1.50% at 179.7 mW | 2.08%, 1.50% |
+| DRC, LVS, routing | clean | 0 markers (258 rules, 114 of 567 windows; 60,015 in 19 rules that stock blocks break, not judged), LVS passes, 0 routing violations; 0 antenna violations in the router's check | the same (60,033 not judged) |
+| SLVT share | <= 32% | 0.22% of 116,819 cells (own check) | same cells |
+| Spare check, scan shift through 16 chains | pass | pass, pass (own checks) | pass, pass |
+| Revision B ECO size, frozen tree | <= 3%, unchanged | n/a | 0 instances touched, 23 nets routed again; frozen check passes |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, rtl open (`tool:`) | SIGNOFF OPEN, 29 passed, rtl open (`tool:`) |
 
-Open for release 1.1: the closing ECO's trials on the new route (hold at
-6 ps and no marker), the hold counts with sign-off's extraction (and on
-release 1.0's routed database, which was not rebuilt), revision B made
-again with new trials,
-both sign-off runs with the new goal, `doc/spares.rst` from the final
-database, and the later parts of the run of record. At this commit `make
-signoff` builds release 1.1's flow, not release 1.0: release 1.0 is
-built from commit 8752b99.
+Open in release 1.1:
+
+- Sign-off's rtl check reports 51 bits of `u_stats.low_4` (lanes 1 to 3)
+  as different from the RTL on every database after the scan reorder,
+  while it passes on the tree database just before that step, the
+  reorder moves only scan inputs, and the same runs' equiv check proves
+  the final netlist equal to the synthesized one. It stands in
+  `signoff/pending` as a `tool:` item. Our own `make lane-proof` proves
+  lanes 1 to 3 and 5 to 7 of `low_4` and `high_4` equal to lanes 0 and
+  4, which the rtl check does prove; it relies on that check for lanes 0
+  and 4 and on the RTL loading the merged clamp registers of a group
+  alike, which it does not prove itself.
+- `signoff run --release` was not run on release 1.1, which is not
+  signed off.
+- The hold counts by class on release 1.0's routed database were not
+  made (that database was not rebuilt); release 1.1's are in
+  `runs/release_1_1.rst`.
 
 ## Release 1.0
 
@@ -199,8 +211,10 @@ when S8 and our checks on the closed database passed them.
   share, clock insertion, skew and slew at every tree pin, the spare
   cells (tied inputs, open outputs, off the chains, tie fanout, keepouts,
   no hold buffer in revision B's error-return channel, every cell within
-  25 um of a group), the four-state reset simulation, the floorplan check
-  and the load of every hand-off view of both revisions. On release 1.0's
+  25 um of a group), the four-state reset simulation, the floorplan check,
+  the load of every hand-off view of both revisions, and the lane proof of
+  the statistics unit's clamp registers that stands in for sign-off's rtl
+  check on those bits (`make lane-proof`). On release 1.0's
   design, which has no spares, the spare check fails. `make checks-selftest` shows each of them
   failing on a bad input, as `make route-memory-selftest`,
   `make pin-tables-selftest`, `make edge-clearance-selftest`,
@@ -247,35 +261,28 @@ therefore puts routing keepouts over the held shapes at the places where
 an earlier trial left a marker (`flow/close_keepouts.txt`, written by
 `make close-markers` with `scripts/new_markers.py` from the router's own
 rule check on 2.43 um gcells, which found exactly sign-off's markers on
-trial E11). Revision B routes three held nets again with its own, named
-from trial B3's markers, and keeps out of the place of trial B7's
-markers (`eco/revb_keepouts.txt`). These lists belong to the databases they were
-made on: a change to the route before them needs a new trial and a new
-sign-off run to confirm them. Sign-off's routing check is what judges an
-ECO route.
+trial E11). In release 1.1 the closing ECO also routes again three held
+nets next to rerouted ones (`flow/close_reroute.txt`, from trial E20) and
+keeps out of 38 places from trials E19 to E22, and revision B keeps out
+of 15 places from trials B9 to B11, one of them as a whole place
+(`eco/revb_keepouts.txt`); its reroute list (`eco/revb_reroute.txt`) is
+empty. These lists belong to the databases they were made on: a change
+to the route before them needs a new trial and a new sign-off run to
+confirm them. Sign-off's routing check is what judges an ECO route.
 
 ## Known weaknesses
 
-Release 1.1, open until its runs are made:
+Release 1.1:
 
-- Release 1.1 has no detailed route yet. Its global route (T3) is judged,
-  and T2's detailed route was stopped after its first two passes because it
-  could not end in the working time. How much of the 12 ps hold margin the
-  route takes back, class by class, is therefore not known, and the 16 ps
-  for scan links between leaves rests on release 1.0's loss of about 10 ps.
-- The hold counts by class on release 1.0's routed database, with the
-  flow's and sign-off's extraction, were not made; the counts are from the
-  tree and global-route stages (`runs/release_1_1.rst`).
-- The closing ECO's hold step has run only on a global-route database with
-  placement parasitics, and its keepout and reroute lists, like revision
-  B's, still belong to release 1.0's route.
+- Sign-off's rtl check fails after the scan reorder (see Release 1.1),
+  so release 1.1 is not signed off.
+- The closing ECO's keepout places were found by trials on this route
+  (E19 to E23). The scratch router does not flag corner spacing and
+  line-end rules against held wiring, so a new route needs new trials.
 - T2 and T3 ran the global route at 6 and 4 threads beside other runs, not
-  at the flow's pinned 8; T4 ran at 8, from a copy of the flow with its
-  layer adjustments, which the flow has taken since.
-- `doc/spares.rst` is not written yet: the table is generated from the
-  final database.
-- The spare flop's clock pin is tied low, and no sign-off run has yet
-  judged a database with spares.
+  at the flow's pinned 8; T4 and R1.1a ran at 8.
+- The spare flop's clock pin is tied low; a fix that uses it must also
+  connect its clock to a leaf, whose headroom `doc/spares.rst` gives.
 
 Release 1.0:
 
@@ -339,9 +346,12 @@ Release 1.0:
 - `doc/design_review.rst`: review findings and their cover
 - `doc/integration.rst`: integration notes for both revisions, with the
   generated pin tables `doc/pins_rev_a.rst` and `doc/pins_rev_b.rst`
+- `doc/spares.rst`: the spare-cell groups with their nearest clock leaf,
+  generated by `make spare-table` from the finished database
 - `runs/`: the run table and a record of each run that decided something.
-  `runs/release.rst` is the record of the release run R1.0, and
-  `runs/resources.rst` gives each stage's wall time and peak memory
+  `runs/release.rst` is the record of the release run R1.0,
+  `runs/release_1_1.rst` that of release 1.1's runs and its run of record
+  R1.1, and `runs/resources.rst` gives each stage's wall time and peak memory
 - `tests/proofs/README.rst`: the proofs for the mutants that sign-off
   leaves alive
 
