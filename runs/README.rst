@@ -90,6 +90,7 @@ B12    B11, one place keepout        n/a          n/a       8.7 (br)  n/a   0 (c
 R1.1b  R1.1 part 2, close to views   17.5 (flow)  0         7.4       n/a   0 (chk)     117k   17,883    release_1_1.rst
 R1.1c  R1.1 part 3, sign-off rev. A  17.5         0         7.4       0     0           117k   17,883    release_1_1.rst
 R1.1c  R1.1 part 3, sign-off rev. B  17.5         0         7.4       0     0           117k   17,883    release_1_1.rst
+R1.1R  R1.1 --record, both revs.     17.5         0         7.4       0     0           117k   17,883    release_1_1.rst
 =====  ============================  ===========  ========  ========  ====  ==========  =====  ========  =========================
 
 A2 is the flow of commit 06c5bdf on the unchanged RTL, and
@@ -119,7 +120,7 @@ B12 are revision B's trials on E23, whose hold column gives
 the worst ``br_`` port hold at FF at revision B's budgets. R1.1b and R1.1c are
 parts 2 and 3 of release 1.1's run of record in the same clone as
 R1.1a, at 4c2cf5f and d724636; both sign-off runs of R1.1c end SIGNOFF
-OPEN on the rtl item alone. DRC counts marked (DRT) are the router's own, (rte) is signoff's
+OPEN on the rtl item alone, as do the ``--record`` runs R1.1R. DRC counts marked (DRT) are the router's own, (rte) is signoff's
 routing check, (chk) the router's rule check around an ECO's route
 (``make close-markers``), and the others are signoff's drc deck. The power grid trials G0
 to G4 on C2's database are in ``power_grid.rst``, and the incremental

@@ -600,6 +600,13 @@ timing view and is an estimate. Our checks (``build/checks/summary.txt``)::
     check-views      18 of 18 views and pin lists passed                  PASS
     lane-proof       6 of 6 lanes equal to lane 0 or 4 with old_3 renamed PASS
 
+R1.1R is ``signoff run --record`` on each revision's R1.1 database, at
+d724636 (revision A from a second worktree of the clone, so that the two
+runs did not write one file at once; the two files' rows of each
+configuration were put together in ``runs/signoff.csv``). Both ended
+SIGNOFF OPEN on the rtl item, with the same figures as R1.1c, in about
+50 minutes each on 4 jobs.
+
 Release 1.1 therefore meets every target and the 6 ps hold goal on both
 revisions, and is not signed off because of the rtl item alone, which
 stands in ``signoff/pending`` as a fault of the command. Not run on

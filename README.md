@@ -75,7 +75,9 @@ Open in release 1.1:
   and 4 and on the RTL loading the merged clamp registers of a group
   alike, which it does not prove itself.
 - `signoff run --release` was not run on release 1.1, which is not
-  signed off.
+  signed off. `runs/signoff.csv` holds release 1.1's figures, from
+  `signoff run --record` on each revision of R1.1 (R1.1R, SIGNOFF OPEN
+  with the same items and figures as R1.1c).
 - The hold counts by class on release 1.0's routed database were not
   made (that database was not rebuilt); release 1.1's are in
   `runs/release_1_1.rst`.
