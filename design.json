@@ -68,7 +68,11 @@
       "+test=config",
       "+test=resets",
       "+test=input_faults",
-      "+test=solver_bound"
+      "+test=solver_bound",
+      "+test=lost_marker",
+      "+test=stray_marker",
+      "+test=invalid_blocks",
+      "+test=first_mmse_gain"
     ]
   },
   "spec": "doc/specification.rst",

@@ -131,18 +131,37 @@ against a requirement of at most 560.
 
 The demapper returns the error of the sample sent in cycle t in cycle
 t + L, with L fixed between 72 and 199. The error of a block's first sample
-carries the marker tag, the other 95 the error tag, in output order. With L
-below 72 an error can reach its buffer entry before the previous block's
-error there has been read, and it is dropped as an overflow. With L above
-199 the first block's errors come too late for the error transform and
-are flagged as missed slots. The marker carries no block number, so a
-latency that stays between about 201 and 328 is indistinguishable from one
-of L - 128 for the next block: after the first flagged block the errors are
-matched one block off and no further flag is raised. Flag 1 therefore marks
-the moment the latency left its range, and the link must be brought back
-into range (or the block reset) before the statistics can be trusted again.
-Coming back from L = 200 to a shorter L costs one more block, because the
-late marker's entry is still full when the next block's marker arrives.
+carries the marker tag, the other 95 the error tag, in output order. A
+marker is taken for block b only when it arrives in O(b) + 72 .. O(b) + 199,
+the window of that block (Faults, below).
+
+=============  ==============================================================
+Latency L      Outcome
+=============  ==============================================================
+72 .. 199      every block is matched to its own marker and updates the
+               statistics
+below 72       the first marker with such a latency falls in the window of
+               the block before its own, which has had its marker, and is
+               dropped with flag 1; from then on each marker falls in the
+               window of the block before, so the errors are matched one
+               block early and no further flag is raised
+200 .. 327     the first block with such a latency misses its slots (flag 1),
+               and from then on each marker falls in the next block's
+               window, so the errors are matched one block late and no
+               further flag is raised
+=============  ==============================================================
+
+The marker carries no block number, so a latency of 200 to 327 is
+indistinguishable from one of L - 128 for the next block, and one below 72
+from one of L + 128 for the block before. Flag 1 therefore
+marks the moment the latency left its range, and the link must be brought
+back into range (or the block reset) before the statistics can be trusted
+again. When L comes back into range, one more block is lost with flag 1,
+and from then on every block is matched to its own marker again. Coming
+from above 199, the first marker with the new latency finds its block
+already taken by the marker before it and is dropped. Coming from below
+72, the block whose marker the block before took gets none and misses its
+slots.
 
 Faults
 ------
@@ -157,11 +176,14 @@ these happens in a cycle F(b) + c:
 Flag 0 is then set in F(b+1), and frame b + 1 starts again at the nominal
 level with base(b+1) = A - 48, where A is the number of samples accepted up
 to cycle F(b+1) - 2. Block b is still sent, but its spectra are not kept,
-so it updates no statistics.
+so it updates no statistics. Its 96 samples leave with ``out_valid`` as
+usual, and their values are free.
 
-Block b is awaited for its errors from O(b) until its marker is accepted, or
-until cycle F(b+4) + 31. A marker is taken for the oldest awaited block, and
-the 96 items from it on are that block's errors. The error of sample n
+Block b is awaited for its marker in cycles O(b) + 72 .. O(b) + 199
+(F(b+4) + 29), until its marker is accepted. The windows of successive
+blocks follow each other, so at most one block is awaited at a time. A
+marker is taken for the awaited block, and the 96 items from it on are
+that block's errors. The error of sample n
 must arrive by cycle F(b+4) + n - 3, which L <= 199 guarantees. A block
 whose errors are not all valid updates no statistics. Flag 1 is set for the
 link faults in the table below.
@@ -180,10 +202,12 @@ Flag set and cleared in the same cycle      the flag reads 1
 Header followed by an item other than       the packet is dropped and flag 3 set, and the
 data, data without a header                 item that broke it is handled as itself
 Marker while the open block has fewer       short block: flag 1, and the marker is taken for
-than 96 errors                              the next awaited block, if there is one
+than 96 errors                              the awaited block, if there is one, or else
+                                            handled as a marker with no block awaited
 Error after a block's 96th                  long block: dropped, flag 1
 Marker with no block awaited                dropped, and flag 1 set unless no marker has been
-                                            accepted since reset
+                                            accepted since reset. The marker is not counted,
+                                            and an open block stays open
 Error with no block open                    dropped, like a marker with no block awaited
 Error for an entry still holding the        overflow: dropped, flag 1
 previous block's error

@@ -62,7 +62,7 @@ IFFT internal               16 + 16  Y * 32
 output sample               12 + 12  4 x input LSB (two fraction bits)
 error e                     10 + 10  output LSB
 error spectrum E            13 + 13  DFT(e) / 32, same scale as Y
-desired spectrum D          12 + 12  clamp(Y + E, -2048, 2047)
+desired spectrum D          12 + 12  clamp(Y + E + rnd(85 E, 8), -2048, 2047)
 R11, R22                    16       0 .. 32767
 R12, p1, p2 (each part)     16       -32767 .. 32767
 weights w1, w2 (each part)  16       Q3.12, 4096 = 1.0, -32767 .. 32767
@@ -70,8 +70,14 @@ delta                       16       1 .. 65535, same scale as R
 ==========================  =======  ==========================================
 
 The scales close the loop: with w1 = 1 and w2 = 0 the output is four times
-branch A, and E is the spectrum of the error in the units of Y, so
-D = Y + E is the spectrum of the decisions.
+branch A, and E is the spectrum of the error in the units of Y. Only the
+96 samples that leave carry an error, so the error transform gets 0 for
+the 32 overlap samples, while Y covers all 128. In every bin E therefore
+holds about 96/128 of the error's correlation with the branches, for any
+channel whose impulse response is short against the block. D scales E by
+4/3 (1 + 85/256, 0.1% low), so X conj(D) averages to the correlation of
+the branch with the decisions and p is the branch-to-decision
+correlation.
 
 Frame schedule
 --------------
@@ -112,8 +118,9 @@ O(b) = F(b) + 342 with ``out_first``.
 The weights solved in bin frame b + 4 from the statistics of block b are
 written by cycle B(b+4) + 197 at the latest and read for block b + 5 from
 B(b+5) on, so they serve block b + 5. The write never meets the read of the
-same slot, because the write of slot j happens 72 cycles after that slot's
-read in the frame before and 56 cycles before its next read.
+same slot, because the write of slot j happens 72 cycles after the weight
+memory's read of that slot (issued in B(b) + j - 2) in the frame before,
+and 56 cycles before its next one.
 
 Input buffer
 ------------
@@ -221,11 +228,17 @@ Spectrum store
 
 Block b is written to memory b mod 4 in bin frame b, one word per slot:
 X1 [9:0] re, [19:10] im, X2 [29:20], [39:30], Y [49:40], [59:50], block
-number b mod 16 in [63:60]. The write is suppressed for a block marked
-invalid by the input buffer. In bin frame b the same memory is read for
+number b mod 16 in [63:60]. In bin frame b the same memory is read for
 block b - 4, each slot 7 cycles before it is overwritten. After reset every
 word holds zeros and block number 8, which no block read in bin frames 0 to
 3 (numbers 12 to 15) can match.
+
+A block marked invalid by the input buffer is written like any other, but
+with the number (b + 8) mod 16. The only read of the word, in bin frame
+b + 4, expects b, so the block updates nothing, and the write of block
+b + 4 replaces the word in the same frame. Every word is therefore
+rewritten every four frames, and no old block can match its number again
+16 blocks later.
 
 Bin statistics
 --------------
@@ -234,7 +247,7 @@ In bin frame b the statistics are updated with block b - 4, whose errors
 have just been transformed. For each slot, with X1, X2 and Y from the store
 and E from the error FFT::
 
-    D    = clamp(Y + E, -2048, 2047)                        (per part)
+    D    = clamp(Y + E + rnd(85 E, 8), -2048, 2047)          (per part)
     s11  = min((X1.re^2 + X1.im^2) >> 2, 32767)
     s22  = min((X2.re^2 + X2.im^2) >> 2, 32767)
     s12  = clamp((X1 conj(X2)) >> 2, -32767, 32767)          (per part)
@@ -356,11 +369,16 @@ cycle t + L, with the error-return latency L fixed between 72 and 199
 cycles. The first error of a block carries the marker. A flag set in cycle
 X reads 1 at ``out_flags`` from cycle X + 1.
 
-Block b is awaited from O(b) until its marker is accepted, or until cycle
-F(b+4) + 31, when its first error must be read. A marker is accepted for
-the oldest awaited block. The receiver then stores that block's errors, the
-marker's one first, in entries 0 to 95 of a 96-entry buffer, and the error
-FFT reads entry n - 32 in cycle F(b+4) + n - 1. Each entry holds the error
+Block b is awaited for a marker at the port in cycles
+O(b) + 72 <= t <= O(b) + 199, the 128 cycles in which a latency in range
+puts its marker, until its marker is accepted. The last of these cycles is
+F(b+4) + 29, so a marker accepted in it reaches entry 0 in F(b+4) + 30, one
+cycle before the error FFT reads that entry. The windows of successive
+blocks follow each other without overlap, so at most one block is awaited
+at any time, and a marker is accepted for that block. The receiver then
+stores the block's errors, the marker's one first, in entries 0 to 95 of a
+96-entry buffer, and the error FFT reads entry n - 32 in cycle
+F(b+4) + n - 1. Each entry holds the error
 and the block's number modulo 2, and is marked full from its write until
 its read. A write to an entry in the cycle of its read is allowed (the
 read gets the old error). The error of a sample is in time when it arrives
@@ -374,16 +392,15 @@ t + 3 for an item at the port in cycle t, or for a missing entry in cycle
 F(b+4) + n + 1:
 
 * A marker arrives while block b has fewer than 96 errors (short block).
-  The marker is then accepted for the next awaited block, if there is one.
+  The marker is then accepted for the awaited block, if there is one.
 * An error arrives after block b's 96th (long block). It is dropped.
 * An error is written to a full entry (overflow). It is dropped.
 * Entry n - 32 is not full with block b's error when it is read (missed
   slot, which includes a block whose marker never came). The error FFT
   then gets 0 for that sample, and later errors of block b are dropped.
 
-Block b is awaited for a marker arriving at the port in cycles
-O(b) <= t < F(b+4) + 31, and a link item at the port in cycle t is written
-to its entry in cycle t + 1. Short and long blocks count every error that
+A link item at the port in cycle t is written to its entry in cycle
+t + 1. Short and long blocks count every error that
 arrives for the open block, dropped ones included, and the events set flag 1
 whenever they happen; the deadline F(b+4) + 127 only decides whether the
 block's errors are still used. After a missed slot, errors of that block
@@ -391,15 +408,25 @@ written later than the read that found the miss are dropped without a flag.
 The buffer is read and checked only from frame 4 on, for blocks 0 and
 later.
 
-A latency above 199 is flagged when its first block misses its slot. The
-marker carries no block number, so a latency held between about 201 and 328
-then looks like one of L - 128 for the next block, and later blocks are
-matched one block off without a further flag. The sticky flag 1 records
-that the link left its range.
+The marker carries no block number, and the windows cover every cycle,
+so a latency out of range puts a marker in the window of a neighbouring
+block. When L falls below 72, the first such marker lands in the window of
+the block before its own, which has already had its marker, so it is
+dropped with flag 1. From then on block b's marker falls in the window of
+block b - 1 and looks like one of L + 128 for that block, and later blocks
+are matched one block early without a further flag. A latency above 199 is
+flagged when its first block misses its slot, and a latency held between
+200 and 327 puts block b's marker in the window of block b + 1 and looks
+like one of L - 128 for that block, so later blocks are matched one block
+late without a further flag. The sticky flag 1 records that the link left its
+range. Because each window belongs to one block alone, a lost, extra or
+early marker costs only the blocks it touches, and the next marker that
+arrives in its own block's window is matched correctly again.
 
 A marker with no awaited block is dropped. It sets flag 1 unless no marker
 has been accepted since reset, so that errors still returning from before a
-reset are dropped silently. Errors with no block open are dropped likewise.
+reset are dropped silently. The marker is not counted, and an open block
+stays open. Errors with no block open are dropped likewise.
 
 Configuration
 -------------

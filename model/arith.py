@@ -240,9 +240,14 @@ def _times_conj(x, z):
     return (x[0] * z[0] + x[1] * z[1], x[1] * z[0] - x[0] * z[1])
 
 
+def desired(y, e):
+    """One part of D. E covers 96 of the 128 samples, so it is scaled by 1 + 85/256."""
+    return clamp(y + e + rnd(85 * e, 8), -2048, 2047)
+
+
 def stats_sample(x1, x2, y, e):
     """Instantaneous values of one slot: s11, s22, s12, sp1, sp2 and D."""
-    d = (clamp(y[0] + e[0], -2048, 2047), clamp(y[1] + e[1], -2048, 2047))
+    d = (desired(y[0], e[0]), desired(y[1], e[1]))
     s11 = min((x1[0] * x1[0] + x1[1] * x1[1]) >> 2, 32767)
     s22 = min((x2[0] * x2[0] + x2[1] * x2[1]) >> 2, 32767)
 
@@ -273,8 +278,8 @@ def stats_update(r, p, x1, x2, y, e, k_r, k_p):
 
 def stats_update_arrays(r, p, x1, x2, y, e, k_r, k_p):
     """Block form of stats_update; r, p are (128, 4) int64 arrays, x1, x2, y, e pairs of arrays."""
-    d_real = np.clip(y[0] + e[0], -2048, 2047)
-    d_imag = np.clip(y[1] + e[1], -2048, 2047)
+    d_real = np.clip(y[0] + e[0] + ((85 * e[0] + 128) >> 8), -2048, 2047)
+    d_imag = np.clip(y[1] + e[1] + ((85 * e[1] + 128) >> 8), -2048, 2047)
     s11 = np.minimum((x1[0] * x1[0] + x1[1] * x1[1]) >> 2, 32767)
     s22 = np.minimum((x2[0] * x2[0] + x2[1] * x2[1]) >> 2, 32767)
 

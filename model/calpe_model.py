@@ -12,6 +12,7 @@ OUTPUT_OFFSET = 310
 FIRST_OUTPUT = 342
 SOLVER_BINS = 16
 SOLVER_INTERVAL = FRAME // SOLVER_BINS
+MARKER_WINDOW = 72
 
 CHOICE = "choice"
 TRAINING = "training"
@@ -62,7 +63,7 @@ class CalpeModel:
         self.error_block = None
         self.error_count = 0
         self.marker_seen = False
-        self.markers_taken = set()
+        self.markers = {}
         self.missed_at = {}
         self.errors_invalid = set()
         self.error_input = np.zeros((96, 2), dtype=np.int64)
@@ -223,16 +224,14 @@ class CalpeModel:
         self._set_flag(cycle, 3)
         self.summary["config_events"] += 1
 
-    def _oldest_awaited(self, t):
+    def _awaited(self, t):
+        # the windows O(b) + 72 .. O(b) + 199 follow each other, so one block at most
         if self.frame_zero is None:
             return None
-        last = (t - self.frame_zero - FIRST_OUTPUT) // FRAME
-        for block in range(max(0, last - 4), last + 1):
-            if block in self.markers_taken:
-                continue
-            if self.first_output(block) <= t < self.frame_start(block + 4) + 31:
-                return block
-        return None
+        block = (t - self.first_output(0) - MARKER_WINDOW) // FRAME
+        if block < 0 or block in self.markers:
+            return None
+        return block
 
     def _block_event(self, block, t, kind):
         self._link_event(t + 3, kind)
@@ -265,13 +264,13 @@ class CalpeModel:
         if tag == 1:
             if self.error_block is not None and self.error_count < 96:
                 self._block_event(self.error_block, t, "short")
-            block = self._oldest_awaited(t)
+            block = self._awaited(t)
             if block is None:
                 if self.marker_seen:
                     self._link_event(t + 3, "stray")
                 return
             self.marker_seen = True
-            self.markers_taken.add(block)
+            self.markers[block] = t
             self.error_block = block
             self.error_count = 0
             self._write_error(now, t, value)
@@ -331,10 +330,10 @@ class CalpeModel:
         x1, x2 = self.spectra[b]
         y = arith.combiner_arrays(self.weights, x1[0], x1[1], x2[0], x2[1])
 
-        # store: read block b - 4, then write block b unless its input faulted
+        # store: read block b - 4, then write block b, an invalid one with a number no read expects
         stored = self.store[b % 4]
-        if not self.fault.get(b):
-            self.store[b % 4] = (b % 16, x1[0], x1[1], x2[0], x2[1], y[0], y[1])
+        number = (b + 8) % 16 if self.fault.get(b) else b % 16
+        self.store[b % 4] = (number, x1[0], x1[1], x2[0], x2[1], y[0], y[1])
 
         # statistics of block b - 4
         hold = self.phase == TRAINING and b <= self.hold_last

@@ -21,12 +21,15 @@ class Modem:
     """Two branch signals and a decision-directed demapper around the model."""
 
     def __init__(self, name, seed, cycles, taps_a, taps_b, level=32.0, noise=2.0,
-                 slicer=128, constellation=QPSK, latency=100, valid_phase=0, offsets=(0j, 0j), k_stats=0x33):
+                 slicer=128, constellation=QPSK, latency=100, valid_phase=0, offsets=(0j, 0j), k_stats=0x33,
+                 known_decisions=False):
         self.name = name
         self.cycles = cycles
         self.random = np.random.default_rng(seed)
         self.slicer = slicer
         self.constellation = constellation
+        self.level = level
+        self.known_decisions = known_decisions
         self.latency = latency
         self.valid_phase = valid_phase
         self.k_stats = k_stats
@@ -45,12 +48,16 @@ class Modem:
         self.block_hooks = {}
         self.latency_steps = {}
         self.notes = []
+        self.marker_source = {}
+        self.accepted_stream = []
 
         # what the model did, for the notes
         self.update_log = []
         self.frame_log = []
         self.fault_log = []
         self.miss_log = {}
+        self.weight_log = {}
+        self.block_base = {}
 
         # branch streams, one sample per valid cycle
         length = cycles + 64
@@ -59,6 +66,7 @@ class Modem:
         else:
             symbols = self.random.choice([-1.0, -1 / 3, 1 / 3, 1.0], (length, 2))
         symbols = symbols[:, 0] + 1j * symbols[:, 1]
+        self.symbols = symbols
         self.branches = []
         for taps, offset in zip((taps_a, taps_b), offsets):
             signal = np.convolve(symbols, np.asarray(taps, dtype=complex))[:length] * level + offset
@@ -149,6 +157,7 @@ class Modem:
             elif self.release is None:
                 self.release = t
                 self.accept_start = t + 2 + INIT_CYCLES
+                self.accepted_stream = []
                 # k values first thing after every reset
                 self.link[self.accept_start] = (2, 0, 0)
                 self.link[self.accept_start + 1] = (3, self.k_stats & 0x3FF, self.k_stats >> 10)
@@ -160,6 +169,8 @@ class Modem:
 
             valid = self.valid(t)
             samples = self.branch_samples(valid)
+            if rst_n and valid and t >= self.accept_start:
+                self.accepted_stream.append(self.sample_index - 1)
             item = self.link.pop(t, None)
             if item is None:
                 err = (0, 0, 0, 0)
@@ -184,7 +195,12 @@ class Modem:
                 self.output_position = 0
             position = self.output_position
             self.output_position += 1
-            decision = (self.decide(out[2]), self.decide(out[3]))
+            if self.known_decisions:
+                accepted = self.block_base[self.current_block] + 32 + position
+                symbol = self.symbols[self.accepted_stream[accepted]] * 4 * self.level
+                decision = (int(round(symbol.real)), int(round(symbol.imag)))
+            else:
+                decision = (self.decide(out[2]), self.decide(out[3]))
             error = (decision[0] - out[2], decision[1] - out[3])
             self.error_log.append((t, error[0] ** 2 + error[1] ** 2))
             self.output_log.append((t, out[2] ** 2 + out[3] ** 2))
@@ -199,7 +215,11 @@ class Modem:
                 continue
             if action == "plain":
                 tag = 0
+            if action == "marker":
+                tag = 1
             self.place(target, [(tag, clamped[0], clamped[1])])
+            if tag == 1:
+                self.marker_source[target] = self.current_block
             if action == "extra":
                 self.place(target + 1, [(0, clamped[0], clamped[1])])
         return self
@@ -227,6 +247,9 @@ class Modem:
             spectra = np.concatenate([np.concatenate(x) for x in model.spectra[b]])
             self.frame_log.append((b, t + 1, int(magnitude.max()), model.delta, model.summary["solves"],
                                    int(np.count_nonzero(spectra == 511)), int(np.count_nonzero(spectra == -512))))
+            self.weight_log[b] = model.weights.copy()
+        if model.frame_zero is not None and t >= model.frame_zero and (t - model.frame_zero) % FRAME == 0:
+            self.block_base[(t - model.frame_zero) // FRAME] = model.base
         for block, fault in model.fault.items():
             if fault and block not in faulted:
                 self.fault_log.append((block, t - model.frame_start(block)))
@@ -236,6 +259,20 @@ class Modem:
 
     def flag_at(self, cycle, bit):
         return (self.outputs[cycle][4] >> bit) & 1
+
+    def config_effect(self, after):
+        """B(b) of the bin frame in which the first packet whose data is at the port from cycle after on acts."""
+        data = next(t for t in range(after, self.cycles) if self.inputs[t][6] and self.inputs[t][7] == 3)
+        block = -(-(data + 3 - self.model.bin_start(0)) // FRAME)
+        return self.model.bin_start(block)
+
+    def updated_frames(self):
+        return [entry[0] for entry in self.update_log]
+
+    def matched(self, block):
+        """The block whose marker was accepted for block, or None."""
+        cycle = self.model.markers.get(block)
+        return None if cycle is None else self.marker_source.get(cycle)
 
     # Files
 
@@ -420,7 +457,9 @@ def link_faults():
         if block == 20:
             modem.block_hooks[(20, 0)] = "plain"
         if block == 26:
-            # stray marker in the gap after this block's errors
+            # In the gap after this block's errors, a stray marker while its window is still open, then
+            # an early marker in the next block's window
+            modem.request(t + 100 + 96 + 2, [(1, -5, 5)])
             modem.request(t + 100 + 96 + 8, [(1, 5, -5)])
         if block in (11, 17, 23, 29):
             modem.packet(t, 2, 0xF)
@@ -429,11 +468,22 @@ def link_faults():
                 modem.block_hooks[(block, position)] = "drop"
 
     modem.run(hook)
-    kinds = modem.model.summary["link_events"]
+    model = modem.model
+    kinds = model.summary["link_events"]
     for kind in ("missed", "short", "long"):
         expect(kinds.get(kind, 0) > 0, "link_faults has no %s event" % kind)
+    expect(kinds.get("stray") == 2, "link_faults has %s stray markers, not 2" % kinds.get("stray"))
 
-    updated = [entry[0] for entry in modem.update_log]
+    # Each fault costs the blocks it touches: the extra error block 14, the plain marker blocks 19 and
+    # 20, and the early marker block 27, which its own marker then finds short. The stray marker is not
+    # counted, so block 26 keeps its 96 errors.
+    updated = modem.updated_frames()
+    lost = [frame - 4 for frame in range(17, 34) if frame not in updated]
+    expect(lost == [14, 19, 20, 27], "link_faults loses blocks %s" % lost)
+    expect(20 not in model.markers and 27 in model.markers and modem.matched(27) is None,
+           "link_faults: blocks 20 and 27 are matched to their own markers")
+    expect(all(modem.matched(block) == block for block in (9, 15, 21, 26, 28, 46)),
+           "link_faults: a block after a fault is not matched to its own marker")
     resumed = min(frame for frame in updated if frame > gap[0] + 4)
     skipped = resumed - max(frame for frame in updated if frame < resumed) - 1
     expect(skipped > 1 << 3, "link_faults gap of %d frames is not longer than 2^k_R" % skipped)
@@ -446,18 +496,38 @@ def link_faults():
     modem.notes.append("largest |w| in frames %d to %d: %d (%.2f), %d slots solved"
                        % (after[0][0], after[-1][0], largest, largest / 4096, solves))
     expect(solves > 0, "link_faults solves nothing after the gap")
+    expect(largest < 1.2 * 4096, "link_faults weights reach %.2f after the gap" % (largest / 4096))
     return modem
 
 
 def latency_min():
+    # L = 72 puts each marker in the first cycle of its block's window, L = 71 in the last cycle of the
+    # window before. The first marker at L = 71 finds that block taken and is dropped, its block's errors
+    # are long errors of the block before, and every later marker is taken for the block before its own.
     modem = Modem("latency_min", 707, 4000, MILD_A, MILD_B, valid_phase=2)
     switch = 2400
     modem.latency = lambda t: 72 if t < switch else 71
     modem.run()
-    kinds = modem.model.summary["link_events"]
-    expect(kinds.get("overflow", 0) > 0, "latency_min has no overflow")
+    model = modem.model
+    kinds = model.summary["link_events"]
+    expect(kinds == {"stray": 1, "long": 95}, "latency_min link events %s" % kinds)
+
+    block = -(-(switch - model.first_output(0)) // FRAME)
+    last = model.summary["frames"] - 1
+    marker = model.first_output(block) + 71
     first = min(t for t, out in enumerate(modem.outputs) if out is not None and out[4] & 2)
-    expect(first > switch, "latency_min flagged before L = 71")
+    expect(first == marker + 4, "latency_min flagged in cycle %d, not after the first marker at L = 71" % first)
+    expect(all(modem.matched(earlier) == earlier for earlier in range(block)),
+           "latency_min: L = 72 takes a marker for another block")
+    expect(block - 1 in model.errors_invalid
+           and all(modem.matched(later) == later + 1 for later in range(block, last - 4)),
+           "latency_min: L = 71 does not take each marker for the block before")
+    updated = modem.updated_frames()
+    expect(block + 2 in updated and block + 3 not in updated
+           and all(frame in updated for frame in range(block + 4, last + 1)), "latency_min update frames %s" % updated)
+    modem.notes.append("first marker at L = 71 in cycle %d dropped (flag 1 from cycle %d), block %d lost to long "
+                       "errors, blocks %d to %d take the marker and errors of the next block without a flag"
+                       % (marker, first, block - 1, block, last - 4))
     return modem
 
 
@@ -467,7 +537,7 @@ def latency_max():
     pause = 44
     resync = 56
 
-    # 199 up to MMSE, then 200, back to 150 in two steps, 201, and 180 until a dropped block resyncs
+    # 199 up to MMSE, then 200, back to 150 in two steps, 201, and 180 with one block lost at the demapper
     def latency(t):
         block = modem.current_block
         for last, value in ((31, 199), (37, 200), (38, 175), (pause, 150), (47, 180), (51, 201)):
@@ -504,6 +574,8 @@ def latency_max():
     model = modem.model
     kinds = model.summary["link_events"]
     expect(kinds.get("missed", 0) > 0, "latency_max has no missed slot")
+    expect(kinds.get("stray") == 2 and "short" not in kinds, "latency_max link events %s" % kinds)
+    updated = modem.updated_frames()
 
     # open block missed in mid-block
     missed, open_count = modem.miss_log[open_miss]
@@ -516,23 +588,37 @@ def latency_max():
                        "dropped, flag 1 clear from cycle %d while block %d fills the same entries"
                        % (open_miss, open_count, missed, 96 - open_count, clear + 1, open_miss + 1))
 
-    # L = 200, then back to 150 and a pause in mid-block
+    # L = 200 puts each marker in the next block's window. The first marker at L = 175 finds its block
+    # taken and is dropped, its errors are long errors of that block, and from block 39 on every block
+    # takes its own marker again.
     first_200 = modem.miss_log[32][0]
+    expect(32 not in model.markers and all(modem.matched(block) == block - 1 for block in range(33, 39)),
+           "latency_max: L = 200 does not take each marker for the next block")
+    expect(all(modem.matched(block) == block for block in range(39, 48)),
+           "latency_max: no return to own markers at L = 150")
+    expect(36 not in updated and 42 not in updated and all(frame in updated for frame in range(37, 42))
+           and all(frame in updated for frame in range(43, 52)), "latency_max update frames around L = 200")
     quiet = [modem.flag_at(cycle, 1) for cycle in range(marks["pause_clear"] + 1, model.first_output(48) + 200)]
     expect(not any(quiet), "latency_max flags after the return to L = 150 or the pause")
-    modem.notes.append("L = 200 from block 32 (first miss in cycle %d), then 175 and 150, no flag from cycle %d "
-                       "through the pause of block %d" % (first_200, marks["pause_clear"] + 1, pause))
+    modem.notes.append("L = 200 from block 32 (first miss in cycle %d), blocks 33 to 38 take the marker of the "
+                       "block before, block 38's own marker at L = 175 dropped, no flag from cycle %d through the "
+                       "pause of block %d" % (first_200, marks["pause_clear"] + 1, pause))
 
-    # L = 201 takes every marker for the next block, and L = 180 keeps that until a block is dropped
+    # L = 201 from block 48 and back to 180 from block 52, then a block lost at the demapper
     shifted = sorted(block for block in model.missed_at if 48 <= block < resync + 2)
-    borrowed = [entry[0] - 4 for entry in modem.update_log if 48 <= entry[0] - 4 < resync]
+    borrowed = [block for block in range(48, resync) if modem.matched(block) == block - 1]
+    expect(shifted == [48, resync] and borrowed == [49, 50, 51, 52], "latency_max: L = 201 matches %s" % borrowed)
+    expect(all(modem.matched(block) == block for block in range(53, model.summary["frames"] - 5) if block != resync),
+           "latency_max: no return to own markers at L = 180")
     later = [block for block in model.missed_at if block >= resync + 2]
     quiet = [modem.flag_at(cycle, 1) for cycle in range(marks["resync_clear"] + 1, modem.cycles)]
-    expect(not later and not any(quiet), "latency_max does not resync after the dropped block")
-    updates = [entry[0] for entry in modem.update_log if entry[0] >= resync + 6]
-    expect(len(updates) >= 3, "latency_max has too few updates after the resync")
-    modem.notes.append("L = 201 from block 48, 180 from block 52: blocks %s missed, blocks %s updated with "
-                       "the errors of the block before, block %d dropped"
+    expect(not later and not any(quiet), "latency_max flags after the lost block")
+    expect(56 not in updated and resync + 4 not in updated, "latency_max: block 52 or block %d updates" % resync)
+    updates = [frame for frame in updated if frame >= resync + 5]
+    expect(len(updates) >= 3 and all(frame in updated for frame in range(57, resync + 4)),
+           "latency_max has too few updates after L = 180")
+    modem.notes.append("L = 201 from block 48, 180 from block 52: blocks %s missed, blocks %s take the marker and "
+                       "errors of the block before, block 52's own marker dropped, block %d lost at the demapper"
                        % (" ".join(map(str, shifted)), " ".join(map(str, borrowed)), resync))
     modem.notes.append("no flag from cycle %d, updates again in frames %s"
                        % (marks["resync_clear"] + 1, " ".join(map(str, updates))))
@@ -706,8 +792,179 @@ def solver_bound():
     return modem
 
 
+def lost_marker():
+    # L = 72 puts every marker in the first cycle of its block's window
+    modem = Modem("lost_marker", 1313, 4700, MILD_A, MILD_B, latency=72, valid_phase=1, k_stats=0x00)
+    lost = 20
+    marks = {}
+
+    def hook(modem, event, t):
+        if event != "block":
+            return
+        block = (t - modem.model.first_output(0)) // FRAME
+        if block == lost:
+            modem.block_hooks[(lost, 0)] = "drop"
+        if block == lost + 4:
+            marks["packet"] = t
+            modem.packet(t, 2, 0x2)
+
+    modem.run(hook)
+    model = modem.model
+    last = model.summary["frames"] - 1
+    kinds = model.summary["link_events"]
+    expect(kinds == {"long": 95, "missed": 96}, "lost_marker link events %s" % kinds)
+
+    # the 95 errors of the lost block are long errors of the block before, and the lost block misses its slots
+    updated = modem.updated_frames()
+    expect(lost + 2 in updated and lost + 3 not in updated and lost + 4 not in updated,
+           "lost_marker: blocks %d and %d update" % (lost - 1, lost))
+    expect(all(frame in updated for frame in range(lost + 5, last + 1)),
+           "lost_marker: a block after %d updates nothing" % lost)
+    expect(lost not in model.markers and all(modem.matched(block) == block for block in range(lost + 1, last - 3)),
+           "lost_marker: a later marker is taken for another block")
+
+    first_long = model.first_output(lost) + 73
+    expect(not modem.flag_at(first_long + 3, 1) and modem.flag_at(first_long + 4, 1), "lost_marker flag 1 timing")
+    clear = modem.config_effect(marks["packet"])
+    expect(modem.flag_at(clear, 1) and not any(modem.flag_at(cycle, 1) for cycle in range(clear + 1, modem.cycles)),
+           "lost_marker flags after the clear")
+    modem.notes.append("marker of block %d dropped: flag 1 from cycle %d, bin frames %d and %d update nothing, "
+                       "blocks %d to %d take their own markers and update in frames %d to %d, "
+                       "flag 1 clear from cycle %d"
+                       % (lost, first_long + 4, lost + 3, lost + 4, lost + 1, last - 4, lost + 5, last, clear + 1))
+    return modem
+
+
+def stray_marker():
+    # L = 168: error 12 of a block reaches the port in O(b) + 180, after its marker and before the next window
+    modem = Modem("stray_marker", 1414, 4700, MILD_B, MILD_A, latency=168, valid_phase=3, k_stats=0x00)
+    stray = 21
+    marks = {}
+
+    def hook(modem, event, t):
+        if event != "block":
+            return
+        block = (t - modem.model.first_output(0)) // FRAME
+        if block == stray:
+            modem.block_hooks[(stray, 12)] = "marker"
+        if block == stray + 4:
+            marks["packet"] = t
+            modem.packet(t, 2, 0x2)
+
+    modem.run(hook)
+    model = modem.model
+    last = model.summary["frames"] - 1
+    kinds = model.summary["link_events"]
+
+    # The stray marker finds block b short, and, not counted, leaves it open, so its last entry stays
+    # empty and the next marker finds it short again. Block b + 1's marker lies in its own window, so
+    # block b + 1 is matched and updates in bin frame b + 5.
+    arrival = model.first_output(stray) + 180
+    expect(kinds == {"stray": 1, "missed": 1, "short": 2}, "stray_marker link events %s" % kinds)
+    expect(not modem.flag_at(arrival + 3, 1) and modem.flag_at(arrival + 4, 1), "stray_marker flag 1 timing")
+    expect(stray in model.missed_at, "stray_marker: block %d misses no slot" % stray)
+    updated = modem.updated_frames()
+    expect(stray + 3 in updated and stray + 4 not in updated, "stray_marker: block %d updates" % stray)
+    expect(stray + 5 in updated and modem.matched(stray + 1) == stray + 1,
+           "stray_marker: block %d is not matched" % (stray + 1))
+    expect(all(frame in updated for frame in range(stray + 5, last + 1)), "stray_marker: a later block updates nothing")
+    expect(all(modem.matched(block) == block for block in range(stray, last - 3)),
+           "stray_marker: a marker is taken for another block")
+
+    clear = modem.config_effect(marks["packet"])
+    expect(modem.flag_at(clear, 1) and not any(modem.flag_at(cycle, 1) for cycle in range(clear + 1, modem.cycles)),
+           "stray_marker flags after the clear")
+    modem.notes.append("marker in cycle %d with block %d open: flag 1 from cycle %d, bin frame %d updates nothing, "
+                       "blocks %d to %d update in frames %d to %d, flag 1 clear from cycle %d"
+                       % (arrival, stray, arrival + 4, stray + 4, stray + 1, last - 4, stray + 5, last, clear + 1))
+    return modem
+
+
+def invalid_blocks():
+    modem = Modem("invalid_blocks", 1515, 5200, MILD_A, MILD_B, latency=110, valid_phase=2, k_stats=0x00)
+    later = 16
+    invalid = (0, 4, 8, later, later + 4, later + 8, later + 12)
+
+    def hook(modem, event, t):
+        model = modem.model
+        if event != "cycle" or model.frame_zero is None or t < model.frame_zero:
+            return
+        frame, c = divmod(t - model.frame_zero, FRAME)
+        if frame in invalid and c == 20:
+            # 45 idle cycles: the level falls by about 34 samples, an underrun
+            for k in range(45):
+                modem.valid_force[t + k] = 0
+
+    modem.run(hook)
+    model = modem.model
+    summary = model.summary
+    expect([block for block, _ in modem.fault_log] == list(invalid) and summary["faults"] == {"underrun": len(invalid)},
+           "invalid_blocks faults %s" % modem.fault_log)
+    flagged = model.frame_start(1)
+    expect(not modem.flag_at(flagged, 0) and modem.flag_at(flagged + 1, 0), "invalid_blocks flag 0 timing")
+    expect(summary["mmse_frame"] is not None and summary["mmse_frame"] < later + 4, "invalid_blocks solves too late")
+
+    # Each invalid block is written with the number b + 8, which its read in bin frame b + 4 never finds.
+    # Were the write left out, the read in bin frame 12 would find the reset word (number 8), and the one
+    # in frame later + 16 the word of block later - 4.
+    updated = modem.updated_frames()
+    solves = {entry[0]: entry[4] for entry in modem.frame_log}
+    held = range(summary["choice_frame"] + 1, summary["choice_frame"] + 6)
+    skipped = [block + 4 for block in invalid]
+    for frame in skipped:
+        expect(frame not in updated and solves[frame] == solves[frame - 1],
+               "invalid_blocks: bin frame %d updates" % frame)
+        expect((modem.weight_log[frame] == modem.weight_log[frame - 1]).all(),
+               "invalid_blocks: bin frame %d writes weights" % frame)
+    last = summary["frames"] - 1
+    others = [frame for frame in range(4, last + 1) if frame not in skipped and frame not in held]
+    expect(all(frame in updated for frame in others), "invalid_blocks: a valid block updates nothing")
+    modem.notes.append("underruns in frames %s, choice in frame %d, first solution in frame %d, bin frames %s "
+                       "update and solve nothing and keep every weight"
+                       % (" ".join(map(str, invalid)), summary["choice_frame"], summary["mmse_frame"],
+                          " ".join(map(str, skipped))))
+    return modem
+
+
+def first_mmse_gain():
+    # 44,300 cycles, since k_R = 8 and k_p = 6 put the first solutions in bin frames 328 to 335
+    symbol_level = 32.0
+    modem = Modem("first_mmse_gain", 1616, 44300, [0.72], [0.75 * np.exp(-2.93j)], level=symbol_level, noise=5.0,
+                  latency=130, valid_phase=0, k_stats=0x68, known_decisions=True)
+    modem.run()
+    model = modem.model
+    summary = model.summary
+    expect(summary["branch"] == "B", "first_mmse_gain chose branch %s" % summary["branch"])
+    first = summary["mmse_frame"]
+    expect(first is not None, "first_mmse_gain never solved")
+
+    # the weights of bin frame b serve block b + 1, and every slot is solved once in 8 frames, so block
+    # first + 8 is the first whose slots all carry MMSE weights
+    blocks = range(first + 8, first + 14)
+    expect(model.first_output(blocks[-1]) + 96 <= modem.cycles, "first_mmse_gain ends before block %d" % blocks[-1])
+    outputs = []
+    wanted = []
+    for block in blocks:
+        for position in range(96):
+            out = modem.outputs[model.first_output(block) + position]
+            symbol = modem.symbols[modem.accepted_stream[modem.block_base[block] + 32 + position]]
+            outputs.append(complex(out[2], out[3]))
+            wanted.append(4 * symbol_level * symbol)
+    outputs = np.array(outputs)
+    wanted = np.array(wanted)
+    gain = np.vdot(wanted, outputs) / np.vdot(wanted, wanted)
+    modem.notes.append("branch %s chosen in frame %d, first solution in frame %d, blocks %d to %d leave with gain %.3f "
+                       "at %+.3f rad against 4 s"
+                       % (summary["branch"], summary["choice_frame"], first, blocks[0], blocks[-1], abs(gain),
+                          np.angle(gain)))
+    expect(0.90 <= abs(gain) <= 1.02 and abs(np.angle(gain)) <= 0.1, "first_mmse_gain gain %.3f at %.3f rad"
+           % (abs(gain), np.angle(gain)))
+    return modem
+
+
 TESTS = [workload, startup, antiphase, dead_branch, full_scale, link_faults,
-         latency_min, latency_max, config, resets, input_faults, solver_bound]
+         latency_min, latency_max, config, resets, input_faults, solver_bound,
+         lost_marker, stray_marker, invalid_blocks, first_mmse_gain]
 
 
 def main():

@@ -130,15 +130,45 @@ def test_combiner():
     assert arith.combiner((32767, 0), (32767, 0), (511, 511), (511, 511)) == (511, 511)
 
 
+def test_desired():
+    # rnd(85 E, 8) ties at E = 128 mod 256 and rounds half up
+    assert arith.desired(80, 4) == 85
+    assert arith.desired(0, -3) == -4
+    assert arith.desired(0, 128) == 171
+    assert arith.desired(0, -128) == -170
+    assert arith.desired(-500, 3000) == 2047
+    assert arith.desired(500, -4096) == -2048
+    assert arith.desired(511, 4095) == 2047
+    assert all(abs(arith.desired(0, e) - 4 * e / 3) <= 0.5 + abs(e) / 600 for e in range(-1536, 1536))
+
+
 def test_stats_update():
     r = (0, 0, 0, 0)
     p = (0, 0, 0, 0)
     r, p = arith.stats_update(r, p, (100, 20), (-50, 10), (80, 0), (4, -3), 0, 0)
     assert r == ((100 * 100 + 20 * 20) >> 2, (50 * 50 + 10 * 10) >> 2,
                  (100 * -50 + 20 * 10) >> 2, (20 * -50 - 100 * 10) >> 2)
-    assert p[0] == (100 * 84 + 20 * -3) >> 2
+    assert p[0] == (100 * 85 + 20 * -4) >> 2
+    assert p[1] == (20 * 85 - 100 * -4) >> 2
     new_r, _ = arith.stats_update(r, p, (0, 0), (0, 0), (0, 0), (0, 0), 3, 3)
     assert new_r[0] == r[0] + ((-r[0] + 4) >> 3)
+
+
+def test_stats_update_arrays():
+    generator = random.Random(7)
+    r = np.array([[generator.randint(0, 32767), generator.randint(0, 32767), generator.randint(-32767, 32767),
+                   generator.randint(-32767, 32767)] for _ in range(128)], dtype=np.int64)
+    p = np.array([[generator.randint(-32767, 32767) for _ in range(4)] for _ in range(128)], dtype=np.int64)
+    spectra = [np.array([generator.randint(-512, 511) for _ in range(128)], dtype=np.int64) for _ in range(6)]
+    errors = [np.array([generator.randint(-4096, 4095) for _ in range(128)], dtype=np.int64) for _ in range(2)]
+    for k_r, k_p in ((0, 0), (3, 7), (10, 1)):
+        new_r, new_p = arith.stats_update_arrays(r, p, spectra[0:2], spectra[2:4], spectra[4:6], errors, k_r, k_p)
+        for slot in range(128):
+            one = [(int(spectra[part][slot]), int(spectra[part + 1][slot])) for part in (0, 2, 4)]
+            expected = arith.stats_update(tuple(int(v) for v in r[slot]), tuple(int(v) for v in p[slot]), *one,
+                                          (int(errors[0][slot]), int(errors[1][slot])), k_r, k_p)
+            assert tuple(int(v) for v in new_r[slot]) == expected[0]
+            assert tuple(int(v) for v in new_p[slot]) == expected[1]
 
 
 def test_solver_against_exact():

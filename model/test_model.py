@@ -77,6 +77,41 @@ def test_reset_clears_outputs():
     assert modem.model.accept_start == 2132
 
 
+def test_marker_windows():
+    # L = 72 and 199 are the ends of the window, L = 200 puts each marker in the next block's window
+    for latency in (72, 199):
+        modem = short_run(latency=latency)
+        last = modem.model.summary["frames"] - 1
+        assert all(modem.matched(block) == block for block in range(last - 4))
+        assert modem.flags_seen() == 0
+        held = range(modem.model.summary["choice_frame"] + 1, modem.model.summary["choice_frame"] + 6)
+        assert modem.updated_frames() == [frame for frame in range(4, last + 1) if frame not in held]
+    modem = short_run(latency=200)
+    last = modem.model.summary["frames"] - 1
+    assert 0 not in modem.model.markers
+    assert all(modem.matched(block) == block - 1 for block in range(1, last - 4))
+    assert modem.model.summary["link_events"] == {"missed": 96}
+
+
+def test_invalid_block_number():
+    marks = {}
+
+    def hook(modem, event, t):
+        model = modem.model
+        if event != "cycle" or model.frame_zero is None:
+            return
+        if t == model.frame_start(2) + 10:
+            for k in range(45):
+                modem.valid_force[t + k] = 0
+        if t == model.bin_start(3):
+            marks["words"] = [word[0] for word in model.store]
+
+    modem = short_run(hook=hook)
+    assert [block for block, _ in modem.fault_log] == [2]
+    assert marks["words"] == [0, 1, 10, 3]
+    assert 6 not in modem.updated_frames()
+
+
 if __name__ == "__main__":
     for name, function in sorted(globals().items()):
         if name.startswith("test_") and callable(function):

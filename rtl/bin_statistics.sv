@@ -1,6 +1,6 @@
 // Recursive averages of the 2x2 matrix R and the correlation p per slot.
 // Each slot of the stored block b - 4 passes a six-stage pipeline: the sum
-// D = Y + E, the products in carry-save form, the low and high halves of
+// D = Y + E + rnd(85 E, 8), the products in carry-save form, the low and high halves of
 // the sums with s - A + 2^(k-1) formed beside the clamp, the shift by k, and
 // the new average. A is read from u_ram_r and u_ram_p with the slot in
 // B(b) + j and the new value is written back in B(b) + j + 6.
@@ -43,11 +43,46 @@ module bin_statistics (
   localparam int SUM = 23;
   localparam int LOW = 12;
   localparam int BIASED = 18;
+  localparam int DESIRED = 22;
 
   // stage 1: block match and desired spectrum
   logic [3:0] expected_number;
 
   assign expected_number = bin_frame - 4'd4;
+
+  // D before its clamp is (256 (Y + E) + 85 E + 128) >> 8, whose five
+  // multiples of E, Y and the rounding constant are reduced in carry-save
+  // form ahead of one carry-propagate add.
+  logic [DESIRED-1:0] desired_re_sum;
+  logic [DESIRED-1:0] desired_re_carry;
+  logic [DESIRED-1:0] desired_im_sum;
+  logic [DESIRED-1:0] desired_im_carry;
+
+  function automatic logic [6:0][DESIRED-1:0] desired_rows(input logic signed [9:0] y, input logic signed [12:0] e);
+    logic [DESIRED-1:0] y_wide;
+    logic [DESIRED-1:0] e_wide;
+    y_wide = DESIRED'(y);
+    e_wide = DESIRED'(e);
+    return {y_wide << 8, e_wide << 8, e_wide << 6, e_wide << 4, e_wide << 2, e_wide, DESIRED'(128)};
+  endfunction
+
+  solver_carry_save #(
+    .ROWS  (7),
+    .WIDTH (DESIRED)
+  ) u_desired_re (
+    .rows  (desired_rows(sy_re, e_re)),
+    .sum   (desired_re_sum),
+    .carry (desired_re_carry)
+  );
+
+  solver_carry_save #(
+    .ROWS  (7),
+    .WIDTH (DESIRED)
+  ) u_desired_im (
+    .rows  (desired_rows(sy_im, e_im)),
+    .sum   (desired_im_sum),
+    .carry (desired_im_carry)
+  );
 
   logic               valid_1;
   logic               match_1;
@@ -98,8 +133,8 @@ module bin_statistics (
       x2_re_digits_1[i] <= booth_digit(sx2_re, i);
       x2_im_digits_1[i] <= booth_digit(sx2_im, i);
     end
-    desired_re_1 <= 14'(sy_re) + 14'(e_re);
-    desired_im_1 <= 14'(sy_im) + 14'(e_im);
+    desired_re_1 <= 14'((desired_re_sum + desired_re_carry) >> 8);
+    desired_im_1 <= 14'((desired_im_sum + desired_im_carry) >> 8);
   end
 
   // stage 2: clamp of D and products in carry-save form

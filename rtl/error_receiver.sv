@@ -1,5 +1,6 @@
 // Error-return link: block matching, error buffer and link faults.
-// Every block sent becomes awaited, and a marker opens the oldest awaited
+// Block b is awaited for its marker from 72 cycles after its out_first until
+// one cycle before its first entry is read, and a marker opens the awaited
 // block, whose errors then fill entries 0 .. 95 of the buffer. The error FFT
 // reads entry n - 32 in cycle F(b + 4) + n - 1 with a check that the entry
 // is full with this block's error. A block's errors stay valid for its
@@ -68,34 +69,45 @@ module error_receiver (
   assign error_item = item && err_tag == TAG_ERROR;
   assign marker_item = item && err_tag == TAG_MARKER;
 
-  // awaited blocks
-  // Blocks are sent in order and leave in order, so the awaited set is a
-  // run of at most two numbers from awaited_oldest on.
-  logic [1:0] awaited_count;
-  logic [3:0] awaited_oldest;
-  logic       awaited_any;
+  // awaited block
+  // out_first of block b is in frame cycle 86 of frame b + 2. The block is
+  // awaited from frame cycle 31 of frame b + 3 to frame cycle 30 of frame
+  // b + 4, which is port cycles O(b) + 72 to O(b) + 199. Windows of
+  // successive blocks follow each other, so one block at most is awaited.
+  logic       sent_pending;
+  logic [3:0] sent_number;
+  logic       await_start;
+  logic       awaited;
+  logic [3:0] awaited_block;
   logic       marker_accept;
-  logic       expire;
-  logic       awaited_remove;
+  logic       window_end;
 
-  assign awaited_any = awaited_count != 2'd0;
-  assign marker_accept = marker_item && awaited_any;
-  assign expire = awaited_any && frame_cycle == 7'd31 && awaited_oldest == read_block;
-  assign awaited_remove = marker_accept || expire;
+  assign window_end = frame_cycle == 7'd30;
+  assign await_start = sent_pending && window_end;
+  assign marker_accept = marker_item && awaited;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      awaited_count <= 2'd0;
-      awaited_oldest <= 4'd0;
+      sent_pending <= 1'b0;
+      awaited <= 1'b0;
     end
     else begin
-      awaited_count <= awaited_count + {1'b0, block_sent} - {1'b0, awaited_remove};
-      if (awaited_remove) begin
-        awaited_oldest <= awaited_oldest + 4'd1;
+      if (block_sent) begin
+        sent_pending <= 1'b1;
       end
-      else if (!awaited_any) begin
-        awaited_oldest <= block_sent_number;
+      else if (await_start) begin
+        sent_pending <= 1'b0;
       end
+      awaited <= await_start || (awaited && !marker_accept && !window_end);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_sent) begin
+      sent_number <= block_sent_number;
+    end
+    if (await_start) begin
+      awaited_block <= sent_number;
     end
   end
 
@@ -135,7 +147,7 @@ module error_receiver (
   assign error_attempt = error_item && block_open && !open_complete && !open_dead;
   assign write_attempt = marker_accept || error_attempt;
   assign write_entry = marker_accept ? 7'd0 : open_count;
-  assign write_block = marker_accept ? awaited_oldest : open_block;
+  assign write_block = marker_accept ? awaited_block : open_block;
   assign entry_busy = entry_full[write_entry] && !(read_now && read_entry == write_entry);
   assign overflow = write_attempt && entry_busy;
   assign write = write_attempt && !entry_busy;
@@ -197,7 +209,7 @@ module error_receiver (
 
   assign short_block = marker_item && block_open && !open_complete;
   assign long_block = error_item && block_open && open_complete;
-  assign stray_marker = marker_item && !awaited_any && marker_seen;
+  assign stray_marker = marker_item && !awaited && marker_seen;
   assign missed_open = missed && block_open && open_block == read_block;
 
   always_ff @(posedge clk) begin
@@ -213,9 +225,9 @@ module error_receiver (
       if (marker_accept) begin
         marker_seen <= 1'b1;
         block_open <= 1'b1;
-        open_block <= awaited_oldest;
+        open_block <= awaited_block;
         open_count <= 7'd1;
-        open_dead <= missed && read_block == awaited_oldest;
+        open_dead <= 1'b0;
         open_decided <= 1'b0;
       end
       else begin

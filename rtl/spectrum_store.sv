@@ -1,8 +1,9 @@
 // Spectrum store for the statistics update four blocks later.
 // Block b goes to memory b mod 4, slot j in cycle B(b) + j + 5, with its
-// number in the top four bits. The same memory is read for block b - 4 with
-// slot j in B(b) + j - 2, so the word reaches u_stats in B(b) + j, seven
-// cycles before the write of block b replaces it.
+// number in the top four bits, or the number plus 8 for a block that the
+// input buffer marked invalid, which no read can match. The same memory is
+// read for block b - 4 with slot j in B(b) + j - 2, so the word reaches
+// u_stats in B(b) + j, seven cycles before the write of block b replaces it.
 module spectrum_store (
   input  logic              clk,
   input  logic              rst,
@@ -69,7 +70,7 @@ module spectrum_store (
       end
     end
     else begin
-      write_valid[1] <= bin_valid && !frame_fault;
+      write_valid[1] <= bin_valid;
       for (int stage = 2; stage <= WRITE_DELAY; stage++) begin
         write_valid[stage] <= write_valid[stage - 1];
       end
@@ -78,7 +79,7 @@ module spectrum_store (
 
   always_ff @(posedge clk) begin
     write_slot[1] <= bin_slot;
-    write_number[1] <= bin_frame;
+    write_number[1] <= {bin_frame[3] ^ frame_fault, bin_frame[2:0]};
     write_x1[1] <= {x1_im, x1_re};
     write_x2[1] <= {x2_im, x2_re};
     for (int stage = 2; stage <= WRITE_DELAY; stage++) begin

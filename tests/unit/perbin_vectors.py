@@ -230,13 +230,14 @@ def spectrum_store(generator, directory):
             for slot in range(FRAME):
                 time = epoch.bin_start(block) + slot
                 reads[time - 2] = (block % 4, slot, time)
-                if block in blocks or time + 5 >= epoch.end:
+                if time + 5 >= epoch.end:
                     continue
                 x1 = spectra[time][0:2]
                 x2 = spectra[time][2:4]
                 y = spectra[time + 4][4:6]
+                number = (block + 8) % 16 if block in blocks else block % 16
                 word = pack([(x1[0], 10), (x1[1], 10), (x2[0], 10), (x2[1], 10),
-                             (y[0], 10), (y[1], 10), (block % 16, 4)])
+                             (y[0], 10), (y[1], 10), (number, 4)])
                 writes[time + 5] = (block % 4, slot, int(word, 16))
         for time in range(epoch.start, epoch.end):
             if time in reads:

@@ -20,6 +20,35 @@ scan reorder, which we take as a fault of the command (below, and
 `signoff/pending`). The figures, pictures and targets further down are
 release 1.0's unless a line names release 1.1.
 
+The RTL at the head of this repository is newer than both releases: it
+mends four faults of the error receiver, the spectrum store and the
+statistics unit (Release 1.2 below). It passes the bench, but it has not
+been laid out or signed off, so no layout figure in this file belongs to
+it.
+
+## Release 1.2 (RTL mended, layout open)
+
+Release 1.2 changes the RTL of three units, with the specification,
+`doc/interface.rst`, the reference model and the bench:
+
+- Error receiver: block b is awaited for its marker only in port cycles
+  O(b) + 72 to O(b) + 199, the window that a latency in range gives, so
+  the windows of successive blocks never overlap. A lost marker at L = 72
+  or an error tagged as a marker at L >= 128 now costs only the blocks it
+  touches, where before every later block was matched one block off
+  (tests `lost_marker`, `stray_marker`).
+- Spectrum store: a block marked invalid by the input buffer is written
+  with block number (b + 8) mod 16 instead of not at all, so an old word
+  can no longer match a read 16 blocks later (test `invalid_blocks`).
+- Statistics: D = clamp(Y + E + rnd(85 E, 8)), which scales E by 4/3
+  because the error transform sees only 96 of the 128 samples, so p is the
+  branch-to-decision correlation and the first MMSE weights have the
+  right gain (test `first_mmse_gain`: 0.952 at +0.004 rad, where the
+  release 1.0 arithmetic gives 0.549 at -0.071 rad).
+
+Open in release 1.2: synthesis to GDS, the closing ECO, revision B and
+sign-off of both revisions, none of which has run on this RTL.
+
 ## Release 1.1
 
 ![Revision A of release 1.1 as finished (R1.1), spare-cell groups as blue squares, signal pins as in release 1.0](runs/release_1_1_revA.png)
@@ -151,7 +180,7 @@ attempt, B7, had left three line-end markers (`runs/revision_b.rst`).
 
 ![Revision B as finished (R1.0, the same DEF as RB8's), with the err_ pins (orange) at the east end of the south edge](runs/final_revB.png)
 
-RTL freeze: the RTL of commit 379caec is frozen and has not changed since.
+RTL freeze: the RTL of releases 1.0 and 1.1 is that of commit 379caec.
 It passed sign-off's rtl check in S7, S8, RB8 and R1.0, whose note says
 that 53 of 61,686 compare points rest on 20,000 random cycles rather than
 a proof. From here on any RTL change needs a reason from a report, the
