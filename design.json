@@ -68,11 +68,7 @@
       "+test=config",
       "+test=resets",
       "+test=input_faults",
-      "+test=solver_bound",
-      "+test=lost_marker",
-      "+test=stray_marker",
-      "+test=invalid_blocks",
-      "+test=first_mmse_gain"
+      "+test=solver_bound"
     ]
   },
   "spec": "doc/specification.rst",

@@ -142,13 +142,16 @@ Latency L      Outcome
                statistics
 below 72       the first marker with such a latency falls in the window of
                the block before its own, which has had its marker, and is
-               dropped with flag 1; from then on each marker falls in the
-               window of the block before, so the errors are matched one
-               block early and no further flag is raised
+               dropped with flag 1, and both blocks are lost; from then on
+               each marker falls in the window of the block before, so the
+               errors are matched one block early and no further flag is
+               raised
 200 .. 327     the first block with such a latency misses its slots (flag 1),
                and from then on each marker falls in the next block's
                window, so the errors are matched one block late and no
                further flag is raised
+328 and above  as L - 128 m for the m-th block after, once m blocks have
+               missed their slots
 =============  ==============================================================
 
 The marker carries no block number, so a latency of 200 to 327 is
@@ -205,6 +208,15 @@ Marker while the open block has fewer       short block: flag 1, and the marker 
 than 96 errors                              the awaited block, if there is one, or else
                                             handled as a marker with no block awaited
 Error after a block's 96th                  long block: dropped, flag 1
+Marker of block b lost (missing, or sent    block b misses its slots, flag 1; its errors
+with the error tag)                         are a long block of block b - 1, which is lost
+                                            too when the first of them arrives before
+                                            O(b) + 169
+Error of block b sent with the marker tag   short block, flag 1; from O(b) + 200 on it is
+                                            taken for block b + 1, whose own marker then
+                                            ends it as a short block too, so blocks b and
+                                            b + 1 are lost; before that it is dropped and
+                                            block b alone is lost
 Marker with no block awaited                dropped, and flag 1 set unless no marker has been
                                             accepted since reset. The marker is not counted,
                                             and an open block stays open

@@ -72,12 +72,16 @@ delta                       16       1 .. 65535, same scale as R
 The scales close the loop: with w1 = 1 and w2 = 0 the output is four times
 branch A, and E is the spectrum of the error in the units of Y. Only the
 96 samples that leave carry an error, so the error transform gets 0 for
-the 32 overlap samples, while Y covers all 128. In every bin E therefore
-holds about 96/128 of the error's correlation with the branches, for any
-channel whose impulse response is short against the block. D scales E by
-4/3 (1 + 85/256, 0.1% low), so X conj(D) averages to the correlation of
-the branch with the decisions and p is the branch-to-decision
-correlation.
+the 32 overlap samples, while Y covers all 128. E therefore holds 96/128
+of the error's correlation with the branches, exactly in expectation for
+white signals and to within a term of the order of the channel length over
+the block for short channels. D scales E by 4/3 (1 + 85/256, 0.1% low),
+so X conj(D) averages to the correlation of the branch with the decisions
+and p is the branch-to-decision correlation. In a bin near a null of a
+branch's channel the term left over can be large against that bin's own
+correlation, so the first weights there can be off. It vanishes as the
+error becomes uncorrelated with the branches, so the converged weights
+are not moved.
 
 Frame schedule
 --------------
@@ -419,9 +423,25 @@ flagged when its first block misses its slot, and a latency held between
 200 and 327 puts block b's marker in the window of block b + 1 and looks
 like one of L - 128 for that block, so later blocks are matched one block
 late without a further flag. The sticky flag 1 records that the link left its
-range. Because each window belongs to one block alone, a lost, extra or
-early marker costs only the blocks it touches, and the next marker that
-arrives in its own block's window is matched correctly again.
+range. A latency of L + 128 m behaves as L with the errors matched m
+blocks late, after m blocks that miss their slots.
+
+A single fault on the link costs one or two blocks, and the next marker
+that arrives in its own block's window is matched correctly again:
+
+* A lost marker (missing, or sent with the error tag) loses its block b,
+  which misses its slots. Its errors count as errors after the 96th of
+  block b - 1, which is lost too when the first of them arrives before
+  F(b+3) + 127 = O(b) + 169, that is for L <= 168 when the marker came
+  with the error tag and L <= 167 when it is missing.
+* An error m of block b (m = 1 .. 95) sent with the marker tag ends block
+  b as a short block. When it arrives in block b + 1's window
+  (L + m >= 200) it is accepted for block b + 1, whose own marker then
+  finds a short block too, so blocks b and b + 1 are lost. Otherwise it
+  is dropped, and block b alone is lost.
+* When L falls below 72, the first marker with the new latency is dropped,
+  its block misses its slots, and its errors end the block before as a
+  long block, so both are lost.
 
 A marker with no awaited block is dropped. It sets flag 1 unless no marker
 has been accepted since reset, so that errors still returning from before a

@@ -19,7 +19,7 @@ reset. It measures the latency and the throughput.
 Vector files
 ------------
 
-Each test NAME has three files in ``tests/cases/``, one hex word per line.
+Each run NAME has three files in ``tests/cases/``, one hex word per line.
 
 ``NAME.len``
     One word: the number of cycles N.
@@ -42,46 +42,67 @@ rising edge and are steady for the cycle.
 Tests
 -----
 
-=================  ==========================================================
-Run                Covers
-=================  ==========================================================
-workload           sustained full rate, MMSE converged, ``FIGURE output_msps``
-                   and ``FIGURE latency_cycles``, activity for power
-startup            reset to MMSE with k_R = 4 and k_p = 2, branch B chosen,
-                   unequal ramps, weights reach the model's values
-antiphase          branch B the negative of branch A plus noise
-dead_branch        branch B at zero
-full_scale         16-QAM at full scale with DC offsets of both signs, R12 at
-                   its limit, both forward FFT clamps, det below the bound
-link_faults        dropped error, extra error, dropped marker, a stray marker
-                   in a taken window and an early one in the next window,
-                   an error gap of 12 blocks while branch B turns by 90
-                   degrees (weights stay below 1.2 afterwards)
-latency_min        L = 72, then L = 71 (the first marker is dropped, later
-                   ones are taken for the block before their own)
-latency_max        L = 199, 200, back to 150 through 175, a pause inside a
-                   block, L = 201 and back to 180, a block lost at the
-                   demapper, and a miss while the block is still open
-config             k, delta (also 0) and flag clear changed mid-stream, clear
-                   data at B(b) - 3 and B(b) - 2, set and clear in one cycle,
-                   broken packets
-resets             reset in mid-traffic and mid-block at the minimum length,
-                   a sample and a link item in A0 and ignored ones in A0 - 1,
-                   a marker after reset before any accepted marker
-input_faults       input overrun (one first seen in frame cycle 127) and
-                   underrun, re-alignment
-solver_bound       det below the bound (weights kept, flag 2)
-lost_marker        one marker lost at L = 72: only that block and the one
-                   before update nothing, and flag 1 stays 0 after a clear
-stray_marker       an error tagged as a marker at L = 168, when no block is
-                   awaited: that block updates nothing, the next one does
-invalid_blocks     underruns in frames 0, 4 and 8, and in four frames 4
-                   apart while the solver runs: bin frames b + 4 update,
-                   solve and write nothing
-first_mmse_gain    known symbols as decisions, k_R = 8, k_p = 6: the first
-                   MMSE weights give a gain of 0.90 to 1.02 within 0.1 rad
-                   (44,300 cycles)
-=================  ==========================================================
+Sign-off takes twelve bench runs at most, so three runs play several tests
+one after another, each from its own reset (``RUNS`` in
+``model/gen_vectors.py``).
+
+=================  ==================  ===========================================
+Run                Test                Covers
+=================  ==================  ===========================================
+workload           workload            sustained full rate, MMSE converged,
+                                       ``FIGURE output_msps`` and
+                                       ``FIGURE latency_cycles``, activity for
+                                       power
+startup            startup             reset to MMSE with k_R = 4 and k_p = 2,
+                                       branch B chosen, unequal ramps, weights
+                                       reach the model's values
+\                  first_mmse_gain     known symbols as decisions, k_R = 8,
+                                       k_p = 6: the first MMSE weights give a
+                                       gain of 0.90 to 1.02 within 0.1 rad
+                                       (44,300 cycles)
+antiphase          antiphase           branch B the negative of branch A plus
+                                       noise
+dead_branch        dead_branch         branch B at zero
+full_scale         full_scale          16-QAM at full scale with DC offsets of
+                                       both signs, R12 at its limit, both
+                                       forward FFT clamps, det below the bound
+link_faults        link_faults         dropped error, extra error, dropped
+                                       marker, a stray marker in a taken window
+                                       and an early one in the next window, an
+                                       error gap of 12 blocks while branch B
+                                       turns by 90 degrees (weights stay below
+                                       1.2 afterwards)
+\                  lost_marker         one marker lost at L = 72: only that
+                                       block and the one before update nothing,
+                                       and flag 1 stays 0 after a clear
+\                  stray_marker        an error tagged as a marker at L = 168,
+                                       when no block is awaited: that block
+                                       updates nothing, the next one does
+latency_min        latency_min         L = 72, then L = 71 (the first marker is
+                                       dropped, later ones are taken for the
+                                       block before their own)
+latency_max        latency_max         L = 199, 200, back to 150 through 175, a
+                                       pause inside a block, L = 201 and back
+                                       to 180, a block lost at the demapper,
+                                       and a miss while the block is still open
+config             config              k, delta (also 0) and flag clear changed
+                                       mid-stream, clear data at B(b) - 3 and
+                                       B(b) - 2, set and clear in one cycle,
+                                       broken packets
+resets             resets              reset in mid-traffic and mid-block at the
+                                       minimum length, a sample and a link item
+                                       in A0 and ignored ones in A0 - 1, a
+                                       marker after reset before any accepted
+                                       marker
+input_faults       input_faults        input overrun (one first seen in frame
+                                       cycle 127) and underrun, re-alignment
+\                  invalid_blocks      underruns in frames 0, 4 and 8, and in
+                                       four frames 4 apart while the solver
+                                       runs: bin frames b + 4 update, solve
+                                       and write nothing
+solver_bound       solver_bound        det below the bound (weights kept,
+                                       flag 2)
+=================  ==================  ===========================================
 
 The unit testbenches in ``tb/unit`` check each FFT, the combiner, the
 store, the statistics, the weight memory, the solver (at 16, 32 and 64
@@ -128,10 +149,12 @@ of 1,024 update frames needs about 131,000 cycles and is not reached either.
 The FFT unit vectors seldom hit an exact rounding tie in the inverse
 twiddle step.
 
-The bench compares the samples of a block marked invalid by the input
-buffer exactly, although the interface leaves their values free. The model
-gives the values that the present RTL sends, so a design change that sends
-other values there would fail the bench without breaking the interface.
+The interface leaves the sample values of a block with an input fault
+free, and such a block can read buffer entries that hold samples from
+before a reset. The vectors therefore mark those 96 cycles as not
+compared, so ``out_valid``, ``out_first`` and the flags are checked there
+only by the bench's own rules (96 valid outputs and one ``out_first`` per
+frame), and the sticky flags again in the cycles after.
 
 Sign-off's mutant check leaves two mutants alive, because its own
 equivalence proof runs out of time on the full design: a bit of the

@@ -55,6 +55,7 @@ class Modem:
         self.update_log = []
         self.frame_log = []
         self.fault_log = []
+        self.free_outputs = set()
         self.miss_log = {}
         self.weight_log = {}
         self.block_base = {}
@@ -253,6 +254,8 @@ class Modem:
         for block, fault in model.fault.items():
             if fault and block not in faulted:
                 self.fault_log.append((block, t - model.frame_start(block)))
+                first = model.first_output(block)
+                self.free_outputs.update(range(first, first + FRAME_SAMPLES))
         for block in set(model.missed_at) - missed:
             open_count = model.error_count if model.error_block == block else None
             self.miss_log[block] = (model.missed_at[block], open_count)
@@ -276,29 +279,31 @@ class Modem:
 
     # Files
 
-    def write(self, folder):
-        base = os.path.join(folder, self.name)
-        with open(base + ".len", "w") as handle:
-            handle.write("%x\n" % self.cycles)
-        with open(base + ".in", "w") as handle:
-            for rst_n, valid, a_i, a_q, b_i, b_q, e_valid, e_tag, e_i, e_q in self.inputs:
-                word = rst_n
-                word = (word << 1) | valid
-                for part in (a_i, a_q, b_i, b_q):
-                    word = (word << 8) | (part & 0xFF)
-                word = (word << 1) | e_valid
-                word = (word << 2) | e_tag
-                word = (word << 10) | (e_i & 0x3FF)
-                word = (word << 10) | (e_q & 0x3FF)
-                handle.write("%015x\n" % word)
-        with open(base + ".out", "w") as handle:
-            for out in self.outputs:
-                if out is None:
-                    word = DONT_CARE
-                else:
-                    valid, first, out_i, out_q, flags = out
-                    word = (valid << 29) | (first << 28) | ((out_i & 0xFFF) << 16) | ((out_q & 0xFFF) << 4) | flags
-                handle.write("%08x\n" % word)
+    def input_lines(self):
+        lines = []
+        for rst_n, valid, a_i, a_q, b_i, b_q, e_valid, e_tag, e_i, e_q in self.inputs:
+            word = rst_n
+            word = (word << 1) | valid
+            for part in (a_i, a_q, b_i, b_q):
+                word = (word << 8) | (part & 0xFF)
+            word = (word << 1) | e_valid
+            word = (word << 2) | e_tag
+            word = (word << 10) | (e_i & 0x3FF)
+            word = (word << 10) | (e_q & 0x3FF)
+            lines.append("%015x\n" % word)
+        return lines
+
+    def output_lines(self):
+        lines = []
+        # The samples of a block with an input fault are free, so they are not compared.
+        for t, out in enumerate(self.outputs):
+            if out is None or t in self.free_outputs:
+                word = DONT_CARE
+            else:
+                valid, first, out_i, out_q, flags = out
+                word = (valid << 29) | (first << 28) | ((out_i & 0xFFF) << 16) | ((out_q & 0xFFF) << 4) | flags
+            lines.append("%08x\n" % word)
+        return lines
 
     # Reporting
 
@@ -966,6 +971,35 @@ TESTS = [workload, startup, antiphase, dead_branch, full_scale, link_faults,
          latency_min, latency_max, config, resets, input_faults, solver_bound,
          lost_marker, stray_marker, invalid_blocks, first_mmse_gain]
 
+# Sign-off takes twelve bench runs at most, so some runs play several tests
+# one after another. Each test starts with its own reset, which clears every
+# state that the next one could see.
+RUNS = {
+    "startup": ["startup", "first_mmse_gain"],
+    "link_faults": ["link_faults", "lost_marker", "stray_marker"],
+    "input_faults": ["input_faults", "invalid_blocks"],
+}
+
+
+def run_of(name):
+    for run, members in RUNS.items():
+        if name in members:
+            return run
+    return name
+
+
+def write_run(folder, name, modems):
+    cycles = sum(modem.cycles for modem in modems)
+    base = os.path.join(folder, name)
+    with open(base + ".len", "w") as handle:
+        handle.write("%x\n" % cycles)
+    with open(base + ".in", "w") as handle:
+        for modem in modems:
+            handle.writelines(modem.input_lines())
+    with open(base + ".out", "w") as handle:
+        for modem in modems:
+            handle.writelines(modem.output_lines())
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -973,12 +1007,18 @@ def main():
     parser.add_argument("--only", nargs="*")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
+    modems = {}
     for test in TESTS:
-        if arguments.only and test.__name__ not in arguments.only:
+        name = test.__name__
+        if arguments.only and name not in arguments.only and run_of(name) not in arguments.only:
             continue
         modem = test()
         modem.report()
-        modem.write(arguments.out)
+        modems[name] = modem
+    for run in dict.fromkeys(run_of(test.__name__) for test in TESTS):
+        members = RUNS.get(run, [run])
+        if all(member in modems for member in members):
+            write_run(arguments.out, run, [modems[member] for member in members])
 
 
 if __name__ == "__main__":

@@ -3,8 +3,7 @@
 PYTHON ?= python3
 CASES_DIR := tests/cases
 VECTOR_TESTS := workload startup antiphase dead_branch full_scale link_faults \
-  latency_min latency_max config resets input_faults solver_bound \
-  lost_marker stray_marker invalid_blocks first_mmse_gain
+  latency_min latency_max config resets input_faults solver_bound
 VECTOR_FILES := $(foreach test,$(VECTOR_TESTS),$(foreach kind,len in out,$(test).$(kind)))
 
 .PHONY: vectors check-vectors model-test
