@@ -8,7 +8,10 @@ that the specification now carries and the test or run that covers it.
 Severity S is a fault that breaks the function or a requirement, M one
 that degrades it. Findings 19 to 23 come from a review of the release 1.1
 plan (spare cells and hold margin), and their covering runs are those of
-release 1.1 (``runs/release_1_1.rst``).
+release 1.1 (``runs/release_1_1.rst``). Findings 24 to 27 come from a review of the
+release 1.2 rules for the error receiver's marker window, the spectrum
+store's invalid blocks and the scaled error in D, by a reader who had only
+the requirements, the specification and the interface.
 
 .. list-table::
    :header-rows: 1
@@ -205,3 +208,38 @@ release 1.1 (``runs/release_1_1.rst``).
        (``ERR_CHANNEL_LENGTH_UM`` by ``ERR_CHANNEL_DEPTH_UM``).
      - revision B's trials B9 to B12 (new keepouts, empty reroute list),
        its sign-off in R1.1, and ``make check-spares`` (channel)
+   * - 24
+     - A lost marker also loses the complete block before it when the lost
+       block's first error arrives before that block's deadline, and an
+       error tagged as a marker can lose the next block too. The
+       documents only said that such a fault costs the blocks it touches.
+     - M
+     - The specification (Error receiver) and the interface (Where
+       requests meet) give both cases with their latency thresholds
+       (O(b) + 169 and L + m >= 200), and a fall of L below 72.
+     - bench ``lost_marker`` (L = 72, both blocks lost) and
+       ``stray_marker`` (L = 168, error 12, one block lost)
+   * - 25
+     - No outcome was given for a latency of 328 or more.
+     - M
+     - The specification and the interface's latency table state that
+       L + 128 m behaves as L, matched m blocks late after m missed blocks.
+     - no test
+   * - 26
+     - The 96/128 share of E holds exactly in expectation only for white
+       signals. Near a null of a branch's channel the remaining term is
+       large against the bin's own correlation (h1 = [1, 0.5, -0.3, 0.2],
+       bin 64: first w1 0.37 where 0.15 is due).
+     - M
+     - The specification (Number formats) states the approximation and
+       that it does not move the converged weights.
+     - bench ``first_mmse_gain`` (flat channels only)
+   * - 27
+     - The overflow event would be dead logic, since no block's error can
+       reach an entry before the previous block's read of it.
+     - M
+     - Not taken. An error that arrives in the cycle of its own missed
+       read is written and stays in the entry, so the next block's error
+       there overflows.
+     - bench ``latency_max`` (block 22: error 40 one cycle late, block 23
+       overflows and misses)

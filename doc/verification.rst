@@ -81,7 +81,9 @@ link_faults        link_faults         dropped error, extra error, dropped
 latency_min        latency_min         L = 72, then L = 71 (the first marker is
                                        dropped, later ones are taken for the
                                        block before their own)
-latency_max        latency_max         L = 199, 200, back to 150 through 175, a
+latency_max        latency_max         an error one cycle late that stays in its
+                                       entry and overflows the next block,
+                                       L = 199, 200, back to 150 through 175, a
                                        pause inside a block, L = 201 and back
                                        to 180, a block lost at the demapper,
                                        and a miss while the block is still open

@@ -538,6 +538,7 @@ def latency_min():
 
 def latency_max():
     modem = Modem("latency_max", 808, 8700, MILD_A, MILD_B, valid_phase=3)
+    overflow = 22
     open_miss = 28
     pause = 44
     resync = 56
@@ -557,6 +558,10 @@ def latency_max():
         if event != "block":
             return
         block = (t - modem.model.first_output(0)) // FRAME
+        if block == overflow:
+            # errors 40 on come 1 cycle late, so error 40 reaches its entry in the cycle of its
+            # missed read and stays there, and the next block's error 40 overflows
+            modem.latency_steps[block] = (40, 1)
         if block == open_miss:
             # errors 40 on come 6 cycles late while the block is open, and flag 1 is cleared after them
             modem.latency_steps[block] = (40, 6)
@@ -581,6 +586,14 @@ def latency_max():
     expect(kinds.get("missed", 0) > 0, "latency_max has no missed slot")
     expect(kinds.get("stray") == 2 and "short" not in kinds, "latency_max link events %s" % kinds)
     updated = modem.updated_frames()
+
+    # late error left in its entry by the missed read, overflow of the next block
+    expect(kinds.get("overflow") == 1 and overflow in model.missed_at and overflow + 1 in model.missed_at,
+           "latency_max: no overflow after the late error of block %d" % overflow)
+    expect(overflow + 4 not in updated and overflow + 5 not in updated and overflow + 6 in updated,
+           "latency_max update frames around the overflow")
+    modem.notes.append("block %d: error 40 one cycle late stays in its entry, block %d overflows there and "
+                       "misses, bin frames %d and %d update nothing" % (overflow, overflow + 1, overflow + 4, overflow + 5))
 
     # open block missed in mid-block
     missed, open_count = modem.miss_log[open_miss]
