@@ -91,6 +91,9 @@ R1.1b  R1.1 part 2, close to views   17.5 (flow)  0         7.4       n/a   0 (c
 R1.1c  R1.1 part 3, sign-off rev. A  17.5         0         7.4       0     0           117k   17,883    release_1_1.rst
 R1.1c  R1.1 part 3, sign-off rev. B  17.5         0         7.4       0     0           117k   17,883    release_1_1.rst
 R1.1R  R1.1 --record, both revs.     17.5         0         7.4       0     0           117k   17,883    release_1_1.rst
+Q1     release 1.2, placement        0.5          0         n/a       n/a   n/a         n/a    n/a       release_1_2.rst
+Q1     release 1.2, clock tree       9.0          0         4.7       n/a   n/a         113k   17,596    release_1_2.rst
+Q1     release 1.2, global route     1.4          0         12.0      0     n/a         115k   17,784    release_1_2.rst
 =====  ============================  ===========  ========  ========  ====  ==========  =====  ========  =========================
 
 A2 is the flow of commit 06c5bdf on the unchanged RTL, and
@@ -120,7 +123,8 @@ B12 are revision B's trials on E23, whose hold column gives
 the worst ``br_`` port hold at FF at revision B's budgets. R1.1b and R1.1c are
 parts 2 and 3 of release 1.1's run of record in the same clone as
 R1.1a, at 4c2cf5f and d724636; both sign-off runs of R1.1c end SIGNOFF
-OPEN on the rtl item alone, as do the ``--record`` runs R1.1R. DRC counts marked (DRT) are the router's own, (rte) is signoff's
+OPEN on the rtl item alone, as do the ``--record`` runs R1.1R. Q1 is
+``make groute`` on release 1.2's RTL (517c188) in a new build folder. DRC counts marked (DRT) are the router's own, (rte) is signoff's
 routing check, (chk) the router's rule check around an ECO's route
 (``make close-markers``), and the others are signoff's drc deck. The power grid trials G0
 to G4 on C2's database are in ``power_grid.rst``, and the incremental

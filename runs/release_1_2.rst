@@ -1,0 +1,153 @@
+Release 1.2 runs: error receiver, spectrum store and statistics
+==============================================================
+
+Release 1.2 mends four faults that are seen at the ports and changes the
+RTL of three units (specification, Error receiver, Spectrum store, Number
+formats and Bin statistics). This record keeps what was run on the new
+RTL: the bench and sign-off's function checks, a review of the new rules,
+the flow up to the global route, and sign-off's rtl check on the stage
+databases. The detailed route, the ECOs and sign-off of the layout have
+not run on this RTL.
+
+Faults and mends
+----------------
+
+=====================================  ===========================================  ===========================================
+Fault, as seen at the ports            Cause                                        Mend
+=====================================  ===========================================  ===========================================
+One lost marker at L = 72: every       block b awaited until F(b+4) + 31, so the    block b awaited only in port cycles
+later block one block late, flag 1     marker of b + 1 at F(b+4) + 30 was taken     O(b) + 72 to O(b) + 199, one block at a
+every frame, weights frozen            for b, and its entry-0 write met the read    time (``error_receiver``)
+One error tagged as a marker at        windows of successive blocks overlapped      the same window
+L >= 128: every later block one        for L >= 128, so a marker taken one block
+block early, weights frozen            early was never put right
+A block with an input fault updated    its store write was suppressed, so the       the block is written with number
+the statistics 16 blocks later (and    old word's number matched again (the reset   (b + 8) mod 16 (``spectrum_store``)
+block 8 from the reset word)           word's 8 at bin frame 12)
+First MMSE weights at 0.55 of the      the error transform sees 96 of 128 samples,  D = clamp(Y + E + rnd(85 E, 8)), E scaled
+due gain                               so p held a quarter of the block's own       by 4/3 (``bin_statistics``)
+                                       output
+=====================================  ===========================================  ===========================================
+
+The bench
+---------
+
+Four tests were added to the vector generator, each with checks of its
+own on the model's updates, flags and gain, and each fails on the previous
+RTL. Since every MMSE run changes with the new D, each test's vectors were
+also made with the previous D put back in the model, so that the failure
+shows the test's own property:
+
+=================  ============================  ==========================================
+Test               First failing cycle, old RTL  Same, vectors with the old D
+=================  ============================  ==========================================
+lost_marker        1949 (``out_i``)              3689: flag 1 set again after the clear
+stray_marker       1949 (``out_i``)              3817: flag 1 set again after the clear
+invalid_blocks     2076 (``out_i``, block 12)    2204: block 13, bin frame 12 updated
+first_mmse_gain    42653 (``out_i``, block 329)  not made (the test is the new D's)
+=================  ============================  ==========================================
+
+``first_mmse_gain`` measures blocks 336 to 341 at 0.952 and +0.004 rad
+against 4 s with the new arithmetic, and at 0.549 and -0.071 rad with the
+old. ``latency_min``, ``latency_max`` and ``link_faults`` were brought to
+the window rule: L = 71 now drops its first marker and matches later
+blocks one early instead of overflowing, L = 200 and 201 match block by
+block one late, a stray marker at O(26) + 204 is now an early marker for
+block 27, and the weights after ``link_faults``' gap reach 1.17, so that
+test's bound went from 1.1 to 1.2. ``latency_max`` also gained a late error
+that overflows the next block's entry (below).
+
+Sign-off allows twelve bench runs. The first function run failed its
+design check on sixteen::
+
+    FAIL  design       13 of 14 items passed, 10 s
+            fail bench/runs: 16 runs (at most 12)
+
+The generator now plays several tests in one run, each from its own
+reset. Played after ``input_faults``, ``invalid_blocks`` then failed in
+cycle 5540: its block 0 had an underrun and read buffer entries that held
+samples from before the reset, where the model had zeros. The interface
+leaves the samples of such a block free, so the vectors no longer compare
+those 96 cycles. The function checks then passed (working tree of
+2569c64, then the same RTL and vectors at d0d1345 for the mutants)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 13 s
+    PASS  bench        15 of 15 items passed, 30 s
+    PASS  coverage     3 of 3 items passed, 32 s
+    PASS  mutants      2 of 2 items passed, 299 s
+    figures: bench_output_msps=795.33 bench_latency_cycles=364
+
+The two survivors are the known ones that ``make mutant-proofs`` proves
+equivalent, and those proofs and their selftest pass. The unit benches,
+``make model-test``, ``make check-vectors`` and ``make fourstate`` pass.
+
+Review of the new rules
+-----------------------
+
+A reader with only the requirements, the specification and the interface
+worked cases through the three rules (rows 24 to 27 of
+``doc/design_review.rst``). The documents now give the outcome of a lost
+marker and of an error tagged as a marker with their latency thresholds,
+a latency of 328 or more, and the limits of the 4/3 factor in a bin near
+a channel null. The reviewer also found the overflow event unreachable.
+It is not: an error that arrives in the cycle of its own missed read is
+written and stays in the entry, and the next block's error there
+overflows. ``latency_max`` now shows it (block 22, error 40 one cycle
+late, block 23 overflows and misses, bin frames 26 and 27 update nothing).
+
+Layout to the global route (Q1)
+-------------------------------
+
+``make groute`` in a fresh build folder at the RTL of 517c188 (the later
+commits change no RTL), at the flow's pinned 8 threads with the function
+runs beside it. Synthesis gives 105,626 cells with the macros (release
+1.1: 105,577), ``u_stats`` 16,523 of them. Synthesis to the global route
+took 36 minutes.
+
+=================  ============  ==========  ==================  =======
+Stage              Setup (ps)    Hold (ps)   Cells               Source
+=================  ============  ==========  ==================  =======
+placement          +0.5          n/a         n/a                 ``place/timing.rpt``
+clock tree         +9.0          +4.7        112,888             ``cts/timing.rpt``
+global route       +1.4          +12.0       115,080             ``route/timing_global.rpt``
+T4 (release 1.1)   +5.1          +12.0       115k                ``release_1_1.rst``
+=================  ============  ==========  ==================  =======
+
+Setup is at SS with global-route parasitics, hold at FF. The global route
+has no overflow (M2 at 53%, M3 at 37%). The worst path is a combiner row
+from the forward FFT, as in release 1.1. The new D sum is the nearest of
+the changed logic: its worst endpoint (``u_stats.desired_im_1[13]``) has
++5.6 ps, on a path from the error FFT's output register through five
+levels of the carry-save rows and a 14-bit ripple carry, with the capture
+clock 51.7 ps earlier than the launch. The error receiver's and the
+store's new registers have 159 ps or more.
+
+Sign-off's rtl check on the new stage databases
+-----------------------------------------------
+
+On release 1.1 the rtl check failed on 51 bits of ``u_stats.low_4`` on
+every database from the scan reorder on (``signoff/pending``). Run again
+on this RTL, with trial configurations that differ from
+``signoff/calpe_fdc.toml`` only in the database, it passes:
+
+=========================  ==========================================
+Database                   ``signoff run --only rtl``
+=========================  ==========================================
+``cts/3_restitch.odb``     PASS, 7 of 7 items, 572 s
+``route/5_global.odb``     PASS, 7 of 7 items, 650 s
+=========================  ==========================================
+
+Its note is as in release 1.0: compared only with ``scan_en`` = 0, and 54
+of 61,698 compare points rest on 20,000 random cycles. The release 1.1
+item stays in ``signoff/pending`` for release 1.1's databases, which were
+not rebuilt. Whether release 1.2's final database passes is open until its
+sign-off run.
+
+Not run
+-------
+
+The detailed route, the closing ECO (whose keepout and reroute lists
+belong to release 1.1's route and must be found again by trials), revision
+B's ECO and its trials, the hand-off views, sign-off of both revisions and
+our layout checks.

@@ -46,8 +46,25 @@ Release 1.2 changes the RTL of three units, with the specification,
   right gain (test `first_mmse_gain`: 0.952 at +0.004 rad, where the
   release 1.0 arithmetic gives 0.549 at -0.071 rad).
 
-Open in release 1.2: synthesis to GDS, the closing ECO, revision B and
-sign-off of both revisions, none of which has run on this RTL.
+Sign-off's function checks pass on this RTL (lock, design, bench with
+its twelve runs, coverage, mutants with the two known survivors that
+`make mutant-proofs` proves equivalent), and so do the unit benches, the
+model's self-tests and the four-state run. Three bench runs now play
+several tests each, from their own resets, since sign-off takes twelve
+runs at most (`doc/verification.rst`). A review of the new rules, with
+only the requirements and the documents, gave rows 24 to 27 of
+`doc/design_review.rst`.
+
+The flow reached the global route on this RTL in run Q1
+(`runs/release_1_2.rst`): setup +1.4 ps at SS and hold +12.0 ps at FF with
+global-route parasitics, no overflow, 115,080 cells, against +5.1 ps and
++12.0 ps in release 1.1's T4. The new D sum has +5.6 ps there. Sign-off's
+rtl check passes on Q1's databases after the scan reorder, where it
+failed on release 1.1's (`signoff/pending`).
+
+Open in release 1.2: the detailed route, the closing ECO and its keepout
+trials, revision B and its trials, the views, sign-off of both revisions
+and our layout checks. None of them has run to its end on this RTL.
 
 ## Release 1.1
 
