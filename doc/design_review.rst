@@ -50,10 +50,12 @@ the requirements, the specification and the interface.
        later block, and a block cut by reset feeds the next one.
      - S
      - ``out_first`` marks each block, the demapper echoes it as tag 1,
-       markers go to the oldest awaited block, and short, long, overflowing
-       or late blocks are flagged and skipped. Errors are dropped silently
+       a marker goes to the block whose window (O(b) + 72 to O(b) + 199)
+       it falls in, and short, long, overflowing or late blocks are flagged
+       and skipped. Errors are dropped silently
        after reset until the first accepted marker.
-     - bench ``link_faults``, ``resets``
+     - bench ``link_faults``, ``lost_marker``, ``stray_marker``,
+       ``resets``
    * - 5
      - The error buffer could read and write one word in one cycle at the
        edges of the latency range.
