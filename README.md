@@ -320,6 +320,24 @@ confirm them. Sign-off's routing check is what judges an ECO route.
 
 ## Known weaknesses
 
+Release 1.2:
+
+- Its layout has not been made past the global route, so none of its
+  layout figures exist yet. `make signoff` took 6.9 hours alone in R1.0,
+  and release 1.1's closing ECO and revision B needed new keepout trials
+  on their new route, so a release 1.2 sign-off takes more than one
+  working stretch of this machine unless the build folder is kept between
+  them.
+- The bench does not compare the 96 samples of a block with an input
+  fault, whose values the interface leaves free.
+- The 4/3 factor on E is exact in expectation for white signals only; in
+  a bin near a null of a branch's channel the first MMSE weights can be
+  off (review row 26). No test has a frequency-selective channel with a
+  null.
+- No test has an error-return latency of 328 or more.
+- The new D sum is one of the longer paths of the statistics unit (+5.6 ps
+  at the global route of Q1).
+
 Release 1.1:
 
 - Sign-off's rtl check fails after the scan reorder (see Release 1.1),
