@@ -1,5 +1,5 @@
 Release 1.2 runs: error receiver, spectrum store and statistics
-==============================================================
+===============================================================
 
 Release 1.2 mends four faults that are seen at the ports and changes the
 RTL of three units (specification, Error receiver, Spectrum store, Number
@@ -68,8 +68,9 @@ reset. Played after ``input_faults``, ``invalid_blocks`` then failed in
 cycle 5540: its block 0 had an underrun and read buffer entries that held
 samples from before the reset, where the model had zeros. The interface
 leaves the samples of such a block free, so the vectors no longer compare
-those 96 cycles. The function checks then passed (working tree of
-2569c64, then the same RTL and vectors at d0d1345 for the mutants)::
+those 96 cycles. The function checks then passed at 2569c64 (lock,
+design and bench on the working tree just before that commit, coverage
+and mutants on the commit)::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  design       14 of 14 items passed, 13 s
@@ -78,7 +79,9 @@ those 96 cycles. The function checks then passed (working tree of
     PASS  mutants      2 of 2 items passed, 299 s
     figures: bench_output_msps=795.33 bench_latency_cycles=364
 
-The two survivors are the known ones that ``make mutant-proofs`` proves
+CI (``.ci/run`` in a fresh clone with an empty HOME) passed the same
+checks again at 919b113, which has ``latency_max``'s overflow case, in
+8 minutes. The two survivors are the known ones that ``make mutant-proofs`` proves
 equivalent, and those proofs and their selftest pass. The unit benches,
 ``make model-test``, ``make check-vectors`` and ``make fourstate`` pass.
 
@@ -144,10 +147,36 @@ item stays in ``signoff/pending`` for release 1.1's databases, which were
 not rebuilt. Whether release 1.2's final database passes is open until its
 sign-off run.
 
+Detailed route of Q1 (not finished at the record)
+-------------------------------------------------
+
+The detailed route of Q1 (``make route``) started at 16:55 on the pinned
+10 threads, with the end of an rtl check, the CI run and the four-state
+run beside it in its first hour. The route-memory check found 70.7 GB of memory and
+swap free against 52 GB. Its passes, beside release 1.1's R1.1a:
+
+=============================  ======================  ======================
+Pass                           Q1                      R1.1a (passes 0 to 9)
+=============================  ======================  ======================
+0                              26,032 in 29 min        26,847 in 28 min
+1                              3,568 in 41 min         3,872 in 42 min
+2                              2,318 in 37 min         2,676 in 33 min
+3                              186 in 27 min           321 in 26 min
+4                              80 in 20 min            162 in 16 min
+5 (guides tiles)               28 in 27 min            100 in 16 min
+6 (guides tiles)               6 in 12 min             34 in 21 min
+7 (guides tiles)               6 in 6 min              29 in 21 min
+8 (stubborn tiles)             running, 6 violations   3 in 70 min
+=============================  ======================  ======================
+
+The peak so far is 47.8 GB. This record was written while pass 8 ran, at
+about four hours, and the routed database is not part of it: its timing,
+markers and everything after it are for a later run.
+
 Not run
 -------
 
-The detailed route, the closing ECO (whose keepout and reroute lists
+The detailed route to its end, the closing ECO (whose keepout and reroute lists
 belong to release 1.1's route and must be found again by trials), revision
 B's ECO and its trials, the hand-off views, sign-off of both revisions and
 our layout checks.

@@ -62,6 +62,10 @@ global-route parasitics, no overflow, 115,080 cells, against +5.1 ps and
 rtl check passes on Q1's databases after the scan reorder, where it
 failed on release 1.1's (`signoff/pending`).
 
+Q1's detailed route was started on the same database and, after 4 hours,
+had 6 violations left in its stubborn-tiles pass (pass 8) when this was
+written; its routed database is not part of the record.
+
 Open in release 1.2: the detailed route, the closing ECO and its keepout
 trials, revision B and its trials, the views, sign-off of both revisions
 and our layout checks. None of them has run to its end on this RTL.
