@@ -157,14 +157,18 @@ ci-layout:
 	$(MAKE) route-report-selftest
 
 # The ECO routes stop on a router report with violations (scripts/route_report.py): trial E16's
-# report with four must fail, a report cut short must fail, and an empty one must pass
+# report with four must fail, a report cut short must fail, and an empty one must pass; the nets
+# of the four markers are listed, and a cut report stops the listing
 route-report-selftest:
 	! python3 scripts/route_report.py tests/cases/route_report_e16.rpt > $(BUILD)/route_report_selftest.log 2>&1
 	grep -q '^4 violations' $(BUILD)/route_report_selftest.log
 	! python3 scripts/route_report.py tests/cases/route_report_cut.rpt >> $(BUILD)/route_report_selftest.log 2>&1
 	grep -q '^ERROR: unparsed marker' $(BUILD)/route_report_selftest.log
 	python3 scripts/route_report.py tests/cases/route_report_clean.rpt >> $(BUILD)/route_report_selftest.log 2>&1
-	@echo "route_report.py fails on violations and on a cut report, and passes a clean one"
+	python3 scripts/route_report.py --nets tests/cases/route_report_e16.rpt $(BUILD)/route_report_nets.txt >> $(BUILD)/route_report_selftest.log 2>&1
+	grep -q '^4 markers in .* name 5 nets, 0 markers name no net' $(BUILD)/route_report_selftest.log
+	! python3 scripts/route_report.py --nets tests/cases/route_report_cut.rpt $(BUILD)/route_report_nets.txt >> $(BUILD)/route_report_selftest.log 2>&1
+	@echo "route_report.py fails on violations and on a cut report, passes a clean one and lists marker nets"
 
 ci-early:
 	signoff run signoff/calpe_fdc.toml --early $(BUILD)/place/2_stitched.odb -j 4
@@ -209,7 +213,7 @@ $(GROUTE_STAMP): $(CTS_STAMP)
 
 # Detailed routing
 ROUTE_INPUTS := flow/detail_route.tcl
-ROUTE_KEY := $(call digest,$(ROUTE_INPUTS),$(GROUTE_KEY) $(ROUTE_THREADS))
+ROUTE_KEY := $(call digest,$(ROUTE_INPUTS),$(GROUTE_KEY) $(ROUTE_THREADS) $(ROUTE_END_ITER))
 ROUTE_STAMP := $(BUILD)/route/stamp-detail-$(ROUTE_KEY)
 
 route: $(ROUTE_STAMP)
@@ -217,7 +221,7 @@ route: $(ROUTE_STAMP)
 $(ROUTE_STAMP): $(GROUTE_STAMP)
 	$(PYTHON) scripts/route_memory.py $(ROUTE_MEMORY_GB) '$(ROUTE_SWAP_FILE)'
 	rm -f $(BUILD)/route/stamp-detail-*
-	STAGE_IN=$(BUILD)/route/5_global.odb STAGE_OUT=$(BUILD)/route/6_detail.odb THREADS=$(ROUTE_THREADS) \
+	STAGE_IN=$(BUILD)/route/5_global.odb STAGE_OUT=$(BUILD)/route/6_detail.odb THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) \
 	  $(call timed,detail_route) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl 2>&1 | tee $(BUILD)/route/6_detail.log
 	touch $@
 
@@ -250,8 +254,10 @@ $(CLOSE_STAMP): $(ROUTE_STAMP)
 	rm -rf $(BUILD)/close && mkdir -p $(BUILD)/close
 	STAGE_IN=$(BUILD)/route/6_detail.odb SPEF_OUT=$(BUILD)/close/routed.spef \
 	  $(call timed,close_extract) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/close/7_extract.log
+	python3 scripts/route_report.py --nets $(BUILD)/route/route_drc.rpt $(BUILD)/close/router_nets.txt | tee $(BUILD)/close/7_router_nets.log
 	STAGE_IN=$(BUILD)/route/6_detail.odb SPEF=$(BUILD)/close/routed.spef STAGE_OUT=$(BUILD)/close/7_patched.odb \
 	  ROUTE_NETS=$(BUILD)/close/route_nets.txt CLOSE_REROUTE=flow/close_reroute.txt TOUCHED_INSTS=$(BUILD)/close/touched.txt \
+	  ROUTER_NETS=$(BUILD)/close/router_nets.txt \
 	  $(call timed,close_edits) $(OPENROAD) flow/close.tcl 2>&1 | tee $(BUILD)/close/7_edits.log
 	PATCHED_DEF=$(BUILD)/close/7_patched.def ROUTE_NETS=$(BUILD)/close/route_nets.txt SCRATCH_OUT=$(BUILD)/close/scratch.odb \
 	  TOUCHED_INSTS=$(BUILD)/close/touched.txt RELEASED_OUT=$(BUILD)/close/released.txt \

@@ -157,6 +157,26 @@ foreach line [split [read $reroute] \n] {
 }
 close $reroute
 puts "closing ECO: $marked nets of marked places routed again"
+
+# Nets of the markers that the detailed route left, since it stops before its stubborn-tiles pass
+set router_nets [open $::env(ROUTER_NETS)]
+set left 0
+foreach line [split [read $router_nets] \n] {
+  if {$line eq ""} continue
+  set name [string map {\\ {}} $line]
+  if {![dict exists $odb_names $name]} { error "net $line of the router's markers is not in the database" }
+  set net [dict get $odb_names $name]
+  if {[$net isSpecial]} {
+    puts "closing ECO: router marker on supply net $name, which is not routed again"
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  $net setNonDefaultRule NULL
+  incr left
+}
+close $router_nets
+puts "closing ECO: $left nets of the detailed route's markers routed again"
 global_connect
 
 # The routing itself runs in a scratch database, where every other net is held as special wiring
