@@ -11,9 +11,10 @@ ROUTE_THREADS := 10
 # or stops the flow. An empty ROUTE_SWAP_FILE leaves the swap alone.
 ROUTE_MEMORY_GB := 52
 ROUTE_SWAP_FILE := /var/cache/calpe-route.swap
-# The router stops after passes 0 to 6. In Q1 they left 6 markers after 193 minutes, and pass 8 (the
-# stubborn-tiles pass) then ran for over an hour on them, as it took 70 minutes for 29 markers in
-# R1.1a. The closing ECO routes the nets of the markers that are left again, with its own nets.
+# The router stops after passes 0 to 7 (-droute_end_iter 7 runs eight). In Q1 they left 6 markers
+# after 199 minutes, and pass 8 (the stubborn-tiles pass) then ran for over an hour on them, as it
+# took 70 minutes for 29 markers in R1.1a. The closing ECO routes the nets of the markers that are
+# left again, with its own nets (Q2: 6 markers, 4 nets, route 2 h 50 min).
 ROUTE_END_ITER := 7
 
 # Synthesis

@@ -94,6 +94,7 @@ R1.1R  R1.1 --record, both revs.     17.5         0         7.4       0     0   
 Q1     release 1.2, placement        0.5          0         n/a       n/a   n/a         n/a    n/a       release_1_2.rst
 Q1     release 1.2, clock tree       9.0          0         4.7       n/a   n/a         113k   17,596    release_1_2.rst
 Q1     release 1.2, global route     1.4          0         12.0      0     n/a         115k   17,784    release_1_2.rst
+Q2     release 1.2, route to pass 7  n/a          n/a       n/a       0     6 (DRT)     115k   17,784    release_1_2.rst
 =====  ============================  ===========  ========  ========  ====  ==========  =====  ========  =========================
 
 A2 is the flow of commit 06c5bdf on the unchanged RTL, and
@@ -124,7 +125,8 @@ the worst ``br_`` port hold at FF at revision B's budgets. R1.1b and R1.1c are
 parts 2 and 3 of release 1.1's run of record in the same clone as
 R1.1a, at 4c2cf5f and d724636; both sign-off runs of R1.1c end SIGNOFF
 OPEN on the rtl item alone, as do the ``--record`` runs R1.1R. Q1 is
-``make groute`` on release 1.2's RTL (517c188) in a new build folder. DRC counts marked (DRT) are the router's own, (rte) is signoff's
+``make groute`` on release 1.2's RTL (517c188) in a new build folder, and
+Q2 ``make groute route`` at f1dcc20, whose route stops after pass 7. DRC counts marked (DRT) are the router's own, (rte) is signoff's
 routing check, (chk) the router's rule check around an ECO's route
 (``make close-markers``), and the others are signoff's drc deck. The power grid trials G0
 to G4 on C2's database are in ``power_grid.rst``, and the incremental

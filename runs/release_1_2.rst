@@ -147,36 +147,75 @@ item stays in ``signoff/pending`` for release 1.1's databases, which were
 not rebuilt. Whether release 1.2's final database passes is open until its
 sign-off run.
 
-Detailed route of Q1 (not finished at the record)
--------------------------------------------------
+Detailed route of Q1 (not finished)
+-----------------------------------
 
 The detailed route of Q1 (``make route``) started at 16:55 on the pinned
 10 threads, with the end of an rtl check, the CI run and the four-state
-run beside it in its first hour. The route-memory check found 70.7 GB of memory and
-swap free against 52 GB. Its passes, beside release 1.1's R1.1a:
+run beside it in its first hour. It was lost with the build folder at the
+end of that session, while its pass 8 ran with 6 violations. Its passes
+are in the table below.
 
-=============================  ======================  ======================
-Pass                           Q1                      R1.1a (passes 0 to 9)
-=============================  ======================  ======================
-0                              26,032 in 29 min        26,847 in 28 min
-1                              3,568 in 41 min         3,872 in 42 min
-2                              2,318 in 37 min         2,676 in 33 min
-3                              186 in 27 min           321 in 26 min
-4                              80 in 20 min            162 in 16 min
-5 (guides tiles)               28 in 27 min            100 in 16 min
-6 (guides tiles)               6 in 12 min             34 in 21 min
-7 (guides tiles)               6 in 6 min              29 in 21 min
-8 (stubborn tiles)             running, 6 violations   3 in 70 min
-=============================  ======================  ======================
+Route stopped before the stubborn-tiles pass (Q2)
+-------------------------------------------------
 
-The peak so far is 47.8 GB. This record was written while pass 8 ran, at
-about four hours, and the routed database is not part of it: its timing,
-markers and everything after it are for a later run.
+``make signoff`` must run within one working stretch of this machine, and
+the build folder does not survive between stretches. Q1 and R1.1a show
+where the route's time goes: the markers fall to a handful by pass 6 or
+7, and pass 8, the router's stubborn-tiles pass, then runs for an hour or
+more on them (R1.1a: 70 minutes for 29 markers, ending with 3). Since
+commit 39653c1 the route stops after pass 7 (``ROUTE_END_ITER`` = 7 in
+``flow/settings.mk``; ``-droute_end_iter 7`` runs passes 0 to 7), and the
+closing ECO releases the nets that the router's remaining markers name
+(``scripts/route_report.py --nets`` on ``route/route_drc.rpt``) into its
+scratch route with its own nets. Markers on a supply net are not routed
+again, so the other net of such a marker carries the fix.
+
+Q2 is ``make groute route`` at f1dcc20 in a fresh build folder, alone
+on the machine. Its global route gives Q1's figures (setup +1.37 ps at
+SS, hold +12.00 ps at FF, 115,080 cells, 17,784 um2, clock pin slew up to
+53.5 ps), and its route the same marker counts pass by pass:
+
+=============================  ======================  ======================  ======================
+Pass                           Q2                      Q1                      R1.1a
+=============================  ======================  ======================  ======================
+0                              26,032 in 24.6 min      26,032 in 29 min        26,847 in 28 min
+1                              3,568 in 37.7 min       3,568 in 41 min         3,872 in 42 min
+2                              2,318 in 25.0 min       2,318 in 37 min         2,676 in 33 min
+3                              186 in 19.6 min         186 in 27 min           321 in 26 min
+4                              80 in 17.9 min          80 in 20 min            162 in 16 min
+5 (guides tiles)               28 in 26.2 min          28 in 27 min            100 in 16 min
+6 (guides tiles)               6 in 9.5 min            6 in 12 min             34 in 21 min
+7 (guides tiles)               6 in 4.7 min            6 in 6 min              29 in 21 min
+8 (stubborn tiles)             not run                 over 1 h, 6 left        3 in 70 min
+=============================  ======================  ======================  ======================
+
+The route took 10,199 s (2 h 50 min) against 4 h 39 min for R1.1a, and
+peaked at 49.0 GB by GNU time (47.8 GB by the router) with 4 GB of the
+route's own swap and 16 GB added by hand. No antenna violation. The six
+markers left (``route/route_drc.rpt``) are five M3 and M4 spacing
+markers and one V3 cut spacing marker, four of them between VSS and a
+clock gate's leaf net:
+
+    violation type: Metal Spacing
+    	srcs: net:VSS net:clknet_0_u_inbuf_b.g_entry\[62\].gated_clk
+    	bbox = (18.6480, 108.0170) - (18.6660, 108.0360) on Layer M3
+    violation type: Lef58CutSpacingTable
+    	srcs: net:clknet_0_u_inbuf_a.g_entry\[23\].gated_clk
+    	bbox = (45.9000, 134.8560) - (45.9180, 134.8800) on Layer V3
+
+They name four signal nets (three leaf nets of input-buffer and error
+receiver clock gates and ``_061602_``), which the closing ECO routes again.
+With the route at 2 h 50 min, ``make signoff`` from a clean checkout comes
+to about 5 hours on R1.0's stage times (``runs/resources.rst``), if the
+closing ECO's and revision B's lists are found beforehand on this route.
 
 Not run
 -------
 
-The detailed route to its end, the closing ECO (whose keepout and reroute lists
-belong to release 1.1's route and must be found again by trials), revision
-B's ECO and its trials, the hand-off views, sign-off of both revisions and
-our layout checks.
+The closing ECO on Q2's route was started at the end of this record and
+is not part of it. Its keepout and reroute lists start empty, since
+release 1.1's belong to release 1.1's route (``eco/release_1_1``, run at
+d724636), and must be found again by trials, as must revision B's. The
+hand-off views, sign-off of both revisions and our layout checks were
+not run on release 1.2.

@@ -22,8 +22,9 @@ release 1.0's unless a line names release 1.1.
 
 The RTL at the head of this repository is newer than both releases: it
 mends four faults of the error receiver, the spectrum store and the
-statistics unit (Release 1.2 below). It passes the bench, but it has not
-been laid out or signed off, so no layout figure in this file belongs to
+statistics unit (Release 1.2 below). It passes the bench and has been
+laid out to the detailed route (runs Q1 and Q2, commit f1dcc20), but not
+closed or signed off, so no final layout figure in this file belongs to
 it.
 
 ## Release 1.2 (RTL mended, layout open)
@@ -62,13 +63,22 @@ global-route parasitics, no overflow, 115,080 cells, against +5.1 ps and
 rtl check passes on Q1's databases after the scan reorder, where it
 failed on release 1.1's (`signoff/pending`).
 
-Q1's detailed route was started on the same database and, after 4 hours,
-had 6 violations left in its stubborn-tiles pass (pass 8) when this was
-written; its routed database is not part of the record.
+The detailed route now stops after pass 7, before the router's
+stubborn-tiles pass, and the closing ECO routes the nets of the markers
+that are left again in its scratch route (`ROUTE_END_ITER` in
+`flow/settings.mk`). In run Q2 (`make groute route` at f1dcc20, alone on
+the machine) the global route repeated Q1's figures, and the route left 6
+markers on 4 signal nets and VSS after 2 h 50 min, where Q1 and release
+1.1's R1.1a had run for over four hours (`runs/release_1_2.rst`). On
+R1.0's stage times this brings `make signoff` to about 5 hours.
 
-Open in release 1.2: the detailed route, the closing ECO and its keepout
-trials, revision B and its trials, the views, sign-off of both revisions
-and our layout checks. None of them has run to its end on this RTL.
+The closing ECO's and revision B's keepout and reroute lists start empty
+for release 1.2. Release 1.1's lists are kept in `eco/release_1_1` and run
+at commit d724636, where the flow reads them from `flow/` and `eco/`.
+
+Open in release 1.2: the closing ECO and its keepout trials, revision B
+and its trials, the views, sign-off of both revisions and our layout
+checks. None of them has run to its end on this RTL.
 
 ## Release 1.1
 
@@ -254,7 +264,8 @@ when S8 and our checks on the closed database passed them.
 - `make signoff`: every stage from a clean checkout to GDS, the closing
   ECO, the hand-off views, the revision B ECO, `signoff` on both revisions and our own
   checks. It took about 6.9 hours alone in the release run R1.0, five of them in
-  detailed routing (`runs/resources.rst`), and the detailed route needs 52 GB of memory and swap
+  detailed routing (`runs/resources.rst`); the route now stops after pass 7
+  and took 2 h 50 min in Q2, and the detailed route needs 52 GB of memory and swap
   together. Before the route starts, `scripts/route_memory.py` adds the
   missing swap as a file under /var/cache when run as root, or stops with
   the need (`runs/resources.rst`). It runs outside CI.
@@ -321,17 +332,21 @@ of 15 places from trials B9 to B11, one of them as a whole place
 empty. These lists belong to the databases they were made on: a change
 to the route before them needs a new trial and a new sign-off run to
 confirm them. Sign-off's routing check is what judges an ECO route.
+Release 1.1's lists are in `eco/release_1_1` (run at d724636), and release
+1.2's start empty. From release 1.2 on, the detailed route stops after
+pass 7, and the closing ECO also routes again the signal nets of the
+router's remaining markers (`route/route_drc.rpt`).
 
 ## Known weaknesses
 
 Release 1.2:
 
-- Its layout has not been made past the global route, so none of its
-  layout figures exist yet. `make signoff` took 6.9 hours alone in R1.0,
-  and release 1.1's closing ECO and revision B needed new keepout trials
-  on their new route, so a release 1.2 sign-off takes more than one
-  working stretch of this machine unless the build folder is kept between
-  them.
+- Its layout has been made to the detailed route (Q2) only, so none of
+  its final layout figures exist yet. The closing ECO and revision B need
+  new keepout trials on Q2's route before a `make signoff` of about 5
+  hours can pass in one working stretch of this machine.
+- The detailed route leaves its last markers to the closing ECO's
+  scratch route, which has not yet run on release 1.2 (Q2 left 6).
 - The bench does not compare the 96 samples of a block with an input
   fault, whose values the interface leaves free.
 - The 4/3 factor on E is exact in expectation for white signals only; in
