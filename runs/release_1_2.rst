@@ -210,12 +210,43 @@ With the route at 2 h 50 min, ``make signoff`` from a clean checkout comes
 to about 5 hours on R1.0's stage times (``runs/resources.rst``), if the
 closing ECO's and revision B's lists are found beforehand on this route.
 
+First closing ECO on Q2 (E24)
+-----------------------------
+
+E24 is ``make close`` at 9a289fe on Q2's routed database, with empty
+keepout and reroute lists. On the flow's extraction of the routed wires,
+before its edits, setup is +12.17 ps at SS and hold -2.11 ps at FF. No
+clock leaf has a register clock pin over 60 ps at SS, so none is split.
+Hold repair adds 69 buffers (51 endpoints under 7 ps, 18 other loads
+under 11 ps) and releases their 20 nets; the router's markers release 4
+more (VSS is not routed again):
+
+    closing ECO: 69 instances added, resized or moved, 20 more nets to route
+    closing ECO: router marker on supply net VSS, which is not routed again
+    closing ECO: 4 nets of the detailed route's markers routed again
+
+The scratch route took 93 listed nets and 123 released ones whose wires
+cross a new cell, and ended clean after four passes (458, 21, 18, 0
+violations). After the splice the flow's extraction gives:
+
+=======================================  ============
+Figure (``close/7_report.log``)          E24
+=======================================  ============
+setup at SS                              +12.16 ps
+hold at FF                               +5.38 ps
+register clock pin slew at SS            49.8 ps
+stage time                               11.3 min
+=======================================  ============
+
+Hold at FF is below the close's 7 ps target and sign-off's 6 ps goal on
+the flow's extraction, so the hold repair of the closing ECO needs a look
+on this route before sign-off. ``make close-markers`` was started on E24
+at the end of this record; its markers are not part of it.
+
 Not run
 -------
 
-The closing ECO on Q2's route was started at the end of this record and
-is not part of it. Its keepout and reroute lists start empty, since
-release 1.1's belong to release 1.1's route (``eco/release_1_1``, run at
-d724636), and must be found again by trials, as must revision B's. The
-hand-off views, sign-off of both revisions and our layout checks were
-not run on release 1.2.
+Keepout trials of the closing ECO after E24, revision B's ECO and its
+trials (their lists start empty, since release 1.1's belong to release
+1.1's route: ``eco/release_1_1``, run at d724636), the hand-off views,
+sign-off of both revisions and our layout checks.

@@ -76,8 +76,15 @@ The closing ECO's and revision B's keepout and reroute lists start empty
 for release 1.2. Release 1.1's lists are kept in `eco/release_1_1` and run
 at commit d724636, where the flow reads them from `flow/` and `eco/`.
 
-Open in release 1.2: the closing ECO and its keepout trials, revision B
-and its trials, the views, sign-off of both revisions and our layout
+A first closing ECO on Q2 (E24, empty lists) routed its 93 nets and the
+123 held nets that cross its new cells clean in the scratch route, and
+gave setup +12.16 ps at SS, hold +5.38 ps at FF and register clock pin
+slew 49.8 ps at SS on the flow's extraction. Its hold is under sign-off's
+6 ps goal there, and its router rule check (`make close-markers`) has not
+been read.
+
+Open in release 1.2: the closing ECO's hold and keepout trials, revision
+B and its trials, the views, sign-off of both revisions and our layout
 checks. None of them has run to its end on this RTL.
 
 ## Release 1.1
