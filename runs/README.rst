@@ -95,7 +95,7 @@ Q1     release 1.2, placement        0.5          0         n/a       n/a   n/a 
 Q1     release 1.2, clock tree       9.0          0         4.7       n/a   n/a         113k   17,596    release_1_2.rst
 Q1     release 1.2, global route     1.4          0         12.0      0     n/a         115k   17,784    release_1_2.rst
 Q2     release 1.2, route to pass 7  n/a          n/a       n/a       0     6 (DRT)     115k   17,784    release_1_2.rst
-E24    closing ECO on Q2             12.2 (flow)  0         5.4       n/a   0 (DRT)     115k   n/a       release_1_2.rst
+E24    closing ECO on Q2             12.2 (flow)  0         5.4       n/a   56 (chk)    115k   n/a       release_1_2.rst
 =====  ============================  ===========  ========  ========  ====  ==========  =====  ========  =========================
 
 A2 is the flow of commit 06c5bdf on the unchanged RTL, and

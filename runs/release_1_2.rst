@@ -238,15 +238,32 @@ register clock pin slew at SS            49.8 ps
 stage time                               11.3 min
 =======================================  ============
 
-Hold at FF is below the close's 7 ps target and sign-off's 6 ps goal on
-the flow's extraction, so the hold repair of the closing ECO needs a look
-on this route before sign-off. ``make close-markers`` was started on E24
-at the end of this record; its markers are not part of it.
+Four hold endpoints at FF are under 7 ps after the splice, all data
+inputs of ``u_inbuf_b``'s entry registers (``entry_q[499]`` +5.38 ps,
+``entry_i[409]`` +6.17, ``entry_i[393]`` +6.35, ``entry_q[501]`` +6.97),
+read with ``report_checks -path_delay min -corner fast`` on
+``close/closed.spef``. Two of them are under sign-off's 6 ps goal. Why
+the repair, which left none under 7 ps on the routed wires, lost them in
+the scratch route was not traced; the 123 crossing nets that the scratch
+route released are the first suspect.
+
+``make close-markers`` on E24 (whole-die box of its 216 nets) read 34
+router rule markers on Q2's routed database and 86 on E24's, 56 of them
+new: 42 corner spacing, 12 line-end markers, on M3 (34), M4 (10), M5 (8)
+and M2 (4), most of them around the error receiver's clock leaves at x
+233 to 253 um, y 59 to 72 um:
+
+    new marker: Corner Spacing _022142_ _022991_ M2 253.7330 59.5260 253.7360 59.5440
+    new marker: Lef58SpacingEndOfLine _023823_ clknet_1_1__leaf_u_erx.g_entry[91].gated_clk M4 247.3850 61.3440 247.4200 61.3680
+    34 markers before, 86 after, 56 new; 54 keepouts added to 0
+
+``flow/close_keepouts.txt`` now holds those 54 keepouts for the next
+trial, which was not run.
 
 Not run
 -------
 
-Keepout trials of the closing ECO after E24, revision B's ECO and its
+The closing ECO's next trial with E24's keepouts and a hold fix, revision B's ECO and its
 trials (their lists start empty, since release 1.1's belong to release
 1.1's route: ``eco/release_1_1``, run at d724636), the hand-off views,
 sign-off of both revisions and our layout checks.

@@ -79,9 +79,10 @@ at commit d724636, where the flow reads them from `flow/` and `eco/`.
 A first closing ECO on Q2 (E24, empty lists) routed its 93 nets and the
 123 held nets that cross its new cells clean in the scratch route, and
 gave setup +12.16 ps at SS, hold +5.38 ps at FF and register clock pin
-slew 49.8 ps at SS on the flow's extraction. Its hold is under sign-off's
-6 ps goal there, and its router rule check (`make close-markers`) has not
-been read.
+slew 49.8 ps at SS on the flow's extraction. Two input-buffer endpoints
+are under sign-off's 6 ps hold goal there, and the router's rule check
+(`make close-markers`) found 56 new markers, whose places
+`flow/close_keepouts.txt` now keeps out for the next trial.
 
 Open in release 1.2: the closing ECO's hold and keepout trials, revision
 B and its trials, the views, sign-off of both revisions and our layout
