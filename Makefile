@@ -31,7 +31,7 @@ export SC_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 export BOX_WIDTH_UM BOX_HEIGHT_UM CORE_MARGIN_UM TARGET_UTILISATION UTILISATION_TOLERANCE
 export MACRO_HALO_UM PIN_STRIP_UM PIN_STRIP_DENSITY SOUTH_EAST_FREE_UM PLACE_DENSITY SCAN_CHAINS
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER SYNCHRONISERS GLOBAL_TIMING_DRIVEN
-export HOLD_MARGIN_PS HOLD_SETUP_MARGIN_PS SI_HOLD_MARGIN_PS CLOSE_HOLD_TARGET_PS CLOSE_HOLD_SETUP_MARGIN_PS CLOSE_HOLD_SIBLING_PS
+export HOLD_MARGIN_PS HOLD_SETUP_MARGIN_PS SI_HOLD_MARGIN_PS CLOSE_HOLD_TARGET_PS CLOSE_HOLD_SETUP_MARGIN_PS CLOSE_HOLD_SIBLING_PS CLOSE_HOLD_ROUNDS
 export SCAN_RUN_GAP
 export SPARE_PREFIX SPARE_PITCH_UM SPARE_REACH_UM ERR_CHANNEL_LENGTH_UM ERR_CHANNEL_DEPTH_UM SPARE_TIE_SINKS
 export FUNC_SDC := constraints/func.sdc
@@ -242,9 +242,9 @@ route-memory-selftest:
 # spacing of 20 nm and the line-end keepout of 25 nm
 CLOSE_KEEPOUT_MARGIN_NM := 10
 CLOSE_KEEPOUT_REACH_NM := 10
-CLOSE_INPUTS := flow/extract.tcl flow/close.tcl flow/close_hold.tcl flow/err_channel.tcl flow/close_reroute.txt flow/close_keepouts.txt flow/eco_route.tcl scripts/eco_scratch_route.py scripts/route_report.py scripts/eco_splice_wires.py flow/close_report.tcl
+CLOSE_INPUTS := flow/extract.tcl flow/close.tcl flow/close_hold.tcl flow/err_channel.tcl scripts/clock_wire_boxes.py flow/close_reroute.txt flow/close_keepouts.txt flow/eco_route.tcl scripts/eco_scratch_route.py scripts/route_report.py scripts/eco_splice_wires.py flow/close_report.tcl
 CLOSE_KEY := $(call digest,$(CLOSE_INPUTS),$(ROUTE_KEY) $(CLOSE_KEEPOUT_MARGIN_NM) $(CLOSE_KEEPOUT_REACH_NM) \
-  $(CLOSE_HOLD_TARGET_PS) $(CLOSE_HOLD_SETUP_MARGIN_PS) $(CLOSE_HOLD_SIBLING_PS))
+  $(CLOSE_HOLD_TARGET_PS) $(CLOSE_HOLD_SETUP_MARGIN_PS) $(CLOSE_HOLD_SIBLING_PS) $(CLOSE_HOLD_ROUNDS))
 CLOSE_STAMP := $(BUILD)/close/stamp-$(CLOSE_KEY)
 ECO_CELL_LEFS := $(SC_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)
 
@@ -255,9 +255,10 @@ $(CLOSE_STAMP): $(ROUTE_STAMP)
 	STAGE_IN=$(BUILD)/route/6_detail.odb SPEF_OUT=$(BUILD)/close/routed.spef \
 	  $(call timed,close_extract) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/close/7_extract.log
 	python3 scripts/route_report.py --nets $(BUILD)/route/route_drc.rpt $(BUILD)/close/router_nets.txt | tee $(BUILD)/close/7_router_nets.log
+	STAGE_IN=$(BUILD)/route/6_detail.odb BOXES_OUT=$(BUILD)/close/clock_boxes.txt $(OPENROAD_PYTHON) scripts/clock_wire_boxes.py
 	STAGE_IN=$(BUILD)/route/6_detail.odb SPEF=$(BUILD)/close/routed.spef STAGE_OUT=$(BUILD)/close/7_patched.odb \
 	  ROUTE_NETS=$(BUILD)/close/route_nets.txt CLOSE_REROUTE=flow/close_reroute.txt TOUCHED_INSTS=$(BUILD)/close/touched.txt \
-	  ROUTER_NETS=$(BUILD)/close/router_nets.txt \
+	  ROUTER_NETS=$(BUILD)/close/router_nets.txt CLOCK_BOXES=$(BUILD)/close/clock_boxes.txt \
 	  $(call timed,close_edits) $(OPENROAD) flow/close.tcl 2>&1 | tee $(BUILD)/close/7_edits.log
 	PATCHED_DEF=$(BUILD)/close/7_patched.def ROUTE_NETS=$(BUILD)/close/route_nets.txt SCRATCH_OUT=$(BUILD)/close/scratch.odb \
 	  TOUCHED_INSTS=$(BUILD)/close/touched.txt RELEASED_OUT=$(BUILD)/close/released.txt \

@@ -91,8 +91,14 @@ dict for {name net} $leaves {
 # Hold on the routed wires
 # Trial E10 repaired six hold endpoints on a wire-load estimate. Here the repair reads the routed
 # wires' extraction, and only the split leaves' new nets go without parasitics.
+# A buffered net loses its extracted wire in timing, so its other loads arrive early, as they do
+# once the net is shorter. In trial E24 one such load lost 4.5 ps and was not repaired, so the
+# repair runs again until a round adds nothing.
 source flow/close_hold.tcl
-close_hold_repair $::env(CLOSE_HOLD_TARGET_PS) $::env(CLOSE_HOLD_SETUP_MARGIN_PS)
+for {set round 1} {$round <= $::env(CLOSE_HOLD_ROUNDS)} {incr round} {
+  puts "closing ECO hold round $round"
+  if {[close_hold_repair $::env(CLOSE_HOLD_TARGET_PS) $::env(CLOSE_HOLD_SETUP_MARGIN_PS)] == 0} break
+}
 
 # Only new and resized cells move in legalisation, and none into the error-return channel
 source flow/err_channel.tcl
@@ -106,7 +112,34 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+# Clock wires on M1, V1 and M2 near the new cells
+# A new cell over such a wire releases its clock net to the scratch route. In trial E24 that
+# rerouted 27 clock leaves and moved a register's clock edge by 3.7 ps. Each wire shape within
+# 20 um of a new cell gets a placement blockage for the legalisation, widened as the scratch
+# route's footprint test is, so that no clock net is released.
+set tile [expr {10 * [$block getDbUnitsPerMicron]}]
+set near [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  for {set i -2} {$i <= 2} {incr i} {
+    for {set j -2} {$j <= 2} {incr j} { dict set near [expr {$x / $tile + $i}],[expr {$y / $tile + $j}] 1 }
+  }
+}
+set clock_blockages {}
+set boxes [open $::env(CLOCK_BOXES)]
+foreach line [split [read $boxes] \n] {
+  if {$line eq ""} continue
+  lassign $line x0 y0 x1 y1
+  if {![dict exists $near [expr {$x0 / $tile}],[expr {$y0 / $tile}]]} continue
+  lappend clock_blockages [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+}
+close $boxes
+puts "closing ECO: [llength $clock_blockages] clock wire shapes kept clear of new cells"
+
 legalise_clear_of_err_channel
+foreach blockage $clock_blockages { odb::dbBlockage_destroy $blockage }
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 

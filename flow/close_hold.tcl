@@ -3,7 +3,8 @@
 # show how much. Each endpoint under the target at FF gets a hold buffer at its pin, sized to the
 # shortfall, where its setup slack at SS covers three times the buffer's FF delay and a margin,
 # since a hold buffer costs two to three times its FF delay at SS. Endpoints that cannot take one
-# are listed and left.
+# are listed and left. Buffer names count on across rounds, and the proc returns the number added.
+set ::close_hold_count 0
 proc close_hold_repair {target_ps setup_margin_ps} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -65,11 +66,13 @@ proc close_hold_repair {target_ps setup_margin_ps} {
     unset_dont_use $cell
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     incr added
+    incr ::close_hold_count
     insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name close_hold_$added -net_name close_hold_net_$added
+      -buffer_name close_hold_$::close_hold_count -net_name close_hold_net_$::close_hold_count
   }
   set_dont_use $::env(DONT_USE_CELLS)
   puts "closing ECO hold: [llength $ends] endpoints under $target_ps ps at fast, [expr {[llength $short] - [llength $ends]}] other loads of their nets under $sibling_ps ps, $added hold buffers, [llength $left] left"
   foreach item $left { puts "  left: $item" }
+  return $added
 }

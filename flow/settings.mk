@@ -55,6 +55,8 @@ CLOSE_HOLD_SETUP_MARGIN_PS := 5
 # Other loads of a buffered net are repaired under the target plus this, since the net's new wire
 # took 2.8 ps from one in trial E19
 CLOSE_HOLD_SIBLING_PS := 4
+# Repair rounds at most, each on the timing that the last round's buffers leave
+CLOSE_HOLD_ROUNDS := 3
 
 # Scan
 SCAN_CHAINS := 16

@@ -96,6 +96,9 @@ Q1     release 1.2, clock tree       9.0          0         4.7       n/a   n/a 
 Q1     release 1.2, global route     1.4          0         12.0      0     n/a         115k   17,784    release_1_2.rst
 Q2     release 1.2, route to pass 7  n/a          n/a       n/a       0     6 (DRT)     115k   17,784    release_1_2.rst
 E24    closing ECO on Q2             12.2 (flow)  0         5.4       n/a   56 (chk)    115k   n/a       release_1_2.rst
+E25    E24 with its keepouts         n/a          n/a       n/a       n/a   1 (DRT)     115k   n/a       release_1_2.rst
+E26    hold rounds, clock wires kept 12.2 (flow)  0         7.1       n/a   45 (chk)    115k   n/a       release_1_2.rst
+E27    E26 without keepouts          12.2 (flow)  0         7.1       n/a   52 (chk)    115k   n/a       release_1_2.rst
 =====  ============================  ===========  ========  ========  ====  ==========  =====  ========  =========================
 
 A2 is the flow of commit 06c5bdf on the unchanged RTL, and

@@ -250,8 +250,8 @@ route released are the first suspect.
 ``make close-markers`` on E24 (whole-die box of its 216 nets) read 34
 router rule markers on Q2's routed database and 86 on E24's, 56 of them
 new: 42 corner spacing, 12 line-end markers, on M3 (34), M4 (10), M5 (8)
-and M2 (4), most of them around the error receiver's clock leaves at x
-233 to 253 um, y 59 to 72 um:
+and M2 (4), 38 of them over ``u_inbuf_b``'s entry registers at the west
+edge and 17 around the error receiver's clock leaves:
 
     new marker: Corner Spacing _022142_ _022991_ M2 253.7330 59.5260 253.7360 59.5440
     new marker: Lef58SpacingEndOfLine _023823_ clknet_1_1__leaf_u_erx.g_entry[91].gated_clk M4 247.3850 61.3440 247.4200 61.3680
@@ -259,6 +259,75 @@ and M2 (4), most of them around the error receiver's clock leaves at x
 
 ``flow/close_keepouts.txt`` now holds those 54 keepouts for the next
 trial, which was not run.
+
+Closing ECO trials E25 to E27: keepouts and the hold loss
+---------------------------------------------------------
+
+E25 is E24 with its 54 keepouts (``make close`` at 30643a5). Its hold
+repair is E24's, and its scratch route got stuck on one short between
+two rerouted nets from pass 12 to pass 49 and failed:
+
+    violation type: Short
+    	srcs: net:_021359_ net:_022991_
+    	bbox = (253.7230, 59.5800) - (253.7870, 59.5980) on Layer M2
+
+It lies 40 nm above the keepout at M2 253.733 59.526 um, over held M2 of
+``_022142_``, in the pin access of the cells there.
+
+The cause of E24's hold loss was read from both databases with
+``report_checks -path_delay min -corner fast`` on the extraction before
+the edits and after the splice. At ``u_inbuf_b.entry_i[409]`` (13.78 ps
+before, 6.17 ps after) the data arrived 4.55 ps earlier, since hold
+buffers at other loads of its driver took 10 fF of wire off the net,
+and the register's clock came 3.7 ps later with a 3.3 ps slower edge,
+since its leaf net had been routed again. The scratch route had released
+27 clock nets, all leaf nets of input-buffer clock gates, whose M1 and M2
+pin wiring lay under a hold buffer.
+
+Two changes to the closing ECO follow:
+
+- The hold repair runs again until a round adds nothing
+  (``CLOSE_HOLD_ROUNDS`` = 3). A buffered net loses its extracted wire
+  in timing, so its other loads are timed early, as they are once the
+  net is shorter.
+- For the legalisation, every clock wire shape on M1, V1 or M2 within
+  20 um of a new cell is a placement blockage, widened by the scratch
+  route's 0.1 um footprint margin (``scripts/clock_wire_boxes.py``), so
+  that no clock net is released.
+
+E26 (with 53 of E24's keepouts, the one under E25's short taken out) and
+E27 (no keepouts) ran side by side in separate build folders. Both
+repaired hold in two rounds (69 buffers for 51 endpoints and 18 other
+loads, then 46 for 29 and 17, then none), kept 60,902 clock wire shapes
+clear, released 153 crossing nets and no clock net, and routed clean:
+
+=======================================  ============  ============  ============
+Figure (``close/7_report.log``)          E24           E26           E27
+=======================================  ============  ============  ============
+hold buffers                             69            115           115
+clock nets released                      27            0             0
+scratch route passes                     458 21 18 0   528 57 20 1   504 58 11 1
+                                                       1 0           1 0
+setup at SS                              +12.16 ps     +12.16 ps     +12.16 ps
+hold at FF                               +5.38 ps      +7.05 ps      +7.06 ps
+register clock pin slew at SS            49.8 ps       49.8 ps       49.8 ps
+new router rule markers (chk)            56            45            52
+=======================================  ============  ============  ============
+
+The new markers of all three trials fall in two clusters: the west edge
+over ``u_inbuf_b``'s entry registers (x 0 to 50 um, y 100 to 150 um: 38
+in E24, 39 in E26, 43 in E27) and the error receiver (x over 200 um: 17,
+6 and 9). E24's keepouts took the east cluster from 9 to 6 but did little
+in the west, where the second round's buffers changed the routes:
+
+    new marker: Corner Spacing _064504_ _064517_ M2 10.7510 105.4620 10.7540 105.4800
+    new marker: Corner Spacing _063952_ close_hold_net_346169 M3 7.0020 105.5980 7.0200 105.6010
+    34 markers before, 75 after, 45 new; 44 keepouts added to 53
+
+The marker that E25's keepout was meant for came back in E26 (``_022142_``
+against ``_022991_`` at M2 253.733 59.526 um). So ``_022142_`` is routed
+again instead (``flow/close_reroute.txt``), and
+``flow/close_keepouts.txt`` holds E26's 96 other keepouts for E28.
 
 Not run
 -------
