@@ -99,6 +99,9 @@ E24    closing ECO on Q2             12.2 (flow)  0         5.4       n/a   56 (
 E25    E24 with its keepouts         n/a          n/a       n/a       n/a   1 (DRT)     115k   n/a       release_1_2.rst
 E26    hold rounds, clock wires kept 12.2 (flow)  0         7.1       n/a   45 (chk)    115k   n/a       release_1_2.rst
 E27    E26 without keepouts          12.2 (flow)  0         7.1       n/a   52 (chk)    115k   n/a       release_1_2.rst
+E28    E27 with E26's keepouts       n/a          n/a       n/a       n/a   4 (DRT)     115k   n/a       release_1_2.rst
+E29    E28, two keepouts rerouted    12.2 (flow)  0         6.9       n/a   8 (chk)     115k   n/a       release_1_2.rst
+E30    E29, west markers rerouted    12.2 (flow)  0         6.9       n/a   21 (chk)    115k   n/a       release_1_2.rst
 =====  ============================  ===========  ========  ========  ====  ==========  =====  ========  =========================
 
 A2 is the flow of commit 06c5bdf on the unchanged RTL, and

@@ -329,6 +329,48 @@ against ``_022991_`` at M2 253.733 59.526 um). So ``_022142_`` is routed
 again instead (``flow/close_reroute.txt``), and
 ``flow/close_keepouts.txt`` holds E26's 96 other keepouts for E28.
 
+E28 and on: keepouts the scratch route cannot keep
+--------------------------------------------------
+
+E28 is E26 with E26's keepouts (96 places, 156 obstructions over held
+shapes, ``make close`` at 81d7946). Its hold repair and crossing nets
+are E26's, and 19 of the places had no held shape near them, since their
+markers came from E24's buffers. The scratch route got stuck at 6, then
+4 violations, all M2 spacing against two of the new keepouts, and failed
+after pass 64:
+
+    violation type: Metal Spacing
+    	srcs: obstruction:  obstruction:  net:_064706_
+    	bbox = (7.8690, 105.1920) - (7.8990, 105.2000) on Layer M2
+
+Both are keepouts of E26 markers between a released crossing net and a
+held one (``_064706_`` against ``_064707_``, ``_064462_`` against
+``_064613_``) in ``u_inbuf_b``'s pin access. They are taken out, and the
+two held nets are routed again instead.
+
+E29 is E28 without those two keepouts (94 places, 152 obstructions,
+``_022142_``, ``_064707_`` and ``_064613_`` routed again, uncommitted
+lists on 81d7946). Its hold repair is E26's (69 and 46 buffers in two
+rounds, a third round with nothing under 7 ps), and its scratch route
+went 574, 125, 71, 4, 4 to 0 violations. Flow extraction after the
+splice: setup +12.16 ps at SS, hold +6.94 ps at FF, register clock pin
+slew 49.8 ps. ``make close-markers`` found 38 markers in the box of the
+routed nets against 34 before, 8 of them new: six corner spacing markers
+on M3 and two on M2, all but one over ``u_inbuf_b`` (x 3 to 23 um, y 100
+to 117 um), and one on M3 at 242.41 60.94 um between a hold buffer's net
+and ``_023981_``. The two M2 markers lie within 0.3 um of E28's two
+keepouts that could not be kept.
+
+E30, beside E29 in a second worktree, tried the other way over
+``u_inbuf_b``: E26's 36 keepouts west of x = 50 um left out, and the 57
+signal nets of E26's markers there routed again (58 keepouts). It routed
+clean (640, 64, 31, 1, 1, 0), setup +12.16 ps, hold +6.87 ps, but left
+21 new markers, so the lineage goes on from E29.
+
+E31 is E29 with keepouts at its six new M3 markers, and its two M2
+markers' three nets (``_064694_``, ``_064702_``, ``_064193_``) routed
+again. E32, beside it in the second worktree, keeps all eight places out.
+
 Not run
 -------
 
