@@ -370,6 +370,14 @@ clean (640, 64, 31, 1, 1, 0), setup +12.16 ps, hold +6.87 ps, but left
 E31 is E29 with keepouts at its six new M3 markers, and its two M2
 markers' three nets (``_064694_``, ``_064702_``, ``_064193_``) routed
 again. E32, beside it in the second worktree, keeps all eight places out.
+Both routed clean (E31 580, 132, 66, 4, 4, 0) with setup +12.16 ps and
+clock pin slew 49.8 ps; hold at FF came to +7.09 ps in E31 and +6.85 ps
+in E32. The rule check found 9 new markers at 5 places in E31 and 6 at 3
+places in E32, all over ``u_inbuf_b`` (x 9 to 18 um, y 100 to 116 um).
+Both have an end-of-line marker on M4 at 12.45 106.66 um between
+``_064474_`` and ``net1904``, a place E26 had marked and both nets of
+which were routed, so it becomes a keepout over the place itself. E33
+takes E32's lists and its three places.
 
 Not run
 -------
