@@ -379,6 +379,27 @@ Both have an end-of-line marker on M4 at 12.45 106.66 um between
 which were routed, so it becomes a keepout over the place itself. E33
 takes E32's lists and its three places.
 
+E33 (``make close`` at 53eacb5, 104 keepouts, 3 nets routed again) is
+the closing ECO that the chain takes. Its hold repair is E26's, its
+scratch route went 580, 146, 66, 4, 4 to 0 violations in 699 s, and on
+the flow's extraction it gives setup +12.16 ps at SS, hold +6.85 ps at FF
+(``u_inbuf_b.entry_q[499]``) and register clock pin slew 49.8 ps at SS.
+``make close-markers`` found 30 markers in the box of the routed nets
+against 34 before, none of them new.
+
+Revision B on E32 and E33
+-------------------------
+
+B13 is ``make finish eco eco-markers`` on E32 in the second worktree,
+with empty revision B lists. The ECO touched no instance (0 of 115,208,
+budget 3,456), moved the 23 error-return pins to M5 on the south edge
+and routed their 23 nets again; the scratch route went 8, 6, 6 to 0. The
+error inputs' port hold at FF rose from +10.1 to +13.9 ps, their setup
+at SS is +208.3 ps. The rule check found 4 new corner spacing markers on
+M3 between the error-return wires and held nets (x 222 to 258 um, y 29
+to 44 um), which ``eco/revb_keepouts.txt`` keeps out. B15 is revision B
+on E33 with those keepouts.
+
 Not run
 -------
 
