@@ -105,7 +105,8 @@ E30    E29, west markers rerouted    12.2 (flow)  0         6.9       n/a   21 (
 E31    E29, M3 kept, M2 rerouted     12.2 (flow)  0         7.1       n/a   9 (chk)     115k   n/a       release_1_2.rst
 E32    E29, its markers kept out     12.2 (flow)  0         6.9       n/a   6 (chk)     115k   n/a       release_1_2.rst
 E33    E32, its markers kept out     12.2 (flow)  0         6.9       n/a   0 (chk)     115k   n/a       release_1_2.rst
-B13    rev. B on E32, no keepout     n/a          n/a       10.8 (br) n/a   4 (chk)      115k   n/a       release_1_2.rst
+B13    rev. B on E32, no keepout     n/a          n/a       10.8 (br) n/a   4 (chk)     115k   n/a       release_1_2.rst
+B15    rev. B on E33, B13 kept out   n/a          n/a       10.8 (br) n/a   0 (chk)     115k   n/a       release_1_2.rst
 =====  ============================  ===========  ========  ========  ====  ==========  =====  ========  =========================
 
 A2 is the flow of commit 06c5bdf on the unchanged RTL, and

@@ -400,6 +400,14 @@ M3 between the error-return wires and held nets (x 222 to 258 um, y 29
 to 44 um), which ``eco/revb_keepouts.txt`` keeps out. B15 is revision B
 on E33 with those keepouts.
 
+B15 (``make finish views eco eco-markers`` at 4df33fe, on E33) touched
+no instance and routed the 23 error-return nets again (scratch route 8,
+6, 6 to 0), with the same port slacks as B13: error inputs setup +208.3
+ps at SS and hold +13.9 ps at FF, branch inputs hold +10.8 ps at FF. The
+rule check found 2 markers in the box of its nets before and after, none
+new. Revision A's views (``make views``) give setup +363.67 ps and hold
++7.25 ps at their own budgets.
+
 Not run
 -------
 
