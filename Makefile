@@ -243,7 +243,7 @@ route-memory-selftest:
 CLOSE_KEEPOUT_MARGIN_NM := 10
 CLOSE_KEEPOUT_REACH_NM := 10
 CLOSE_INPUTS := flow/extract.tcl flow/close.tcl flow/close_hold.tcl flow/err_channel.tcl scripts/clock_wire_boxes.py flow/close_reroute.txt flow/close_keepouts.txt flow/eco_route.tcl scripts/eco_scratch_route.py scripts/route_report.py scripts/eco_splice_wires.py flow/close_report.tcl
-CLOSE_KEY := $(call digest,$(CLOSE_INPUTS),$(ROUTE_KEY) $(CLOSE_KEEPOUT_MARGIN_NM) $(CLOSE_KEEPOUT_REACH_NM) \
+CLOSE_KEY := $(call digest,$(CLOSE_INPUTS),$(ROUTE_KEY) $(CLOSE_KEEPOUT_MARGIN_NM) $(CLOSE_KEEPOUT_REACH_NM) $(MACRO_HALO_UM) $(PIN_STRIP_UM) $(SPARE_PREFIX) \
   $(CLOSE_HOLD_TARGET_PS) $(CLOSE_HOLD_SETUP_MARGIN_PS) $(CLOSE_HOLD_SIBLING_PS) $(CLOSE_HOLD_ROUNDS))
 CLOSE_STAMP := $(BUILD)/close/stamp-$(CLOSE_KEY)
 ECO_CELL_LEFS := $(SC_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)

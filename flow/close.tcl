@@ -1,4 +1,4 @@
-# Closing ECO on the routed database: long clock leaves split in two
+# Closing ECO on the routed database: long clock nets split in two, spares off the macro strips
 source flow/load_corners.tcl
 source flow/eco_route.tcl
 set ::clock_tree_built 1
@@ -22,17 +22,30 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# Clock leaves split in two
+# Clock nets split in two
 # On A2 the far clock pins of a long leaf saw 75 ps at slow and 70 ps at fast, so the wire sets the
-# slew, not the driver (BUFx16f gave 71 ps, BUFx24 69 ps). A leaf with a register clock pin over the
-# limit at slow is cut at the median of its sinks along its longer side, and a copy of its buffer,
-# fed from the same net, drives the half that lies away from the buffer.
+# slew, not the driver (BUFx16f gave 71 ps, BUFx24 69 ps). In Q2 the same held for two nets inside
+# the tree, whose buffer inputs saw 77.0 and 68.6 ps at slow (73.7 and 62.6 ps at typical, against
+# 60 ps at every tree pin): a BUFx24 driver gave 70.5 and 59.6 ps at slow on the routed wires, and
+# one net's buffer stood 30 um from all of its sinks. A clock net driven by a cell, with a sink pin
+# (register, macro or clock cell input) over the limit at slow, is cut at the median of its sinks
+# along its longer side. A copy of its buffer, fed from the same net, drives the half that lies away
+# from the buffer, and the buffer moves to the middle of the half it keeps.
 set slew_limit 60.0
 set leaves [dict create]
-foreach pin [sta::all_registers -clock_pins] {
-  if {[get_property $pin slew_max] <= $slew_limit} continue
-  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-  dict set leaves [$net getName] $net
+foreach db_net [sta::find_all_clk_nets] {
+  set net [sta::find_net [$db_net getName]]
+  foreach pin [get_pins -of_objects $net] {
+    if {![[sta::sta_to_db_pin $pin] isInputSignal]} continue
+    if {[get_property $pin slew_max] <= $slew_limit} continue
+    set has_driver 0
+    foreach iterm [$db_net getITerms] { if {[$iterm isOutputSignal]} { set has_driver 1 } }
+    if {!$has_driver} {
+      puts "clock net [$db_net getName]: [get_full_name $pin] at [format %.1f [get_property $pin slew_max]] ps, driven by a port, not split"
+      continue
+    }
+    dict set leaves [$db_net getName] $db_net
+  }
 }
 set split_count 0
 dict for {name net} $leaves {
@@ -59,6 +72,7 @@ dict for {name net} $leaves {
   set low_mean [expr {[tcl::mathop::+ {*}[lmap sink $low { lindex $sink $axis }]] / double([llength $low])}]
   set high_mean [expr {[tcl::mathop::+ {*}[lmap sink $high { lindex $sink $axis }]] / double([llength $high])}]
   set far [expr {abs($buffer_at - $low_mean) > abs($buffer_at - $high_mean) ? $low : $high}]
+  set near [expr {$far eq $low ? $high : $low}]
 
   incr split_count
   set copy [odb::dbInst_create $block [$buffer getMaster] "clkbuf_split_$split_count"]
@@ -81,11 +95,19 @@ dict for {name net} $leaves {
   }
   $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
   $copy setPlacementStatus PLACED
+  set sum_x 0
+  set sum_y 0
+  foreach sink $near {
+    lassign $sink iterm found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $near]}] [expr {$sum_y / [llength $near]}]
 
   # The leaf's old wire still reaches the sinks that moved
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  puts "clock leaf $name: [llength $sinks] sinks, [llength $far] moved to [$copy getName]"
+  puts "clock net $name: [llength $sinks] sinks, [llength $far] moved to [$copy getName], [$buffer getName] moved to the other [llength $near]"
 }
 
 # Hold on the routed wires
@@ -100,20 +122,53 @@ for {set round 1} {$round <= $::env(CLOSE_HOLD_ROUNDS)} {incr round} {
   if {[close_hold_repair $::env(CLOSE_HOLD_TARGET_PS) $::env(CLOSE_HOLD_SETUP_MARGIN_PS)] == 0} break
 }
 
-# Only new and resized cells move in legalisation, and none into the error-return channel
+# Spare cells on a macro's halo or pin strip
+# In Q2 the spare placement left spare_g006_tie_0 0.05 um inside the strip of u_efft.u_line32's
+# macro, which the spare check (specification, Spare cells) rejects. Such a spare moves out in the
+# legalisation, with the macro grown by halo and strip blocked as the check grows it.
+set dbu [$block getDbUnitsPerMicron]
+set grow [expr {round(($::env(MACRO_HALO_UM) + $::env(PIN_STRIP_UM)) * $dbu)}]
+set strip_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend strip_boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+    [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+}
+set stray_spares {}
+foreach inst [$block getInsts] {
+  if {![string match "$::env(SPARE_PREFIX)*" [$inst getName]]} continue
+  set box [$inst getBBox]
+  foreach strip $strip_boxes {
+    lassign $strip x0 y0 x1 y1
+    if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+      lappend stray_spares [$inst getName]
+      break
+    }
+  }
+}
+puts "closing ECO: [llength $stray_spares] spares on a macro's halo or pin strip: $stray_spares"
+
+# Only new, resized and moved cells move in legalisation, and none into the error-return channel
 source flow/err_channel.tcl
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[lsearch -exact $stray_spares $name] >= 0} continue
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict get $before $name] ne $now} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+set strip_blockages {}
+if {[llength $stray_spares]} {
+  foreach strip $strip_boxes { lappend strip_blockages [odb::dbBlockage_create $block {*}$strip] }
+}
 
-# Clock wires on M1, V1 and M2 near the new cells
+# Clock wires on M1, V1 and M2 near the new and moving cells
 # A new cell over such a wire releases its clock net to the scratch route. In trial E24 that
 # rerouted 27 clock leaves and moved a register's clock edge by 3.7 ps. Each wire shape within
 # 20 um of a new cell gets a placement blockage for the legalisation, widened as the scratch
@@ -121,7 +176,9 @@ foreach inst [$block getInsts] {
 set tile [expr {10 * [$block getDbUnitsPerMicron]}]
 set near [dict create]
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} continue
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now && [lsearch -exact $stray_spares $name] < 0} continue
   lassign [$inst getLocation] x y
   for {set i -2} {$i <= 2} {incr i} {
     for {set j -2} {$j <= 2} {incr j} { dict set near [expr {$x / $tile + $i}],[expr {$y / $tile + $j}] 1 }
@@ -139,7 +196,7 @@ close $boxes
 puts "closing ECO: [llength $clock_blockages] clock wire shapes kept clear of new cells"
 
 legalise_clear_of_err_channel
-foreach blockage $clock_blockages { odb::dbBlockage_destroy $blockage }
+foreach blockage [concat $clock_blockages $strip_blockages] { odb::dbBlockage_destroy $blockage }
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 

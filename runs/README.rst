@@ -107,6 +107,9 @@ E32    E29, its markers kept out     12.2 (flow)  0         6.9       n/a   6 (c
 E33    E32, its markers kept out     12.2 (flow)  0         6.9       n/a   0 (chk)     115k   n/a       release_1_2.rst
 B13    rev. B on E32, no keepout     n/a          n/a       10.8 (br) n/a   4 (chk)     115k   n/a       release_1_2.rst
 B15    rev. B on E33, B13 kept out   n/a          n/a       10.8 (br) n/a   0 (chk)     115k   n/a       release_1_2.rst
+R1.2p  sign-off of E33, rev. A       12.2         0         6.9       0     0           115k   17,850    release_1_2.rst
+R1.2p  sign-off of B15, rev. B       12.2         0         6.9       0     0           115k   17,850    release_1_2.rst
+E34    E33, nets split, spare moved  12.2 (flow)  0         6.5       n/a   49 (chk)    115k   n/a       release_1_2.rst
 =====  ============================  ===========  ========  ========  ====  ==========  =====  ========  =========================
 
 A2 is the flow of commit 06c5bdf on the unchanged RTL, and

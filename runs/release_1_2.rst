@@ -408,6 +408,84 @@ rule check found 2 markers in the box of its nets before and after, none
 new. Revision A's views (``make views``) give setup +363.67 ps and hold
 +7.25 ps at their own budgets.
 
+Sign-off of E33 and B15 (R1.2p)
+-------------------------------
+
+R1.2p is ``signoff run`` on each revision's database of E33 and B15, in
+the development build folder, at 0065022 (4 jobs each, side by side,
+43 and 41 minutes), with ``make checks`` beside them. Both runs end
+SIGNOFF PASS, with the rtl item among the passed checks, so release 1.1's
+``tool:`` row is taken out of ``signoff/pending``, under which nothing
+failed::
+
+    SIGNOFF PASS calpe_fdc: 29 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults
+    SIGNOFF PASS calpe_fdc_revb: 30 passed; not applicable: antenna,
+      rebuilt, levels, faults
+
+==================================  ====================  ====================
+Sign-off figure (R1.2p)             revision A (E33)      revision B (B15)
+==================================  ====================  ====================
+setup at SS, func / shift           +12.16 ps / +5.71 ns  +12.16 ps / +5.69 ns
+hold at FF (both modes)             +6.85 ps              +6.85 ps
+hold at SS / TT                     +15.7 / +13.3 ps      +14.7 / +13.4 ps
+clock slew at TT, register pins     33.1 ps               33.1 ps
+IR drop VDD / VSS                   2.08% / 1.45%         2.08% / 1.45%
+power (workload)                    179.7 mW              179.7 mW
+routing rules, opens, shorts        0, 0, 0               0, 0, 0
+rtl registers proved                20,080 of 20,134      20,080 of 20,134
+ECO touched, frozen check           n/a                   0%, 0 changes
+throughput, latency (bench)         795.33 MS/s, 364      795.33 MS/s, 364
+==================================  ====================  ====================
+
+The worst hold endpoint at FF is ``u_inbuf_b.entry_q[499]`` from
+``br_b_q_port[3]`` in both modes and revisions. Figures through a macro
+rest on its typical-only timing view and are estimates.
+
+Two of our own checks failed on E33's database, so ``make signoff`` would
+not have passed there (``build/checks/summary.txt``)::
+
+    clock-tree     clock slew 73.7 ps at typical (limit 60)          FAIL
+    check-spares   ... farthest cell 22.5 um, 1 failed               FAIL
+
+The other six passed (scan shift 16 of 16 chains, SLVT 0.34% of 116,548
+cells, four-state 2 of 2, floorplan 0 of 302 items failed, views 18 of
+18, lane proof 6 of 6). The clock slew is at the inputs of the clock
+buffers on two nets inside the tree that the tree stage built in Q1:
+``clknet_3_0__leaf_clk`` (12 BUFx12 inputs, 73.7 ps at TT and 77.0 ps
+at SS, its driver 30 um east of all of them) and
+``clknet_7_40__leaf_clk_regs`` (20 inputs, 62.6 ps at TT). Sign-off's
+slew item reads register clock pins only (33.1 ps). In a timing trial on
+the routed wires an SLVT driver gave 72.4 ps at TT on the first net, a
+BUFx16f 71.0 ps and a BUFx24 70.0 ps, so the wire sets the slew as on
+A2. The spare check found ``spare_g006_tie_0`` 0.05 um inside the pin
+strip of ``u_efft.u_line32``'s macro, where the spare placement of Q1
+had left it. Both are mended in the closing ECO (E34).
+
+E34 and on: the tree's long nets split, a spare moved off a strip
+-----------------------------------------------------------------
+
+The closing ECO now splits every clock net driven by a cell whose sink
+pins include one over 60 ps at SS, buffer inputs as well as register
+clock pins, and the buffer it keeps moves to the middle of its half. Only
+cells whose master and place are unchanged are locked in the
+legalisation, and a spare on a macro's halo or pin strip is left free,
+with the grown macro boxes blocked. E34 (second worktree, 0065022 with
+these edits and E33's lists) split ``clknet_3_0__leaf_clk`` (6 of 12
+sinks to ``clkbuf_split_1``) and ``clknet_7_40__leaf_clk_regs`` (10 of
+20 to ``clkbuf_split_2``) and moved ``spare_g006_tie_0``; the ``clk``
+port net (60.1 ps at SS at ``clkbuf_regs_0_clk/A``, 48.9 ps at TT) is
+driven by the port and is not split. Its hold repair placed 73 and 1
+buffers, its scratch route went 747, 131, 58, 5, 5 to 0, and on the
+flow's extraction it gives setup +12.16 ps, hold +6.54 ps and register
+clock pin slew 49.8 ps. Our clock tree check on the closed database and
+its extraction gives 48.9 ps at TT at any tree pin (PASS; 64.5 ps at SS
+at the macro clock buffer outputs, as in release 1.0), and the spare
+check passes. The rule check found 49 new markers, 45 of them over
+``u_inbuf_b`` around the split net (x 6 to 34 um, y 99 to 126 um), where
+the new buffers and hold buffers stand, so the keepout lineage starts
+again there: E35 is E34 with its 44 new places kept out.
+
 Not run
 -------
 

@@ -314,9 +314,12 @@ every sign-off check, item and figure, of the build folder with another
 one.
 
 `make close` is the closing ECO on the detailed route's database, and the
-finishing stage takes its result. It splits each clock leaf with a
-register clock pin over 60 ps at SS, and a copy of the leaf buffer drives
-the half of the flops away from it.
+finishing stage takes its result. It splits each clock net driven by a
+cell with a sink pin (register, macro or clock cell input) over 60 ps at
+SS: a copy of the net's buffer drives the half of the sinks away from it,
+and the buffer moves to the middle of the half it keeps. It then repairs
+hold on the routed wires in rounds, and moves any spare cell that stands
+on a macro's halo or pin strip out of it in the legalisation.
 
 Both ECOs route in a scratch database. The edits end with the patched
 database, its DEF and the list of nets without wires;
