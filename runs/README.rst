@@ -110,6 +110,11 @@ B15    rev. B on E33, B13 kept out   n/a          n/a       10.8 (br) n/a   0 (c
 R1.2p  sign-off of E33, rev. A       12.2         0         6.9       0     0           115k   17,850    release_1_2.rst
 R1.2p  sign-off of B15, rev. B       12.2         0         6.9       0     0           115k   17,850    release_1_2.rst
 E34    E33, nets split, spare moved  12.2 (flow)  0         6.5       n/a   49 (chk)    115k   n/a       release_1_2.rst
+B16    rev. B on E34, B13 kept out   n/a          n/a       n/a       n/a   0 (chk)     115k   n/a       release_1_2.rst
+E35    E34, its places kept out      n/a          n/a       n/a       n/a   16 (DRT)    115k   n/a       release_1_2.rst
+E36    E34, M2 places rerouted       12.2 (flow)  0         6.5       n/a   20 (chk)    115k   n/a       release_1_2.rst
+E37    E36, its places kept out      12.2 (flow)  0         6.6       n/a   10 (chk)    115k   n/a       release_1_2.rst
+E38    E36, signal places rerouted   12.2 (flow)  0         6.6       n/a   15 (chk)    115k   n/a       release_1_2.rst
 =====  ============================  ===========  ========  ========  ====  ==========  =====  ========  =========================
 
 A2 is the flow of commit 06c5bdf on the unchanged RTL, and

@@ -485,6 +485,38 @@ check passes. The rule check found 49 new markers, 45 of them over
 ``u_inbuf_b`` around the split net (x 6 to 34 um, y 99 to 126 um), where
 the new buffers and hold buffers stand, so the keepout lineage starts
 again there: E35 is E34 with its 44 new places kept out.
+B16, ``make finish eco eco-markers`` on E34 in the second worktree with
+B13's keepouts, touched no instance, routed the 23 error-return nets
+clean and left no new marker (2 markers in its box before and after).
+
+E35 (``make close`` at d7f1b16, 148 keepouts) went 796, 203, 112, 33,
+20 and then stayed at 16 to 19 violations until the scratch route gave up
+after its 60th iteration, in 22 min: M2 spacing and end-of-line keepout markers
+against the new keepouts at three of E34's eight M2 places (y 108.13,
+115.19 and 116.72 um), as in E28. E36, started beside it in the second
+worktree once E35 had stalled, keeps out E34's places on M3 to M5 only
+and routes the 15 signal nets of its eight M2 markers again
+(``flow/close_reroute.txt``).
+
+E36 routed clean (777 violations in the first pass, 0 after the sixth),
+with E34's hold repair (73 and 1 buffers), setup +12.16 ps, hold +6.54 ps
+and clock pin slew 49.8 ps, and left 20 new markers, none on M2: corner
+spacing on M3 and M4 over ``u_inbuf_b`` and one on M3 at 17.37 169.77 um
+between the split net ``clknet_7_40__leaf_clk_regs`` and
+``clknet_leaf_436_clk_regs``. Three of its places E34 had marked as
+well. From here two trials run side by side, one in each worktree:
+
+- E37 (E36 with its places kept out, 155 keepouts): routed clean, setup
+  +12.16 ps, hold +6.55 ps, 10 new markers, four of them on M2.
+- E38 (E36 with the places of clock nets kept out, and the 16 signal nets
+  of its eight places between two signal nets routed again): routed
+  clean, hold +6.55 ps, 15 new markers, four of them on M2.
+
+Four places are marked in both (two on M2 at 25.84 108.20 and 26.95
+107.86 um, two on M3 at 25.97 106.17 and 24.07 107.76 um), so E37 leads:
+E39 is E37 with its M3 places kept out and the six signal nets of its M2
+places routed again; E40, beside it, is E39 with E38's eight places on M3
+and M4 kept out as well.
 
 Not run
 -------
