@@ -115,6 +115,11 @@ E35    E34, its places kept out      n/a          n/a       n/a       n/a   16 (
 E36    E34, M2 places rerouted       12.2 (flow)  0         6.5       n/a   20 (chk)    115k   n/a       release_1_2.rst
 E37    E36, its places kept out      12.2 (flow)  0         6.6       n/a   10 (chk)    115k   n/a       release_1_2.rst
 E38    E36, signal places rerouted   12.2 (flow)  0         6.6       n/a   15 (chk)    115k   n/a       release_1_2.rst
+E39    E37, M3 kept, M2 rerouted     12.2 (flow)  0         6.6       n/a   10 (chk)    115k   n/a       release_1_2.rst
+B17    rev. B on E39, B13 kept out   n/a          n/a       n/a       n/a   n/a         115k   n/a       release_1_2.rst
+R1.2q  sign-off of E39, rev. A       12.2         0         6.6       0     10 (rte)    115k   n/a       release_1_2.rst
+E40    E39, E38's places kept out    12.2 (flow)  0         6.6       n/a   8 (chk)     115k   n/a       release_1_2.rst
+E41    E40, its M3 places kept out   12.2 (flow)  0         6.6       n/a   2 (chk)     115k   n/a       release_1_2.rst
 =====  ============================  ===========  ========  ========  ====  ==========  =====  ========  =========================
 
 A2 is the flow of commit 06c5bdf on the unchanged RTL, and
@@ -125,6 +130,9 @@ slew only at the cost of routing and drc markers, and E6 and E7 had not
 finished their route (``closing_eco.rst``). final_revA.png and
 final_revB.png show both revisions' finished layouts with every signal
 pin marked by group (``make final-images``).
+release_1_2_E39_revA.png is revision A of R1.2q (closing ECO E39) as
+finished, the picture that ``make finish`` writes with
+``scripts/layout_image.py``.
 Two names stand for two runs each: S1 is the plain-adder synthesis
 (``synthesis.rst``) and the first sign-off run (``signoff_revA.rst``), and
 G1 is a power grid candidate (``power_grid.rst``) and the outline goal's

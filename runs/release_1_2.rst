@@ -430,7 +430,7 @@ setup at SS, func / shift           +12.16 ps / +5.71 ns  +12.16 ps / +5.69 ns
 hold at FF (both modes)             +6.85 ps              +6.85 ps
 hold at SS / TT                     +15.7 / +13.3 ps      +14.7 / +13.4 ps
 clock slew at TT, register pins     33.1 ps               33.1 ps
-IR drop VDD / VSS                   2.08% / 1.45%         2.08% / 1.45%
+IR drop VDD / VSS                   2.08% / 1.45%         passes (not kept)
 power (workload)                    179.7 mW              179.7 mW
 routing rules, opens, shorts        0, 0, 0               0, 0, 0
 rtl registers proved                20,080 of 20,134      20,080 of 20,134
@@ -518,10 +518,45 @@ E39 is E37 with its M3 places kept out and the six signal nets of its M2
 places routed again; E40, beside it, is E39 with E38's eight places on M3
 and M4 kept out as well.
 
+E39 (``make close`` at f1cf2a5, 163 keepouts, 42 nets routed again)
+routed clean, with setup +12.16 ps, hold +6.55 ps and clock pin slew
+49.8 ps, and left 10 new markers (two on M2, eight on M3). E40 (E39 with
+E38's eight places on M3 and M4 kept out as well) left 8, the same places
+but two. E41 (E40 with its seven M3 places kept out; its M2 place, between
+``_064497_``, already routed again, and a held clock net, left as it
+was) left 2: that M2 place again and one on M3 at 15.25 115.04 um. E42,
+E41 with both places kept out, was running in the second worktree when
+this record was written; its lists are ``flow/close_keepouts.txt`` and
+``flow/close_reroute.txt`` at the commit that adds this paragraph.
+
+Sign-off of E39 and B17 (R1.2q)
+-------------------------------
+
+R1.2q is E39 with ``make finish views eco views-revb`` at f1cf2a5 in the
+development build folder (B17 is revision B on E39 with B13's keepouts:
+no instance touched, 23 nets routed clean), then ``signoff run`` on each
+revision (4 jobs each, side by side) and ``make checks THREADS=4``
+beside them. ``make eco-markers`` did not run on B17.
+
+All eight of our checks pass on E39's databases: clock tree 48.9 ps at TT
+at any tree pin (limit 60), spares 0 failed (50 groups, farthest cell
+22.5 um), scan shift 16 of 16 chains (19,443 flops), SLVT 0.34% of
+116,509 cells, four-state 2 of 2, floorplan 0 of 302 failed, views 18 of
+18, lane proof 6 of 6.
+
+Sign-off's routing check fails on revision A: its rules item finds the
+ten corner spacing markers that ``make close-markers`` found as new in
+E39 (2 on M2, 8 on M3, all over ``u_inbuf_b``), and so does the check on
+revision B, which holds them unchanged. Every other check that had ended
+when this record was written passed, with setup +12.16 ps at SS and hold
++6.55 ps at FF (goal 6 ps). So the router's rule check of the closing
+ECO is what sign-off judges here, and a closing ECO with new markers
+cannot pass.
+
 Not run
 -------
 
-The closing ECO's next trial with E24's keepouts and a hold fix, revision B's ECO and its
-trials (their lists start empty, since release 1.1's belong to release
-1.1's route: ``eco/release_1_1``, run at d724636), the hand-off views,
-sign-off of both revisions and our layout checks.
+E42's rule check and any sign-off of it; ``make eco-markers`` on B17 and
+on any revision B after it; the views' and revision B's runs on a closing
+ECO without new markers; a ``make signoff`` of release 1.2 from a clean
+checkout; ``--release`` and ``--record`` runs of release 1.2.

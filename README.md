@@ -22,12 +22,16 @@ release 1.0's unless a line names release 1.1.
 
 The RTL at the head of this repository is newer than both releases: it
 mends four faults of the error receiver, the spectrum store and the
-statistics unit (Release 1.2 below). It passes the bench and has been
-laid out to the detailed route (runs Q1 and Q2, commit f1dcc20), but not
-closed or signed off, so no final layout figure in this file belongs to
-it.
+statistics unit (Release 1.2 below). Release 1.2 is laid out and closed
+but not signed off. Both revisions passed sign-off (SIGNOFF PASS) on the
+closing ECO E33 and revision B B15 at commit 0065022 (R1.2p), but two of
+our own checks failed on that layout, so the closing ECO was changed; on
+its result at f1cf2a5 (E39, R1.2q) our checks pass and sign-off's routing
+check fails on ten router-rule markers that the closing ECO leaves over
+the input buffer. Which figures below belong to which run is said where
+they stand.
 
-## Release 1.2 (RTL mended, layout open)
+## Release 1.2 (RTL mended, closing ECO open)
 
 Release 1.2 changes the RTL of three units, with the specification,
 `doc/interface.rst`, the reference model and the bench:
@@ -72,21 +76,56 @@ markers on 4 signal nets and VSS after 2 h 50 min, where Q1 and release
 1.1's R1.1a had run for over four hours (`runs/release_1_2.rst`). On
 R1.0's stage times this brings `make signoff` to about 5 hours.
 
-The closing ECO's and revision B's keepout and reroute lists start empty
-for release 1.2. Release 1.1's lists are kept in `eco/release_1_1` and run
-at commit d724636, where the flow reads them from `flow/` and `eco/`.
+The closing ECO's and revision B's keepout and reroute lists started
+empty for release 1.2. Release 1.1's lists are kept in `eco/release_1_1`
+and run at commit d724636, where the flow reads them from `flow/` and
+`eco/`. The trials on Q2 (E24 to E42, B13 to B17) are in
+`runs/release_1_2.rst`; every database named here was built stage by
+stage in the development build folder, not from a clean checkout.
 
-A first closing ECO on Q2 (E24, empty lists) routed its 93 nets and the
-123 held nets that cross its new cells clean in the scratch route, and
-gave setup +12.16 ps at SS, hold +5.38 ps at FF and register clock pin
-slew 49.8 ps at SS on the flow's extraction. Two input-buffer endpoints
-are under sign-off's 6 ps hold goal there, and the router's rule check
-(`make close-markers`) found 56 new markers, whose places
-`flow/close_keepouts.txt` now keeps out for the next trial.
+Closing ECO E33 (commit 53eacb5's lists, hold repair in up to three
+rounds, clock wires on M1 and M2 kept clear of new cells) routed clean in
+its scratch route and left no new router-rule marker. Revision B on it
+(B15) touched no instance and routed the 23 error-return nets again. Both
+signed off in R1.2p (`signoff run` at 0065022):
 
-Open in release 1.2: the closing ECO's hold and keepout trials, revision
-B and its trials, the views, sign-off of both revisions and our layout
-checks. None of them has run to its end on this RTL.
+| Figure (R1.2p, sign-off) | Required | Revision A (E33) | Revision B (B15) |
+|---|---|---|---|
+| Setup at SS, func / shift | >= 0 | +12.16 ps / +5.71 ns | +12.16 ps / +5.69 ns |
+| Hold at FF, both modes | >= 6 ps (goal `hold_slack_ns`) | +6.85 ps | +6.85 ps |
+| Clock slew at TT, register clock pins | <= 60 ps | 33.1 ps | 33.1 ps |
+| Static IR drop VDD, VSS | <= 3% | 2.08%, 1.45% at 179.7 mW | passes, at 179.7 mW (figures not kept) |
+| Routing, DRC deck, LVS | clean | 0 violations, 0 judged markers, passes | the same |
+| rtl check | passes | passes (20,080 of 20,134 register next states proved, 64 random runs) | passes |
+| Revision B ECO size, frozen check | <= 3%, unchanged | n/a | 0%, 0 changes |
+| Throughput, latency (bench) | >= 795 MS/s, <= 560 cycles | 795.33 MS/s, 364 | 795.33 MS/s, 364 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
+
+On the same databases our clock tree check read 73.7 ps at TT at the
+inputs of twelve clock buffers on one net inside the tree (77.0 ps at SS;
+the net's driver stood 30 um from all of them) and 62.6 ps on another,
+against the specification's 60 ps at every tree pin, and our spare check
+found one tie cell 0.05 um inside a macro's pin strip. Sign-off's slew
+item reads register clock pins only. So `make signoff` would have failed
+there, and E33 is not the release.
+
+The closing ECO now splits every clock net driven by a cell whose sinks
+include a pin over 60 ps at SS, and moves the kept buffer to the middle
+of its half; a spare on a macro's halo or pin strip moves out in the
+legalisation. That changed the new cells over the input buffer, and the
+keepout trials started again there (E34 to E42). In R1.2q (E39 and
+revision B B17 at f1cf2a5, `make finish views eco views-revb`, the two
+sign-off runs and `make checks`) all eight of our checks pass (clock
+slew 48.9 ps at TT at any tree pin, spare check 0 failed), setup is
++12.16 ps at SS and hold +6.55 ps at FF, and sign-off's routing check
+fails on revision A with the ten corner spacing markers (2 on M2, 8 on
+M3) that the router's rule check had found new in E39. E41 left two new
+markers; E42, with both kept out, was running when this was written, and
+its lists are the ones in `flow/` at the head.
+
+Open in release 1.2: a closing ECO without new router-rule markers, and
+on it revision B's marker check, the views, both sign-off runs and our
+checks; then a `make signoff` from a clean checkout as the run of record.
 
 ## Release 1.1
 
@@ -352,12 +391,17 @@ router's remaining markers (`route/route_drc.rpt`).
 
 Release 1.2:
 
-- Its layout has been made to the detailed route (Q2) only, so none of
-  its final layout figures exist yet. The closing ECO and revision B need
-  new keepout trials on Q2's route before a `make signoff` of about 5
-  hours can pass in one working stretch of this machine.
-- The detailed route leaves its last markers to the closing ECO's
-  scratch route, which has not yet run on release 1.2 (Q2 left 6).
+- It is not signed off: the closing ECO at the head has not yet run
+  without new router-rule markers, which sign-off's routing check judges
+  (R1.2q failed on ten). The layout that did sign off (E33, R1.2p) fails
+  our clock slew and spare checks.
+- The scratch router does not check corner spacing against held wiring,
+  so each closing ECO trial needs the rule check and a next trial; over
+  the input buffer, keepouts on M2 stall the scratch route (E28, E35), so
+  M2 places route their nets again instead.
+- Hold at FF is +6.55 ps on E39 (+6.85 ps on E33), against the 6 ps goal.
+- Its figures come from stages built one at a time in the development
+  build folder; no clean-checkout `make signoff` has run on it.
 - The bench does not compare the 96 samples of a block with an input
   fault, whose values the interface leaves free.
 - The 4/3 factor on E is exact in expectation for white signals only; in
