@@ -120,6 +120,7 @@ B17    rev. B on E39, B13 kept out   n/a          n/a       n/a       n/a   n/a 
 R1.2q  sign-off of E39, rev. A       12.2         0         6.6       0     10 (rte)    115k   n/a       release_1_2.rst
 E40    E39, E38's places kept out    12.2 (flow)  0         6.6       n/a   8 (chk)     115k   n/a       release_1_2.rst
 E41    E40, its M3 places kept out   12.2 (flow)  0         6.6       n/a   2 (chk)     115k   n/a       release_1_2.rst
+E42    E41, its places kept out      12.2 (flow)  0         6.6       n/a   0 (chk)     115k   n/a       release_1_2.rst
 =====  ============================  ===========  ========  ========  ====  ==========  =====  ========  =========================
 
 A2 is the flow of commit 06c5bdf on the unchanged RTL, and

@@ -524,10 +524,12 @@ routed clean, with setup +12.16 ps, hold +6.55 ps and clock pin slew
 E38's eight places on M3 and M4 kept out as well) left 8, the same places
 but two. E41 (E40 with its seven M3 places kept out; its M2 place, between
 ``_064497_``, already routed again, and a held clock net, left as it
-was) left 2: that M2 place again and one on M3 at 15.25 115.04 um. E42,
-E41 with both places kept out, was running in the second worktree when
-this record was written; its lists are ``flow/close_keepouts.txt`` and
-``flow/close_reroute.txt`` at the commit that adds this paragraph.
+was) left 2: that M2 place again and one on M3 at 15.25 115.04 um. E42
+(E41 with both places kept out, 178 keepouts, the lists in ``flow/`` at
+92991ec) routed clean in the second worktree with setup +12.16 ps and
+hold +6.55 ps at FF on the flow's extraction, and ``make close-markers``
+found 30 markers in its box against 34 before, none new. Its finishing
+stage, views, revision B and sign-off have not run.
 
 Sign-off of E39 and B17 (R1.2q)
 -------------------------------
@@ -544,19 +546,23 @@ at any tree pin (limit 60), spares 0 failed (50 groups, farthest cell
 116,509 cells, four-state 2 of 2, floorplan 0 of 302 failed, views 18 of
 18, lane proof 6 of 6.
 
-Sign-off's routing check fails on revision A: its rules item finds the
-ten corner spacing markers that ``make close-markers`` found as new in
-E39 (2 on M2, 8 on M3, all over ``u_inbuf_b``), and so does the check on
-revision B, which holds them unchanged. Every other check that had ended
-when this record was written passed, with setup +12.16 ps at SS and hold
-+6.55 ps at FF (goal 6 ps). So the router's rule check of the closing
-ECO is what sign-off judges here, and a closing ECO with new markers
-cannot pass.
+Both runs end SIGNOFF FAIL on the same two checks::
+
+    SIGNOFF FAIL calpe_fdc (not signed off): 27 passed; failed: routing, drc
+    SIGNOFF FAIL calpe_fdc_revb (not signed off): 28 passed; failed: routing, drc
+
+The routing check's rules item finds the ten corner spacing markers that
+``make close-markers`` found as new in E39 (2 on M2, 8 on M3, all over
+``u_inbuf_b``), and the DRC deck finds the same ten places under M2.S.6
+and M3.S.6 (corner-to-corner spacing of 20 nm). Revision B holds them
+unchanged. Every other check passed, with setup +12.16 ps at SS and hold
++6.55 ps at FF (goal 6 ps), rtl included. So a closing ECO with new
+router-rule markers cannot pass, and E42 is the candidate.
 
 Not run
 -------
 
-E42's rule check and any sign-off of it; ``make eco-markers`` on B17 and
+E42's finishing stage, views, revision B and sign-off; ``make eco-markers`` on B17 and
 on any revision B after it; the views' and revision B's runs on a closing
 ECO without new markers; a ``make signoff`` of release 1.2 from a clean
 checkout; ``--release`` and ``--record`` runs of release 1.2.

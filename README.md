@@ -119,13 +119,16 @@ sign-off runs and `make checks`) all eight of our checks pass (clock
 slew 48.9 ps at TT at any tree pin, spare check 0 failed), setup is
 +12.16 ps at SS and hold +6.55 ps at FF, and sign-off's routing check
 fails on revision A with the ten corner spacing markers (2 on M2, 8 on
-M3) that the router's rule check had found new in E39. E41 left two new
-markers; E42, with both kept out, was running when this was written, and
-its lists are the ones in `flow/` at the head.
+M3) that the router's rule check had found new in E39; the DRC deck
+fails on the same ten places (M2.S.6, M3.S.6), and both runs end SIGNOFF
+FAIL. E41 left two new markers. E42, with both kept out (the lists in
+`flow/` at the head), routed clean with setup +12.16 ps and hold +6.55 ps
+on the flow's extraction and left no new marker; its finishing stage,
+revision B and sign-off have not run.
 
-Open in release 1.2: a closing ECO without new router-rule markers, and
-on it revision B's marker check, the views, both sign-off runs and our
-checks; then a `make signoff` from a clean checkout as the run of record.
+Open in release 1.2: on E42, revision B's marker check, the views, both
+sign-off runs and our checks; then a `make signoff` from a clean checkout
+as the run of record.
 
 ## Release 1.1
 
@@ -391,9 +394,10 @@ router's remaining markers (`route/route_drc.rpt`).
 
 Release 1.2:
 
-- It is not signed off: the closing ECO at the head has not yet run
-  without new router-rule markers, which sign-off's routing check judges
-  (R1.2q failed on ten). The layout that did sign off (E33, R1.2p) fails
+- It is not signed off: sign-off judges the closing ECO's new
+  router-rule markers (R1.2q failed on ten, in its routing and drc
+  checks), and E42, the first trial at the head without new markers, has
+  not been signed off. The layout that did sign off (E33, R1.2p) fails
   our clock slew and spare checks.
 - The scratch router does not check corner spacing against held wiring,
   so each closing ECO trial needs the rule check and a next trial; over
