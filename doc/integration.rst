@@ -27,7 +27,7 @@ north-west      0           203
 ==============  ==========  ==========
 
 The die area is 53,592 um2 against the specification's 54,600 um2 at
-most (sign-off goal ``die_area_um2``, runs G1 and GB1, ``runs/handoff.rst``).
+most (sign-off goal ``die_area_um2``, run R1.2, ``runs/release_1_2.rst``).
 The notch is 132 x 101.5 um. The block has no pins on its north edge or on
 the two notch edges.
 
@@ -35,18 +35,18 @@ The rows and cells stay inside the core, at least 2.13 um from every die
 edge, but signal wires and the grid's straps reach closer to the notch
 edges. The
 table gives the smallest gap of each metal layer's shapes to each notch
-edge in both revisions' GDS (``make edge-clearance``, which runs
-``scripts/edge_clearance.py``).
+edge in both revisions' GDS of R1.2, which are the same
+(``make edge-clearance``, which runs ``scripts/edge_clearance.py``).
 
 =====  ======================  =======================
 Layer  Notch west edge (um)    Notch south edge (um)
 =====  ======================  =======================
 M1     2.184                   2.131
-M2     0.037                   0.160
+M2     0.037                   0.124
 M3     0.042                   0.095
-M4     0.103                   0.100
-M5     0.168                   0.849
-M6     0.157                   0.860
+M4     0.463                   0.100
+M5     0.216                   1.099
+M6     0.205                   1.099
 M7     0.768                   1.099
 M8     1.000                   1.104
 M9     2.840                   1.000
@@ -107,8 +107,8 @@ the same width and pitch, then a mesh on M7 to M5 and the rails on M1 and
 M2. The top connects its grid to the M9 straps. M9 is the block's top
 layer, and the pins are the only shapes a top-level supply may touch.
 
-The static IR drop inside the block is 2.08% on ``VDD`` and 1.50% on
-``VSS`` at 180.4 mW (sign-off run S8), counted from the M9 pins, against
+The static IR drop inside the block is 2.08% on ``VDD`` and 1.45% on
+``VSS`` at 179.6 mW (sign-off run R1.2), counted from the M9 pins, against
 3% per rail. The top's own drop adds to it, so the chip must keep its drop
 to the M9 pins within whatever share of the chip's budget remains.
 
@@ -116,42 +116,43 @@ Clock
 -----
 
 ``clk`` enters on M5 at x = 129.4 um on the south edge. The pin drives two
-BUFx12 cells, the tree's root about 98 um north of it and a delay buffer
-beside it that starts a smaller branch, and one tree of BUFx12 cells
-serves 19,441 register and 26 macro clock pins in both modes. Revision B
-keeps revision A's tree unchanged (sign-off frozen check, run RB8).
-Figures are from ``make clock-tree`` on each final database with its
-hand-off SPEF.
+BUFx12 cells, the tree's root about 99 um north of it and a delay buffer
+51 um north of it that starts a smaller branch, and one tree of BUFx12
+cells serves 19,445 register and 26 macro clock pins in both modes.
+Revision B keeps revision A's tree unchanged (sign-off frozen check, run
+R1.2). Figures are from ``make clock-tree`` on each final database of R1.2
+with its hand-off SPEF, in the functional mode.
 
 =========================  =======================  =======================
 Figure                     Revision A               Revision B
 =========================  =======================  =======================
-clk pin capacitance, SS    11.8 fF (Liberty model)  11.8 fF
-insertion at SS            294.7 to 352.7 ps        294.7 to 352.7 ps
-mean insertion at SS       317.9 ps                 317.9 ps
-skew at SS                 58.0 ps                  58.0 ps
-insertion at FF            179.9 to 217.5 ps        179.9 to 217.5 ps
-mean insertion at FF       196.0 ps                 196.0 ps
-skew at FF                 37.5 ps                  37.5 ps
-slew at SS, any tree pin   64.6 ps                  64.6 ps
-slew at SS, clock pins     57.4 ps                  57.4 ps
-slew at TT, any tree pin   56.0 ps                  56.0 ps
-slew at TT, clock pins     51.7 ps                  51.8 ps
-slew at FF, any tree pin   55.3 ps                  55.3 ps
-slew at FF, clock pins     49.7 ps                  49.7 ps
+clk pin capacitance, SS    12.1 fF (Liberty model)  12.1 fF
+insertion at SS            295.8 to 350.9 ps        295.8 to 350.9 ps
+mean insertion at SS       315.7 ps                 315.7 ps
+skew at SS                 55.1 ps                  55.1 ps
+insertion at FF            182.2 to 215.1 ps        182.2 to 215.1 ps
+mean insertion at FF       193.9 ps                 193.9 ps
+skew at FF                 32.9 ps                  32.9 ps
+slew at SS, any tree pin   64.5 ps                  64.5 ps
+slew at SS, clock pins     49.8 ps                  49.8 ps
+slew at TT, any tree pin   48.9 ps                  48.9 ps
+slew at TT, clock pins     35.6 ps                  35.6 ps
+slew at FF, any tree pin   44.1 ps                  44.1 ps
+slew at FF, clock pins     31.3 ps                  31.3 ps
 =========================  =======================  =======================
 
-The highest slew at SS, 64.6 ps, is at the output of the clock buffer of
-the inverse FFT's 64x64 macro. The specification's limit of 60 ps is
-judged at TT, where sign-off's clocks check passes.
+The highest slew at SS, 64.5 ps, is at the output of the clock buffer of
+the spectrum store's fourth macro (``u_store/u_ram3``). The
+specification's limit of 60 ps is judged at TT, where sign-off's clocks
+check passes, and the slews in the shift mode were not read.
 
 The port budgets count from the mean clock arrival at the block's
 registers, not from the ``clk`` pin. An input delay of 377 ps, for
-example, leaves the top 377 ps after the mean register arrival, 317.9 ps
+example, leaves the top 377 ps after the mean register arrival, 315.7 ps
 after the edge at the pin at SS. The Liberty models carry the tree in their
 arcs, and their ``min_clock_tree_path`` and ``max_clock_tree_path`` are
-the insertion that the top's timing will use: 267.2 to 335.8 ps at SS and
-168.0 to 213.1 ps at FF. These are 4 to 28 ps below our check's figures
+the insertion that the top's timing will use: 268.0 to 334.0 ps at SS and
+170.2 to 210.0 ps at FF. These are 5 to 28 ps below our check's figures
 above, which time the flat database with its SPEF and the SDC's driver on
 ``clk``. The models are written without that driver, since the top adds
 its own, but we have not traced the whole difference.
@@ -161,38 +162,38 @@ Port budgets and margins
 
 Budgets are the specification's, as input and output delays in the
 functional mode at 943 ps. Slacks are the worst of each group in ps, from
-``make port-slacks`` (run PS1, ``runs/handoff.rst``), which runs
+``make port-slacks`` on the databases of the run of record R1.2
+(``runs/release_1_2.rst``), which runs
 ``eco/port_slack.tcl`` on each final database with its own SDC and the
 flow's extraction.
 
-=================  ======  ======  ===============  ===============  ===========  ===========
-Group              Budget  Budget  Setup SS         Setup FF         Hold SS      Hold FF
-                   A       B       A / B            A / B            A / B        A / B
-=================  ======  ======  ===============  ===============  ===========  ===========
-``br_*`` inputs    377     490     270.5 / 157.5    402.2 / 289.2    41.1 / 41.1  13.0 / 13.0
-``err_*`` inputs   424     424     231.7 / 205.0    358.3 / 332.6    76.4 / 89.7  35.0 / 42.7
-``out_*`` outputs  377     472     342.3 / 247.3    439.3 / 344.3    77.6 / 77.6  35.7 / 35.7
-=================  ======  ======  ===============  ===============  ===========  ===========
+=================  ======  ======  ===============  ===============  =============  ===========
+Group              Budget  Budget  Setup SS         Setup FF         Hold SS        Hold FF
+                   A       B       A / B            A / B            A / B          A / B
+=================  ======  ======  ===============  ===============  =============  ===========
+``br_*`` inputs    377     490     279.1 / 165.6    404.0 / 290.7    34.3 / 34.7    10.4 / 10.6
+``err_*`` inputs   424     424     235.8 / 208.0    359.0 / 338.3    40.6 / 47.4    9.9 / 13.7
+``out_*`` outputs  377     472     301.6 / 206.9    419.0 / 324.2    101.8 / 101.5  48.3 / 48.1
+=================  ======  ======  ===============  ===============  =============  ===========
 
 Sign-off judges the same paths with its own extraction and 5% OCV.
-Revision A passes at its budgets in run S8 and revision B at its budgets
-in run RB8, with a worst setup slack of 11.1 ps and a worst hold slack of
-2.1 ps at FF over the whole block in each. The port registers stand within
-25.6 ps of the mean register arrival at SS (S8), against 47.15 ps, 5% of
-the period. The release run R1.0's sign-off runs give the same figures
-(``runs/release.rst``).
+Revision A passes at its budgets and revision B at its own in the run of
+record R1.2, with a worst setup slack of 12.16 ps at SS and a worst hold
+slack of 6.55 ps at FF over the whole block in each. The port registers
+stand within 20.7 ps of the mean register arrival at SS, against 47.15
+ps, 5% of the period.
 
-The block's own hold margin is small: its worst hold slack, 2.1 ps at FF,
-lies on a scan path between the input buffers. A top that times the block
-flat, with its own extraction and its own drivers on the inputs, should
-confirm hold inside the block as well as at its ports.
+The block's own hold margin is small: its worst hold slack, 6.55 ps at
+FF, is only just over the 6 ps that we keep for a top. A top that times
+the block flat, with its own extraction and its own drivers on the
+inputs, should confirm hold inside the block as well as at its ports.
 
 Every input is taken by port flops with no logic in front of them, hold
 buffers aside, and every output comes from a flop. The SDC views drive each input with a BUFx4 and
 load each output with 5 fF. The Liberty models leave the driver out, so
 that the top's own driver is counted once. In revision B the ``err_*``
-inputs present 1.8 to 13.5 fF at SS (``err_valid`` the most), against 0.9
-to 1.1 fF in revision A, because their port flops stayed near the east
+inputs present 2.2 to 11.8 fF at SS (``err_tag[1]`` the most), against 0.9
+to 1.6 fF in revision A (R1.2's Liberty models), because their port flops stayed near the east
 edge and the new wires run up to them from the south edge.
 
 Reset and scan
@@ -204,8 +205,8 @@ two-flop synchroniser. It must stay low for at least two rising edges of
 (``interface.rst``).
 
 The netlist has 16 scan chains that the RTL does not have. Chain i runs
-from ``scan_in[i]`` to ``scan_out[i]`` and holds 1,214 or 1,215 flops,
-19,439 in all; ``scan_en`` selects shift. The two reset synchroniser flops
+from ``scan_in[i]`` to ``scan_out[i]`` and holds 1,215 or 1,216 flops,
+19,443 in all; ``scan_en`` selects shift. The two reset synchroniser flops
 are not on a chain.
 
 ============  ========================================================
@@ -282,6 +283,6 @@ rests on that view and is an estimate: setup and hold of paths into and
 out of the macros, the macros' share of the clock load and the insertion
 figures above, and the power and IR drop. Sign-off's power figure adds
 each macro's Liberty power to the specification's 1.5 mW per macro, which
-comes to 95.5 mW of the 180.4 mW for the 13 macros (S8). The
+comes to 95.5 mW of the 179.6 mW for the 13 macros (R1.2). The
 Liberty models' port arcs end and start at port flops and pass through no
 macro.

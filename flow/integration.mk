@@ -68,9 +68,9 @@ FINAL_IMAGES_DIR := $(BUILD)/final_images
 
 .PHONY: final-images final-images-selftest
 
-# Release 1.0's pictures keep their names while it is the released design
-FINAL_IMAGE_A ?= runs/final_revA.png
-FINAL_IMAGE_B ?= runs/final_revB.png
+# Pictures of the released design, release 1.2
+FINAL_IMAGE_A ?= runs/release_1_2_revA.png
+FINAL_IMAGE_B ?= runs/release_1_2_revB.png
 
 final-images:
 	test -f $(FINAL).def || { echo "no DEF $(FINAL).def"; exit 1; }

@@ -97,7 +97,7 @@ Q1     release 1.2, global route     1.4          0         12.0      0     n/a 
 Q2     release 1.2, route to pass 7  n/a          n/a       n/a       0     6 (DRT)     115k   17,784    release_1_2.rst
 E24    closing ECO on Q2             12.2 (flow)  0         5.4       n/a   56 (chk)    115k   n/a       release_1_2.rst
 E25    E24 with its keepouts         n/a          n/a       n/a       n/a   1 (DRT)     115k   n/a       release_1_2.rst
-E26    hold rounds, clock wires kept 12.2 (flow)  0         7.1       n/a   45 (chk)    115k   n/a       release_1_2.rst
+E26    hold rounds, clock wire kept  12.2 (flow)  0         7.1       n/a   45 (chk)    115k   n/a       release_1_2.rst
 E27    E26 without keepouts          12.2 (flow)  0         7.1       n/a   52 (chk)    115k   n/a       release_1_2.rst
 E28    E27 with E26's keepouts       n/a          n/a       n/a       n/a   4 (DRT)     115k   n/a       release_1_2.rst
 E29    E28, two keepouts rerouted    12.2 (flow)  0         6.9       n/a   8 (chk)     115k   n/a       release_1_2.rst
@@ -105,8 +105,8 @@ E30    E29, west markers rerouted    12.2 (flow)  0         6.9       n/a   21 (
 E31    E29, M3 kept, M2 rerouted     12.2 (flow)  0         7.1       n/a   9 (chk)     115k   n/a       release_1_2.rst
 E32    E29, its markers kept out     12.2 (flow)  0         6.9       n/a   6 (chk)     115k   n/a       release_1_2.rst
 E33    E32, its markers kept out     12.2 (flow)  0         6.9       n/a   0 (chk)     115k   n/a       release_1_2.rst
-B13    rev. B on E32, no keepout     n/a          n/a       10.8 (br) n/a   4 (chk)     115k   n/a       release_1_2.rst
-B15    rev. B on E33, B13 kept out   n/a          n/a       10.8 (br) n/a   0 (chk)     115k   n/a       release_1_2.rst
+B13    rev. B on E32, no keepout     n/a          n/a       10.8(br)  n/a   4 (chk)     115k   n/a       release_1_2.rst
+B15    rev. B on E33, B13 kept out   n/a          n/a       10.8(br)  n/a   0 (chk)     115k   n/a       release_1_2.rst
 R1.2p  sign-off of E33, rev. A       12.2         0         6.9       0     0           115k   17,850    release_1_2.rst
 R1.2p  sign-off of B15, rev. B       12.2         0         6.9       0     0           115k   17,850    release_1_2.rst
 E34    E33, nets split, spare moved  12.2 (flow)  0         6.5       n/a   49 (chk)    115k   n/a       release_1_2.rst
@@ -121,6 +121,10 @@ R1.2q  sign-off of E39, rev. A       12.2         0         6.6       0     10 (
 E40    E39, E38's places kept out    12.2 (flow)  0         6.6       n/a   8 (chk)     115k   n/a       release_1_2.rst
 E41    E40, its M3 places kept out   12.2 (flow)  0         6.6       n/a   2 (chk)     115k   n/a       release_1_2.rst
 E42    E41, its places kept out      12.2 (flow)  0         6.6       n/a   0 (chk)     115k   n/a       release_1_2.rst
+R1.2a  release 1.2 of record, route  n/a          n/a       n/a       0     6 (DRT)     115k   17,784    release_1_2.rst
+R1.2b  R1.2, E42 to B's views        12.2 (flow)  0         6.6       n/a   0 (chk)     115k   n/a       release_1_2.rst
+R1.2c  R1.2 sign-off, rev. A         12.2         0         6.6       0     0           117k   17,848    release_1_2.rst
+R1.2c  R1.2 sign-off, rev. B         12.2         0         6.6       0     0           117k   17,848    release_1_2.rst
 =====  ============================  ===========  ========  ========  ====  ==========  =====  ========  =========================
 
 A2 is the flow of commit 06c5bdf on the unchanged RTL, and
@@ -133,7 +137,8 @@ final_revB.png show both revisions' finished layouts with every signal
 pin marked by group (``make final-images``).
 release_1_2_E39_revA.png is revision A of R1.2q (closing ECO E39) as
 finished, the picture that ``make finish`` writes with
-``scripts/layout_image.py``.
+``scripts/layout_image.py``. release_1_2_revA.png and release_1_2_revB.png
+are both revisions of R1.2 as finished, drawn by ``make final-images``.
 Two names stand for two runs each: S1 is the plain-adder synthesis
 (``synthesis.rst``) and the first sign-off run (``signoff_revA.rst``), and
 G1 is a power grid candidate (``power_grid.rst``) and the outline goal's
@@ -155,7 +160,10 @@ parts 2 and 3 of release 1.1's run of record in the same clone as
 R1.1a, at 4c2cf5f and d724636; both sign-off runs of R1.1c end SIGNOFF
 OPEN on the rtl item alone, as do the ``--record`` runs R1.1R. Q1 is
 ``make groute`` on release 1.2's RTL (517c188) in a new build folder, and
-Q2 ``make groute route`` at f1dcc20, whose route stops after pass 7. DRC counts marked (DRT) are the router's own, (rte) is signoff's
+Q2 ``make groute route`` at f1dcc20, whose route stops after pass 7.
+R1.2a to R1.2c are release 1.2's run of record, ``make signoff`` in a
+clean clone of 42c0ac7 (its route, the stages from the closing ECO to
+revision B's views, and the sign-off runs with our checks). DRC counts marked (DRT) are the router's own, (rte) is signoff's
 routing check, (chk) the router's rule check around an ECO's route
 (``make close-markers``), and the others are signoff's drc deck. The power grid trials G0
 to G4 on C2's database are in ``power_grid.rst``, and the incremental

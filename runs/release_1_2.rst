@@ -559,10 +559,93 @@ unchanged. Every other check passed, with setup +12.16 ps at SS and hold
 +6.55 ps at FF (goal 6 ps), rtl included. So a closing ECO with new
 router-rule markers cannot pass, and E42 is the candidate.
 
+Run of record R1.2
+------------------
+
+R1.2 is ``make signoff`` in a fresh clone of 42c0ac7, whose ``build/``
+pointed at a new, empty folder on a machine with nothing else built.
+The stages ran in this order in that clone, each by its own make target
+and with the flow's pinned threads: ``make route`` (R1.2a), then ``make
+close``, ``make finish``, ``make views`` beside ``make eco``, ``make
+views-revb`` (R1.2b), and ``make signoff``, which found every stage built
+and ran the two sign-off runs and ``make checks`` (R1.2c). ``make
+close-markers`` and ``make eco-markers`` ran beside them and change
+nothing that the chain reads. Before the route we added 16 GB of swap by
+hand, as for Q2, so the route's memory check added none::
+
+    route-memory: 65.8 GB of memory and swap free (memory 49.1, swap 16.8), need 52 GB
+
+Every stage repeated the trials' figures. The global route gave setup
++1.37 ps and hold +12.00 ps, as Q1 and Q2, and the detailed route Q2's
+marker count after every pass:
+
+====  ======================  ======================
+Pass  R1.2a                   Q2
+====  ======================  ======================
+0     26,032 in 28.1 min      26,032 in 24.6 min
+1     3,568 in 42.9 min       3,568 in 37.7 min
+2     2,318 in 30.3 min       2,318 in 25.0 min
+3     186 in 21.7 min         186 in 19.6 min
+4     80 in 19.6 min          80 in 17.9 min
+5     28 in 30.2 min          28 in 26.2 min
+6     6 in 11.5 min           6 in 9.5 min
+7     6 in 5.6 min            6 in 4.7 min
+====  ======================  ======================
+
+The route took 11,754 s (3 h 16 min) at 49.0 GB peak by GNU time, with
+up to 5 GB in swap, against Q2's 10,199 s. The closing ECO is E42: its
+scratch route went 778, 174, 89, 4, 4 to 0 violations, the flow's
+extraction gives setup +12.16 ps at SS, hold +6.55 ps at FF and 49.8 ps
+of clock pin slew at SS, and ``make close-markers`` found 34 markers in
+its box before and 30 after, none new. Revision B touched none of
+115,169 instances and routed the 23 error-return nets again (8, 6, 6 to 0
+violations), and ``make eco-markers`` found 2 markers in its box before
+and after, none new.
+
+Both sign-off runs pass, and ``make signoff`` ended with status 0::
+
+    SIGNOFF PASS calpe_fdc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS calpe_fdc_revb: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+=====================================  ========================  ========================
+Sign-off figure (R1.2c)                revision A                revision B
+=====================================  ========================  ========================
+setup at SS, func / shift              +12.16 ps / +5.71 ns      +12.16 ps / +5.69 ns
+hold at FF, both modes (goal 6 ps)     +6.55 ps                  +6.55 ps
+hold at SS, TT                         +15.3 ps, +12.6 ps        +15.3 ps, +12.6 ps
+port registers from the mean arrival   20.7 ps                   20.7 ps
+clock slew at TT, clock pins           33.1 ps                   33.1 ps
+static IR drop VDD, VSS                2.08%, 1.45%              2.08%, 1.45%
+power                                  179.6 mW                  179.6 mW
+routing, drc deck                      0, 0 (58,983 not judged)  0, 0 (58,983 not judged)
+rtl check                              20,080 of 20,134 proved,  the same
+                                       64 random runs
+ECO instances touched                  n/a                       0%
+throughput, latency (bench)            795.33 MS/s, 364          795.33 MS/s, 364
+=====================================  ========================  ========================
+
+All eight of our checks pass (``build/checks/summary.txt``): scan shift
+16 of 16 chains (19,443 flops), SLVT 0.34% of 116,509 cells, clock slew
+48.9 ps at TT at any tree pin (64.5 ps at SS at the output of
+``clkbuf_macro_u_store_u_ram3_u_macro``, 49.8 ps at register and macro
+clock pins), spares 0 failed (farthest cell 22.5 um), four-state 2 of 2,
+floorplan 0 of 302 items failed, views 18 of 18, lane proof 6 of 6.
+``make port-slacks``, ``make edge-clearance``, ``make spare-table``,
+``make final-images`` and ``make clock-tree`` on revision B then ran on
+R1.2's databases for the integration notes.
+
+Stage wall times (s, from each stage's ``runtimes.txt``): synthesis 118,
+floorplan 118, global placement and stitching 55, detailed placement and
+report 150, clock tree, repair, spares and report 344, global route and
+report 1,708, detailed route 11,754, closing ECO 1,089, finishing 33,
+revision B 591, views 7 min and revision B's
+views 6 min (not timed by make), sign-off 2,344 s and 2,369 s side by
+side with our checks (1,247 s). From the start of synthesis at 23:36 to
+the end of the sign-off runs at 04:52 the run took 5 h 16 min.
+
 Not run
 -------
 
-E42's finishing stage, views, revision B and sign-off; ``make eco-markers`` on B17 and
-on any revision B after it; the views' and revision B's runs on a closing
-ECO without new markers; a ``make signoff`` of release 1.2 from a clean
-checkout; ``--release`` and ``--record`` runs of release 1.2.
+``signoff run --release`` and ``--record`` on release 1.2; a shift-mode
+reading of the clock slews (our clock tree check times the functional
+mode only).
