@@ -144,7 +144,8 @@ slew at FF, clock pins     31.3 ps                  31.3 ps
 The highest slew at SS, 64.5 ps, is at the output of the clock buffer of
 the spectrum store's fourth macro (``u_store/u_ram3``). The
 specification's limit of 60 ps is judged at TT, where sign-off's clocks
-check passes, and the slews in the shift mode were not read.
+check passes. A reading in the shift mode gave the same worst slews
+(``runs/release_1_2.rst``).
 
 The port budgets count from the mean clock arrival at the block's
 registers, not from the ``clk`` pin. An input delay of 377 ps, for

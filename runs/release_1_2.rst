@@ -643,9 +643,21 @@ views 6 min (not timed by make), sign-off 2,344 s and 2,369 s side by
 side with our checks (1,247 s). From the start of synthesis at 23:36 to
 the end of the sign-off runs at 04:52 the run took 5 h 16 min.
 
+Our clock tree check times the functional mode only. For a reading in
+the shift mode, we ran it once more on R1.2's revision A with the shift
+SDC in place of the functional one (``make clock-tree
+FUNC_SDC=constraints/shift.sdc``, outside ``make checks``). It reads the
+same worst slews at every corner (64.5 ps at SS, 48.9 ps at TT and 44.1
+ps at FF at any tree pin), but finds a clock arrival at only 15,381 of the
+19,445 register clock pins. With ``scan_en`` held at 1 the timer passes no
+edge through the clock gates, so the pins behind them get no arrival in
+that mode, and their slews in it rest on the same wires and cells as in
+the functional mode.
+
 Not run
 -------
 
-``signoff run --release`` and ``--record`` on release 1.2; a shift-mode
-reading of the clock slews (our clock tree check times the functional
-mode only).
+``signoff run --release`` and ``--record`` on release 1.2; a clock slew
+check that judges the shift mode in ``make checks``; a clock slew limit
+at SS, where one tree pin (the output of
+``clkbuf_macro_u_store_u_ram3_u_macro``) reads 64.5 ps.

@@ -183,8 +183,10 @@ is what judges an ECO route.
 - Our clock tree check reads the slews in the functional mode only, at
   SS, TT and FF, and judges them at TT, where the specification's 60 ps
   stands. At SS the output of the clock buffer of `u_store/u_ram3` reads
-  64.5 ps (register and macro clock pins 49.8 ps). The shift mode's
-  slews were not read.
+  64.5 ps (register and macro clock pins 49.8 ps). One reading in the
+  shift mode, outside `make checks`, gave the same worst slews, but the
+  timer passes no edge through the clock gates with `scan_en` at 1, so
+  4,064 register clock pins had no arrival there (`runs/release_1_2.rst`).
 - Hold at FF is +6.55 ps at sign-off against the 6 ps goal, which leaves
   little for a top that times the block flat with its own extraction.
 - The scratch router does not check corner spacing and line-end rules
